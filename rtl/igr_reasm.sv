@@ -1,0 +1,315 @@
+// Packet reassembly
+
+module igr_reasm
+  import igr_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+  input  logic [3:0]    ds_valid,
+  input  logic [7:0]    ds_sync,
+  input  logic [255:0]  ds_data,
+  input  logic [3:0]    ds_break,
+  input  logic [1:0]    mode,
+  input  logic [3:0]    rw_pop,
+  output logic [3:0]    rw_valid,
+  output logic [1023:0] rw_data,
+  output logic [3:0]    rw_sop,
+  output logic [3:0]    rw_eop,
+  output logic [3:0]    rw_link,
+  output logic [3:0]    rw_abort,
+  output logic [23:0]   rw_bytes,
+  output logic          ev_framing,
+  output logic          ev_malformed
+);
+
+  localparam int ENTRIES = 3;
+
+  // Select the lanes of subport s, first lane in bit 0
+  function automatic logic [3:0] subport_lanes(input logic [1:0] port_mode, input int s, input logic [3:0] bits);
+    case (port_mode)
+      MODE_2X: subport_lanes = s < 2 ? {2'b00, bits[2*s +: 2]} : 4'b0000;
+      MODE_1X: subport_lanes = {3'b000, bits[s]};
+      default: subport_lanes = s == 0 ? bits : 4'b0000;
+    endcase
+  endfunction
+
+  // Pick the lane that fills column c of a word
+  function automatic logic [1:0] column_lane(input logic [1:0] port_mode, input int s, input int c);
+    if (s >= 2)
+      column_lane = 2'(s);
+    else if (s == 1)
+      column_lane = port_mode == MODE_2X ? 2'(2 + c % 2) : 2'd1;
+    else if (port_mode == MODE_2X)
+      column_lane = 2'(c % 2);
+    else if (port_mode == MODE_1X)
+      column_lane = 2'd0;
+    else
+      column_lane = 2'(c);
+  endfunction
+
+  // Mark the bits whose lower bits are all set
+  function automatic logic [3:0] leading_ones(input logic [3:0] bits);
+    leading_ones[0] = bits[0];
+    for (int i = 1; i < 4; i++)
+      leading_ones[i] = leading_ones[i-1] && bits[i];
+  endfunction
+
+  // Classify the blocks of every lane
+  logic [3:0]      lane_data;
+  logic [3:0]      lane_start;
+  logic [3:0]      lane_link;
+  logic [3:0]      lane_end;
+  logic [3:0]      lane_bad_end;
+  logic [3:0][3:0] count_plane;
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane
+    logic       control;
+    logic [7:0] kind;
+    logic [3:0] count;
+
+    assign control = ds_sync[2*l +: 2] == SYNC_CONTROL;
+    assign kind = ds_data[64*l +: 8];
+    assign count = ds_data[64*l+8 +: 4];
+    assign lane_data[l] = ds_sync[2*l +: 2] == SYNC_DATA;
+    assign lane_start[l] = control && (kind == BLOCK_SDP || kind == BLOCK_SLP);
+    assign lane_link[l] = kind == BLOCK_SLP;
+    assign lane_end[l] = control && (kind == BLOCK_EOP || kind == BLOCK_EBP);
+    assign lane_bad_end[l] = kind == BLOCK_EBP || count == 4'd0 || count > 4'd8;
+    for (genvar k = 0; k < 4; k++) begin : g_count
+      assign count_plane[k][l] = count[k];
+    end
+  end
+
+  logic [3:0] framing;
+  logic [3:0] runt;
+
+  for (genvar s = 0; s < 4; s++) begin : g_subport
+    // Track the framing state
+    logic       in_packet;
+    logic       skipping;
+    logic       link_packet;
+    logic       first_word;
+    logic [1:0] column;
+
+    // Hold words until the parser's slot
+    // The word under assembly is built in place in the entry at fill_slot and
+    // stays there until the next block shows whether it ends the packet.
+    logic [255:0]       word_data [ENTRIES];
+    logic [5:0]         word_bytes [ENTRIES];
+    logic [ENTRIES-1:0] word_sop;
+    logic [ENTRIES-1:0] word_eop;
+    logic [ENTRIES-1:0] word_link;
+    logic [ENTRIES-1:0] word_abort;
+    logic [ENTRIES-1:0] head_slot;
+    logic [ENTRIES-1:0] fill_slot;
+    logic [1:0]         stored;
+
+    // Decide what to do with the row
+    logic [3:0]         used;
+    logic               row;
+    logic [3:0]         data;
+    logic [3:0]         start;
+    logic [3:0]         link;
+    logic [3:0]         stop_kind_end;
+    logic [3:0]         bad_end;
+    logic [3:0]         take;
+    logic [3:0]         stop;
+    logic [3:0]         clear;
+    logic [3:0]         stop_count;
+    logic [1:0]         stop_index;
+    logic               ended;
+    logic               stop_start;
+    logic               stop_link;
+    logic               stop_end;
+    logic               opening;
+    logic               opening_link;
+    logic               stray;
+    logic [3:0]         write_column;
+    logic [255:0]       column_data;
+    logic [2:0]         advance;
+    logic               complete;
+    logic               finish;
+    logic               proper;
+    logic [1:0]         filled;
+    logic               has_data;
+    logic [5:0]         last_bytes;
+    logic               pending;
+    logic               short_packet;
+    logic               commit_pending;
+    logic               commit_filling;
+    logic               mark_last;
+    logic [ENTRIES-1:0] last_slot;
+    logic               error;
+    logic               popped;
+
+    always_comb begin
+      // Select the lanes of this subport
+      used = subport_lanes(mode, s, 4'b1111);
+      row = |(subport_lanes(mode, s, ds_valid) & 4'b0001) && !ds_break[s];
+      data = subport_lanes(mode, s, lane_data) & used;
+      start = subport_lanes(mode, s, lane_start) & used;
+      link = subport_lanes(mode, s, lane_link);
+      stop_kind_end = subport_lanes(mode, s, lane_end);
+      bad_end = subport_lanes(mode, s, lane_bad_end);
+
+      // Find the first block in the row that is not data
+      take = leading_ones(data);
+      stop = {take[2:0], 1'b1} & used & ~data;
+      ended = |stop;
+      stop_index = {stop[3] | stop[2], stop[3] | stop[1]};
+      stop_start = |(stop & start);
+      stop_link = |(stop & link);
+      stop_end = |(stop & stop_kind_end);
+      for (int k = 0; k < 4; k++)
+        stop_count[k] = |(stop & subport_lanes(mode, s, count_plane[k]));
+
+      // Look for a start of packet and data blocks ahead of it
+      clear = (leading_ones(~start) << 1) | 4'b0001;
+      opening = |start;
+      opening_link = |(start & clear & link);
+      stray = |(data & clear);
+
+      // Place data blocks in the word under assembly
+      for (int c = 0; c < 4; c++) begin
+        write_column[c] = in_packet && row && take[2'(c) - column];
+        column_data[64*c +: 64] = ds_data[64*column_lane(mode, s, c) +: 64];
+      end
+      advance = {1'b0, column} + (mode == MODE_2X ? 3'd2 : mode == MODE_1X ? 3'd1 : 3'd4);
+      complete = in_packet && row && !ended && advance[2];
+
+      // End the packet in progress
+      finish = in_packet && (ds_break[s] || (row && ended));
+      proper = !ds_break[s] && stop_end && !(|(stop & bad_end));
+      filled = ds_break[s] ? column : column + stop_index;
+      has_data = !(first_word && filled == 2'd0);
+      last_bytes = {filled - 2'd1, 3'b000} + {2'b00, stop_count};
+      pending = in_packet && !first_word && column == 2'd0;
+      short_packet = finish && proper && !link_packet && first_word && filled != 2'd0
+                     && last_bytes < 6'(MIN_PACKET_BYTES);
+      commit_pending = pending && (ds_break[s] || row);
+      commit_filling = finish && filled != 2'd0 && !short_packet;
+      mark_last = finish && has_data;
+      last_slot = filled != 2'd0 ? fill_slot : {fill_slot[0], fill_slot[ENTRIES-1:1]};
+      error = (in_packet && row && ended && !proper)
+              || (finish && proper && !has_data)
+              || (!in_packet && !skipping && row && stray);
+      popped = rw_pop[s] && stored != 2'd0;
+    end
+
+    assign framing[s] = error;
+    assign runt[s] = short_packet;
+
+    // Write words in place
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int c = 0; c < 4; c++) begin
+          if (write_column[c] && fill_slot[e])
+            word_data[e][64*c +: 64] <= column_data[64*c +: 64];
+        end
+        if (mark_last && last_slot[e])
+          word_bytes[e] <= last_bytes;
+        else if (write_column[0] && fill_slot[e])
+          word_bytes[e] <= 6'd32;
+      end
+    end
+
+    // Set the word flags
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        word_sop <= '0;
+        word_link <= '0;
+        word_eop <= '0;
+        word_abort <= '0;
+      end else begin
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (write_column[0] && fill_slot[e]) begin
+            word_sop[e] <= first_word;
+            word_link[e] <= link_packet;
+            word_eop[e] <= 1'b0;
+            word_abort[e] <= 1'b0;
+          end
+          if (mark_last && last_slot[e]) begin
+            word_eop[e] <= 1'b1;
+            word_abort[e] <= !proper;
+          end
+        end
+      end
+    end
+
+    // Advance the pointers and the framing state
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_slot <= ENTRIES'(1);
+        fill_slot <= ENTRIES'(1);
+        stored <= '0;
+        in_packet <= 1'b0;
+        skipping <= 1'b1;
+        link_packet <= 1'b0;
+        first_word <= 1'b1;
+        column <= '0;
+      end else begin
+        if (popped)
+          head_slot <= {head_slot[ENTRIES-2:0], head_slot[ENTRIES-1]};
+        if (complete || commit_filling)
+          fill_slot <= {fill_slot[ENTRIES-2:0], fill_slot[ENTRIES-1]};
+        stored <= stored + 2'(commit_pending) + 2'(commit_filling) - 2'(popped);
+
+        if (ds_break[s]) begin
+          in_packet <= 1'b0;
+          skipping <= 1'b1;
+        end else if (row && in_packet && ended) begin
+          in_packet <= stop_start;
+          skipping <= !stop_start && !stop_end;
+          link_packet <= stop_link;
+          first_word <= 1'b1;
+          column <= '0;
+        end else if (row && in_packet) begin
+          column <= advance[1:0];
+          if (complete)
+            first_word <= 1'b0;
+        end else if (row && opening) begin
+          in_packet <= 1'b1;
+          skipping <= 1'b0;
+          link_packet <= opening_link;
+          first_word <= 1'b1;
+          column <= '0;
+        end else if (row && stray) begin
+          skipping <= 1'b1;
+        end
+      end
+    end
+
+    // Present the head word
+    logic [255:0] head_data;
+    logic [5:0]   head_bytes;
+
+    always_comb begin
+      head_data = '0;
+      head_bytes = '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        head_data = head_data | ({256{head_slot[e]}} & word_data[e]);
+        head_bytes = head_bytes | ({6{head_slot[e]}} & word_bytes[e]);
+      end
+    end
+
+    assign rw_valid[s] = stored != 2'd0;
+    assign rw_data[256*s +: 256] = head_data;
+    assign rw_bytes[6*s +: 6] = head_bytes;
+    assign rw_sop[s] = |(head_slot & word_sop);
+    assign rw_eop[s] = |(head_slot & word_eop);
+    assign rw_link[s] = |(head_slot & word_link);
+    assign rw_abort[s] = |(head_slot & word_abort);
+  end
+
+  // Count framing errors and runt packets
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_framing <= 1'b0;
+      ev_malformed <= 1'b0;
+    end else begin
+      ev_framing <= |framing;
+      ev_malformed <= |runt;
+    end
+  end
+
+endmodule
