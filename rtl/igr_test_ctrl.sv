@@ -1,0 +1,76 @@
+// Clock gates and scan phase control
+
+module igr_test_ctrl (
+  input  logic       clk,
+  input  logic       test_mode,
+  input  logic       scan_en,
+  output logic [8:0] gclk,
+  output logic       scan_phase
+);
+
+  localparam int GATES = 9;
+  localparam int PHASES = 4;
+  localparam logic [2:0] IDLE_SLOT = 3'd4;
+
+  logic [2:0]       slot;
+  logic [2:0]       slot_next;
+  logic [1:0]       capture_pulses;
+  logic [GATES-1:0] enable;
+  logic [GATES-1:0] enable_next;
+
+  // Step through the five slots in test mode; func parks the count on the idle slot
+  always_comb begin
+    if (!test_mode) begin
+      slot_next = IDLE_SLOT;
+    end else if (slot >= IDLE_SLOT) begin
+      slot_next = 3'd0;
+    end else begin
+      slot_next = slot + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot <= slot_next;
+  end
+
+  // Arm two capture pulses while shifting
+  always_ff @(posedge clk) begin
+    if (!test_mode) begin
+      capture_pulses <= 2'd0;
+    end else if (scan_en) begin
+      capture_pulses <= 2'd2;
+    end else if (capture_pulses != 2'd0) begin
+      capture_pulses <= capture_pulses - 2'd1;
+    end
+  end
+
+  // Decide each gate's enable one cycle ahead of the edge it passes
+  always_comb begin
+    for (int n = 0; n < GATES; n++) begin
+      if (!test_mode) begin
+        enable_next[n] = 1'b1;
+      end else if (scan_en) begin
+        enable_next[n] = slot_next == 3'(n % PHASES);
+      end else begin
+        enable_next[n] = capture_pulses != 2'd0;
+      end
+    end
+  end
+
+  // Drive every gate enable and the phase marker straight from a flop.
+  // The tester inputs are sampled only here, so a scan_en change in the idle slot takes effect at the next slot 0.
+  always_ff @(posedge clk) begin
+    enable <= enable_next;
+    scan_phase <= test_mode && slot_next == 3'd0;
+  end
+
+  for (genvar n = 0; n < GATES; n++) begin : gen_gate
+    igr_clock_gate u_gate (
+      .clk     (clk),
+      .en      (enable[n]),
+      .test_en (1'b0),
+      .gclk    (gclk[n])
+    );
+  end
+
+endmodule
