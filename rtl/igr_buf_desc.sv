@@ -7,6 +7,7 @@ module igr_buf_desc
   input  logic        rst,
   input  logic        bw_valid,
   input  logic        bw_last,
+  input  logic [7:0]  bw_block,
   input  logic        bw_store,
   input  logic [1:0]  bw_subport,
   input  logic [3:0]  bw_vl,
@@ -25,6 +26,7 @@ module igr_buf_desc
   output logic [15:0] desc_dlid,
   output logic        dq_drop_valid,
   output logic [7:0]  dq_drop_first,
+  output logic [7:0]  dq_drop_last,
   output logic [1:0]  dq_drop_subport,
   output logic [3:0]  dq_drop_vl,
   output logic [5:0]  dq_drop_blocks,
@@ -116,6 +118,7 @@ module igr_buf_desc
 
   always_ff @(posedge clk) begin
     dq_drop_first <= bw_first;
+    dq_drop_last <= bw_block;
     dq_drop_subport <= bw_subport;
     dq_drop_vl <= bw_vl;
     dq_drop_blocks <= bw_bytes[12:7] + 6'(bw_bytes[6:0] != 7'd0);

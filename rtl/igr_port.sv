@@ -1,7 +1,7 @@
 // Ingress port partition
 
 module igr_port #(
-  parameter int DESKEW_DEPTH = 4
+  parameter int DESKEW_DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -191,6 +191,7 @@ module igr_port #(
   logic [3:0]   fr_vl;
   logic         dq_drop_valid;
   logic [7:0]   dq_drop_first;
+  logic [7:0]   dq_drop_last;
   logic [1:0]   dq_drop_subport;
   logic [3:0]   dq_drop_vl;
   logic [5:0]   dq_drop_blocks;
@@ -244,6 +245,7 @@ module igr_port #(
     .fr_vl            (fr_vl),
     .dq_drop_valid    (dq_drop_valid),
     .dq_drop_first    (dq_drop_first),
+    .dq_drop_last     (dq_drop_last),
     .dq_drop_subport  (dq_drop_subport),
     .dq_drop_vl       (dq_drop_vl),
     .dq_drop_blocks   (dq_drop_blocks),
@@ -296,6 +298,7 @@ module igr_port #(
     .fr_vl           (fr_vl),
     .dq_drop_valid   (dq_drop_valid),
     .dq_drop_first   (dq_drop_first),
+    .dq_drop_last    (dq_drop_last),
     .dq_drop_subport (dq_drop_subport),
     .dq_drop_vl      (dq_drop_vl),
     .dq_drop_blocks  (dq_drop_blocks),
