@@ -3,7 +3,7 @@
 module igr_deskew
   import igr_pkg::*;
 #(
-  parameter int DESKEW_DEPTH = 4
+  parameter int DESKEW_DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst,
