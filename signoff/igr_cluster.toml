@@ -1,0 +1,44 @@
+# Ingress cluster sign-off
+include = "signoff/igr_cluster.limits.toml"
+design = "designs/igr_cluster.json"
+patience = 8
+
+[files]
+synth = "build/igr_cluster/1_synth.v"
+odb = "build/igr_cluster/6_final.odb"
+gds = "build/igr_cluster/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "igr_port"
+lef = "build/igr_port/views/igr_port.lef"
+gds = "build/igr_port/6_final.gds"
+lib = { slow = "build/igr_port/views/igr_port_ss.lib", typical = "build/igr_port/views/igr_port_tt.lib", fast = "build/igr_port/views/igr_port_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/igr_cluster.func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/igr_cluster.capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/igr_cluster.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
+
+[power]
+workload = "test=workload"

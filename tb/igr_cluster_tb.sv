@@ -1,0 +1,1775 @@
+// Ingress cluster testbench
+`timescale 1ns/1ps
+
+module igr_cluster_tb;
+  import igr_tb_pkg::*;
+
+  // Clocks, resets and test pins
+  logic clk_core = 0;
+  logic clk_fabric = 0;
+  logic rst_core_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [33:0] scan_in = '0;
+  logic [33:0] scan_out;
+  logic scan_phase;
+  realtime core_half = 0.4848485;
+
+  // AHB-Lite master
+  logic ahb_hresetn = 0;
+  logic ahb_hsel = 0;
+  logic [15:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hresp;
+
+  // Port signals
+  logic [255:0] lane_data [PORTS];
+  logic [7:0] lane_sync [PORTS];
+  logic [3:0] lane_valid [PORTS];
+  logic cred_valid [PORTS];
+  logic [1:0] cred_subport [PORTS];
+  logic [3:0] cred_vl [PORTS];
+  logic [11:0] cred_limit [PORTS];
+  logic rdreq_want [PORTS];
+  logic rdreq_valid [PORTS];
+  logic [7:0] rdreq_block [PORTS];
+  logic [7:0] rdreq_words [PORTS];
+  logic rdreq_release [PORTS];
+  logic [1:0] rdreq_subport [PORTS];
+  logic [3:0] rdreq_vl [PORTS];
+  logic rdrsp_valid [PORTS];
+  logic [255:0] rdrsp_data [PORTS];
+  logic rdrsp_last [PORTS];
+  logic desc_valid [PORTS];
+  logic desc_ready [PORTS];
+  logic [1:0] desc_subport [PORTS];
+  logic [3:0] desc_vl [PORTS];
+  logic [7:0] desc_block [PORTS];
+  logic [12:0] desc_bytes [PORTS];
+  logic [15:0] desc_dlid [PORTS];
+  logic port_ready [PORTS];
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // The crossbar never presents a request while port_ready is low
+  for (genvar p = 0; p < PORTS; p++) begin : gen_request
+    assign rdreq_valid[p] = rdreq_want[p] & port_ready[p];
+  end
+
+  igr_cluster dut (
+    .clk_core(clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_core_n(rst_core_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_phase(scan_phase),
+    .ahb_hresetn(ahb_hresetn),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hresp(ahb_hresp),
+    // Port 0
+    .lane_data_p0(lane_data[0]),
+    .lane_sync_p0(lane_sync[0]),
+    .lane_valid_p0(lane_valid[0]),
+    .cred_valid_p0(cred_valid[0]),
+    .cred_subport_p0(cred_subport[0]),
+    .cred_vl_p0(cred_vl[0]),
+    .cred_limit_p0(cred_limit[0]),
+    .rdreq_valid_p0(rdreq_valid[0]),
+    .rdreq_block_p0(rdreq_block[0]),
+    .rdreq_words_p0(rdreq_words[0]),
+    .rdreq_release_p0(rdreq_release[0]),
+    .rdreq_subport_p0(rdreq_subport[0]),
+    .rdreq_vl_p0(rdreq_vl[0]),
+    .rdrsp_valid_p0(rdrsp_valid[0]),
+    .rdrsp_data_p0(rdrsp_data[0]),
+    .rdrsp_last_p0(rdrsp_last[0]),
+    .desc_valid_p0(desc_valid[0]),
+    .desc_ready_p0(desc_ready[0]),
+    .desc_subport_p0(desc_subport[0]),
+    .desc_vl_p0(desc_vl[0]),
+    .desc_block_p0(desc_block[0]),
+    .desc_bytes_p0(desc_bytes[0]),
+    .desc_dlid_p0(desc_dlid[0]),
+    .port_ready_p0(port_ready[0]),
+    // Port 1
+    .lane_data_p1(lane_data[1]),
+    .lane_sync_p1(lane_sync[1]),
+    .lane_valid_p1(lane_valid[1]),
+    .cred_valid_p1(cred_valid[1]),
+    .cred_subport_p1(cred_subport[1]),
+    .cred_vl_p1(cred_vl[1]),
+    .cred_limit_p1(cred_limit[1]),
+    .rdreq_valid_p1(rdreq_valid[1]),
+    .rdreq_block_p1(rdreq_block[1]),
+    .rdreq_words_p1(rdreq_words[1]),
+    .rdreq_release_p1(rdreq_release[1]),
+    .rdreq_subport_p1(rdreq_subport[1]),
+    .rdreq_vl_p1(rdreq_vl[1]),
+    .rdrsp_valid_p1(rdrsp_valid[1]),
+    .rdrsp_data_p1(rdrsp_data[1]),
+    .rdrsp_last_p1(rdrsp_last[1]),
+    .desc_valid_p1(desc_valid[1]),
+    .desc_ready_p1(desc_ready[1]),
+    .desc_subport_p1(desc_subport[1]),
+    .desc_vl_p1(desc_vl[1]),
+    .desc_block_p1(desc_block[1]),
+    .desc_bytes_p1(desc_bytes[1]),
+    .desc_dlid_p1(desc_dlid[1]),
+    .port_ready_p1(port_ready[1]),
+    // Port 2
+    .lane_data_p2(lane_data[2]),
+    .lane_sync_p2(lane_sync[2]),
+    .lane_valid_p2(lane_valid[2]),
+    .cred_valid_p2(cred_valid[2]),
+    .cred_subport_p2(cred_subport[2]),
+    .cred_vl_p2(cred_vl[2]),
+    .cred_limit_p2(cred_limit[2]),
+    .rdreq_valid_p2(rdreq_valid[2]),
+    .rdreq_block_p2(rdreq_block[2]),
+    .rdreq_words_p2(rdreq_words[2]),
+    .rdreq_release_p2(rdreq_release[2]),
+    .rdreq_subport_p2(rdreq_subport[2]),
+    .rdreq_vl_p2(rdreq_vl[2]),
+    .rdrsp_valid_p2(rdrsp_valid[2]),
+    .rdrsp_data_p2(rdrsp_data[2]),
+    .rdrsp_last_p2(rdrsp_last[2]),
+    .desc_valid_p2(desc_valid[2]),
+    .desc_ready_p2(desc_ready[2]),
+    .desc_subport_p2(desc_subport[2]),
+    .desc_vl_p2(desc_vl[2]),
+    .desc_block_p2(desc_block[2]),
+    .desc_bytes_p2(desc_bytes[2]),
+    .desc_dlid_p2(desc_dlid[2]),
+    .port_ready_p2(port_ready[2]),
+    // Port 3
+    .lane_data_p3(lane_data[3]),
+    .lane_sync_p3(lane_sync[3]),
+    .lane_valid_p3(lane_valid[3]),
+    .cred_valid_p3(cred_valid[3]),
+    .cred_subport_p3(cred_subport[3]),
+    .cred_vl_p3(cred_vl[3]),
+    .cred_limit_p3(cred_limit[3]),
+    .rdreq_valid_p3(rdreq_valid[3]),
+    .rdreq_block_p3(rdreq_block[3]),
+    .rdreq_words_p3(rdreq_words[3]),
+    .rdreq_release_p3(rdreq_release[3]),
+    .rdreq_subport_p3(rdreq_subport[3]),
+    .rdreq_vl_p3(rdreq_vl[3]),
+    .rdrsp_valid_p3(rdrsp_valid[3]),
+    .rdrsp_data_p3(rdrsp_data[3]),
+    .rdrsp_last_p3(rdrsp_last[3]),
+    .desc_valid_p3(desc_valid[3]),
+    .desc_ready_p3(desc_ready[3]),
+    .desc_subport_p3(desc_subport[3]),
+    .desc_vl_p3(desc_vl[3]),
+    .desc_block_p3(desc_block[3]),
+    .desc_bytes_p3(desc_bytes[3]),
+    .desc_dlid_p3(desc_dlid[3]),
+    .port_ready_p3(port_ready[3]),
+    // Port 4
+    .lane_data_p4(lane_data[4]),
+    .lane_sync_p4(lane_sync[4]),
+    .lane_valid_p4(lane_valid[4]),
+    .cred_valid_p4(cred_valid[4]),
+    .cred_subport_p4(cred_subport[4]),
+    .cred_vl_p4(cred_vl[4]),
+    .cred_limit_p4(cred_limit[4]),
+    .rdreq_valid_p4(rdreq_valid[4]),
+    .rdreq_block_p4(rdreq_block[4]),
+    .rdreq_words_p4(rdreq_words[4]),
+    .rdreq_release_p4(rdreq_release[4]),
+    .rdreq_subport_p4(rdreq_subport[4]),
+    .rdreq_vl_p4(rdreq_vl[4]),
+    .rdrsp_valid_p4(rdrsp_valid[4]),
+    .rdrsp_data_p4(rdrsp_data[4]),
+    .rdrsp_last_p4(rdrsp_last[4]),
+    .desc_valid_p4(desc_valid[4]),
+    .desc_ready_p4(desc_ready[4]),
+    .desc_subport_p4(desc_subport[4]),
+    .desc_vl_p4(desc_vl[4]),
+    .desc_block_p4(desc_block[4]),
+    .desc_bytes_p4(desc_bytes[4]),
+    .desc_dlid_p4(desc_dlid[4]),
+    .port_ready_p4(port_ready[4]),
+    // Port 5
+    .lane_data_p5(lane_data[5]),
+    .lane_sync_p5(lane_sync[5]),
+    .lane_valid_p5(lane_valid[5]),
+    .cred_valid_p5(cred_valid[5]),
+    .cred_subport_p5(cred_subport[5]),
+    .cred_vl_p5(cred_vl[5]),
+    .cred_limit_p5(cred_limit[5]),
+    .rdreq_valid_p5(rdreq_valid[5]),
+    .rdreq_block_p5(rdreq_block[5]),
+    .rdreq_words_p5(rdreq_words[5]),
+    .rdreq_release_p5(rdreq_release[5]),
+    .rdreq_subport_p5(rdreq_subport[5]),
+    .rdreq_vl_p5(rdreq_vl[5]),
+    .rdrsp_valid_p5(rdrsp_valid[5]),
+    .rdrsp_data_p5(rdrsp_data[5]),
+    .rdrsp_last_p5(rdrsp_last[5]),
+    .desc_valid_p5(desc_valid[5]),
+    .desc_ready_p5(desc_ready[5]),
+    .desc_subport_p5(desc_subport[5]),
+    .desc_vl_p5(desc_vl[5]),
+    .desc_block_p5(desc_block[5]),
+    .desc_bytes_p5(desc_bytes[5]),
+    .desc_dlid_p5(desc_dlid[5]),
+    .port_ready_p5(port_ready[5]),
+    // Port 6
+    .lane_data_p6(lane_data[6]),
+    .lane_sync_p6(lane_sync[6]),
+    .lane_valid_p6(lane_valid[6]),
+    .cred_valid_p6(cred_valid[6]),
+    .cred_subport_p6(cred_subport[6]),
+    .cred_vl_p6(cred_vl[6]),
+    .cred_limit_p6(cred_limit[6]),
+    .rdreq_valid_p6(rdreq_valid[6]),
+    .rdreq_block_p6(rdreq_block[6]),
+    .rdreq_words_p6(rdreq_words[6]),
+    .rdreq_release_p6(rdreq_release[6]),
+    .rdreq_subport_p6(rdreq_subport[6]),
+    .rdreq_vl_p6(rdreq_vl[6]),
+    .rdrsp_valid_p6(rdrsp_valid[6]),
+    .rdrsp_data_p6(rdrsp_data[6]),
+    .rdrsp_last_p6(rdrsp_last[6]),
+    .desc_valid_p6(desc_valid[6]),
+    .desc_ready_p6(desc_ready[6]),
+    .desc_subport_p6(desc_subport[6]),
+    .desc_vl_p6(desc_vl[6]),
+    .desc_block_p6(desc_block[6]),
+    .desc_bytes_p6(desc_bytes[6]),
+    .desc_dlid_p6(desc_dlid[6]),
+    .port_ready_p6(port_ready[6]),
+    // Port 7
+    .lane_data_p7(lane_data[7]),
+    .lane_sync_p7(lane_sync[7]),
+    .lane_valid_p7(lane_valid[7]),
+    .cred_valid_p7(cred_valid[7]),
+    .cred_subport_p7(cred_subport[7]),
+    .cred_vl_p7(cred_vl[7]),
+    .cred_limit_p7(cred_limit[7]),
+    .rdreq_valid_p7(rdreq_valid[7]),
+    .rdreq_block_p7(rdreq_block[7]),
+    .rdreq_words_p7(rdreq_words[7]),
+    .rdreq_release_p7(rdreq_release[7]),
+    .rdreq_subport_p7(rdreq_subport[7]),
+    .rdreq_vl_p7(rdreq_vl[7]),
+    .rdrsp_valid_p7(rdrsp_valid[7]),
+    .rdrsp_data_p7(rdrsp_data[7]),
+    .rdrsp_last_p7(rdrsp_last[7]),
+    .desc_valid_p7(desc_valid[7]),
+    .desc_ready_p7(desc_ready[7]),
+    .desc_subport_p7(desc_subport[7]),
+    .desc_vl_p7(desc_vl[7]),
+    .desc_block_p7(desc_block[7]),
+    .desc_bytes_p7(desc_bytes[7]),
+    .desc_dlid_p7(desc_dlid[7]),
+    .port_ready_p7(port_ready[7])
+  );
+
+  localparam logic [31:0] TOP_ID = 32'h1C7E_0100;
+  localparam logic [31:0] VL_CFG_RESET = 32'h0042_0501;
+  localparam int CTRL = 'h00;
+  localparam int VL_CFG = 'h04;
+  localparam int STATUS = 'h08;
+  localparam int SCRATCH = 'h08;
+  localparam int COUNTERS = 'h10;
+
+  xbar xb [PORTS];
+  lane_tx tx [PORTS];
+  string test_name;
+  longint watchdog = 60000;
+  logic [127:0] case_mem [0:8191];
+
+  // Outputs are judged only once the power-on reset has acted
+  bit outputs_judged = 0;
+
+  // Expected counters since the last core reset
+  int expect_count [PORTS][8];
+  int maybe_counter [PORTS];
+  bit counts_exact [PORTS];
+  bit [7:0] counter_free [PORTS];
+  bit probe_armed [PORTS];
+  bit invariant_failed [PORTS];
+  bit ready_late [PORTS];
+  longint forced_total;
+
+  // AHB state
+  bit ahb_strict = 1;
+  int ahb_waits;
+  longint ahb_address_fabric;
+  longint core_release_fabric;
+  logic hresetn_seen;
+  int reset_edges;
+
+  // Measurement windows
+  bit window_on;
+  longint window_words [PORTS];
+  longint window_starved [PORTS];
+
+  // Scan phase monitor
+  bit scan_watch;
+  longint scan_last = -1;
+  int scan_pulses;
+
+  // Clocks
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) core_half = period / 2.0;
+    forever #(core_half) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #0.37;
+    forever #1.0 clk_fabric = ~clk_fabric;
+  end
+
+  // Port models, one step per core cycle
+  always @(posedge clk_core) begin
+    logic [255:0] data;
+    logic [7:0] sync;
+    logic [3:0] valid;
+    bit want;
+    bit releases;
+    bit ready;
+    bit desc_ready_next;
+    logic [7:0] block;
+    logic [7:0] words;
+    logic [1:0] subport;
+    logic [3:0] vl;
+    cycle++;
+    for (int p = 0; p < PORTS; p++) begin
+      if (!outputs_judged) begin
+        lane_valid[p] <= '0;
+        rdreq_want[p] <= 0;
+        desc_ready[p] <= 0;
+        continue;
+      end
+      ready = port_ready[p];
+      tx[p].step(ready, cred_valid[p], cred_subport[p], cred_vl[p], cred_limit[p], data, sync, valid);
+      lane_data[p] <= data;
+      lane_sync[p] <= sync;
+      lane_valid[p] <= valid;
+      xb[p].step(ready, desc_valid[p], desc_subport[p], desc_vl[p], desc_block[p], desc_bytes[p],
+                 desc_dlid[p], rdrsp_valid[p], rdrsp_data[p], rdrsp_last[p], want, block, words,
+                 releases, subport, vl, desc_ready_next);
+      rdreq_want[p] <= want;
+      rdreq_block[p] <= block;
+      rdreq_words[p] <= words;
+      rdreq_release[p] <= releases;
+      rdreq_subport[p] <= subport;
+      rdreq_vl[p] <= vl;
+      desc_ready[p] <= desc_ready_next;
+
+      // Credits held plus blocks in use stay within the buffer
+      if (tx[p].up && !tx[p].frozen && !invariant_failed[p]
+          && tx[p].avail_sum() + xb[p].inuse > BLOCKS) begin
+        fail($sformatf("port %0d: %0d credits held and %0d blocks in use exceed the buffer", p,
+                       tx[p].avail_sum(), xb[p].inuse));
+        invariant_failed[p] = 1;
+      end
+
+      if (window_on) begin
+        if (rdrsp_valid[p]) window_words[p]++;
+        if (xb[p].outstanding.size() == 0) window_starved[p]++;
+      end
+    end
+
+    // A core reset takes port_ready low by its seventh edge, seen here at the eighth
+    if (!rst_core_n && !tx[0].frozen) begin
+      reset_edges++;
+      if (reset_edges > READY_FALL_EDGES) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (port_ready[p] && !ready_late[p]) begin
+            fail($sformatf("port %0d: port_ready still 1 %0d edges into a core reset", p, reset_edges - 1));
+            ready_late[p] = 1;
+          end
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (ready_late[p] && !port_ready[p]) begin
+          $display("[%0d] port %0d: port_ready fell %0d edges into the core reset", cycle, p, reset_edges - 1);
+          ready_late[p] = 0;
+        end
+      end
+    end else begin
+      reset_edges = 0;
+    end
+
+    // scan_phase is one cycle in five while test_mode is 1, else 0
+    if (scan_watch) begin
+      if (scan_phase) begin
+        if (!test_mode) fail("scan_phase is 1 with test_mode at 0");
+        if (scan_last >= 0 && cycle - scan_last != 5)
+          fail($sformatf("scan_phase pulses %0d cycles apart", cycle - scan_last));
+        scan_last = cycle;
+        scan_pulses++;
+      end else if (scan_last >= 0 && cycle - scan_last > 5 && test_mode) begin
+        fail("scan_phase missed a slot 0");
+        scan_last = cycle;
+      end
+    end
+
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog at cycle %0d", cycle));
+      finish_bench();
+    end
+  end
+
+  // Slave outputs are idle while the fabric reset is applied
+  longint fabric_cycle = 0;
+  always @(posedge clk_fabric) begin
+    hresetn_seen <= ahb_hresetn;
+    fabric_cycle <= fabric_cycle + 1;
+  end
+  always @(negedge clk_fabric) begin
+    if (hresetn_seen === 1'b0 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail("AHB slave not idle during the fabric reset");
+  end
+
+  function automatic void finish_bench();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic int port_base(int port);
+    return 'h400 * (port + 1);
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // One AHB transfer, driven on falling edges; reset_release 1 lets go of the core reset, 2 of the
+  // fabric reset, together with the address phase
+  task automatic ahb_access(input bit write, input int address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output bit error,
+                            input int reset_release = 0);
+    int waits;
+    waits = 0;
+    @(negedge clk_fabric);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = 16'(address);
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    if (reset_release == 2) ahb_hresetn = 1;
+    if (reset_release == 1) begin
+      rst_core_n = 1;
+      core_release_fabric = fabric_cycle;
+    end
+    ahb_address_fabric = fabric_cycle + 1;
+    @(negedge clk_fabric);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    while (!ahb_hreadyout) begin
+      @(negedge clk_fabric);
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("AHB access to %04h never ends", address));
+        break;
+      end
+    end
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
+    ahb_waits = waits;
+    if (ahb_strict && !error && waits + 2 > AHB_ACCESS_CYCLES)
+      fail($sformatf("AHB access to %04h took %0d cycles", address, waits + 2));
+  endtask
+
+  // Start a transfer and leave it waiting in its data phase
+  task automatic ahb_start(input bit write, input int address, input logic [31:0] wdata);
+    @(negedge clk_fabric);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = 16'(address);
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    @(negedge clk_fabric);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] value, bit expect_error = 0);
+    logic [31:0] rdata;
+    bit error;
+    ahb_access(1, address, value, 3'd2, rdata, error);
+    if (error != expect_error)
+      fail($sformatf("AHB write %04h <= %08h ended %0s", address, value, error ? "ERROR" : "OKAY"));
+  endtask
+
+  task automatic reg_read(int address, output logic [31:0] value, input bit expect_error = 0);
+    bit error;
+    ahb_access(0, address, 0, 3'd2, value, error);
+    if (error != expect_error)
+      fail($sformatf("AHB read %04h ended %0s", address, error ? "ERROR" : "OKAY"));
+  endtask
+
+  // Power-on reset of both domains; returns once the fabric side sees the core domain
+  task automatic power_on();
+    rst_core_n = 0;
+    ahb_hresetn = 0;
+    cycles(16);
+    outputs_judged = 1;
+    #0.3;
+    rst_core_n = 1;
+    @(negedge clk_fabric);
+    ahb_hresetn = 1;
+    repeat (8) @(posedge clk_fabric);
+    wait_core_visible();
+  endtask
+
+  // Read ID until the fabric side sees the core domain out of reset
+  task automatic wait_core_visible();
+    logic [31:0] value;
+    bit error;
+    int tries;
+    ahb_strict = 0;
+    tries = 0;
+    do begin
+      ahb_access(0, 'h00, 0, 3'd2, value, error);
+      tries++;
+    end while (error && tries < 50);
+    ahb_strict = 1;
+    if (error || value != TOP_ID) fail($sformatf("ID reads %08h after reset", value));
+    $display("[%0d] core domain visible after %0d ID reads", cycle, tries);
+  endtask
+
+  // Configure a port and let it out of port reset
+  task automatic setup_port(int port, int mode, logic [31:0] vl_cfg);
+    tx[port].configure(mode, vl_cfg);
+    if (vl_cfg != VL_CFG_RESET) reg_write(port_base(port) + VL_CFG, vl_cfg);
+    reg_write(port_base(port) + CTRL, 32'(mode << 1));
+  endtask
+
+  // Wait for credit limits of every enabled pair on the ports in the mask
+  task automatic bring_up(int mask, int timeout = 2500);
+    longint start;
+    bit done;
+    start = cycle;
+    do begin
+      @(posedge clk_core);
+      done = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (mask[p] && !(tx[p].up && tx[p].all_limits())) done = 0;
+      end
+      if (cycle - start > timeout) begin
+        fail($sformatf("ports %02h: no credit limits after %0d cycles", mask, timeout));
+        done = 1;
+      end
+    end while (!done);
+    $display("[%0d] ports %02h have credit limits", cycle, mask);
+  endtask
+
+  task automatic wait_tx_idle(int timeout);
+    longint start;
+    bit done;
+    start = cycle;
+    do begin
+      @(posedge clk_core);
+      done = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (tx[p].up && tx[p].cred_stream && !tx[p].idle()) done = 0;
+      end
+      if (cycle - start > timeout) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (tx[p].up && tx[p].cred_stream && !tx[p].idle())
+            fail($sformatf("port %0d: transmitter still busy", p));
+        end
+        done = 1;
+      end
+    end while (!done);
+  endtask
+
+  // Wait until no port has made a descriptor for `quiet` cycles
+  task automatic wait_quiet(int quiet, int timeout);
+    longint start;
+    longint last;
+    start = cycle;
+    forever begin
+      @(posedge clk_core);
+      last = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (xb[p].last_desc_cycle > last) last = xb[p].last_desc_cycle;
+        if (xb[p].outstanding.size() != 0) last = cycle;
+      end
+      if (cycle - last >= quiet) break;
+      if (cycle - start > timeout) begin
+        fail("traffic does not settle");
+        break;
+      end
+    end
+  endtask
+
+  task automatic read_counters(int port, output int values [8]);
+    logic [31:0] value;
+    for (int i = 0; i < 8; i++) begin
+      reg_read(port_base(port) + COUNTERS + 4 * i, value);
+      values[i] = value[15:0];
+    end
+  endtask
+
+  // Forget every expectation of the core domain after a core reset
+  function automatic void core_domain_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 8; i++) expect_count[p][i] = 0;
+      xb[p].desc_since_core = 0;
+      xb[p].extra_cycles = 0;
+      xb[p].maybe_sent = 0;
+      xb[p].maybe_delivered = 0;
+      counts_exact[p] = 1;
+    end
+  endfunction
+
+  // Check a port at rest: credits, free blocks, counters and read credits
+  task automatic check_port(int port);
+    logic [31:0] status;
+    int values [8];
+    int expected [8];
+    if (tx[port].no_lock) begin
+      if (tx[port].cred_stream || xb[port].desc_count != 0)
+        fail($sformatf("port %0d: lanes skewed by more than the tolerance passed link or data packets",
+                       port));
+    end
+    for (int s = 0; s < tx[port].subports; s++) begin
+      for (int v = 0; v < 8; v++) begin
+        if (tx[port].up && !tx[port].no_lock && tx[port].enabled(s, v)) begin
+          if (!tx[port].limit_valid[s][v])
+            fail($sformatf("port %0d: no credit limit for subport %0d VL %0d", port, s, v));
+          else if (tx[port].avail(s, v) != tx[port].reserve())
+            fail($sformatf("port %0d: %0d credits at rest on subport %0d VL %0d, reserve is %0d", port,
+                           tx[port].avail(s, v), s, v, tx[port].reserve()));
+        end
+      end
+    end
+    reg_read(port_base(port) + STATUS, status);
+    if (status[0] != tx[port].up)
+      fail($sformatf("port %0d: STATUS port_ready %0d", port, status[0]));
+    if (tx[port].up && status[16:8] != 256)
+      fail($sformatf("port %0d: %0d free blocks at rest", port, status[16:8]));
+    if (tx[port].up && !tx[port].no_lock && status[7:4] != 4'hF)
+      fail($sformatf("port %0d: STATUS shows lanes locked %04b after traffic", port, status[7:4]));
+    read_counters(port, values);
+    for (int i = 0; i < 8; i++) expected[i] = expect_count[port][i];
+    if (maybe_counter[port] >= 0)
+      expected[maybe_counter[port]] += int'(xb[port].maybe_sent - xb[port].maybe_delivered);
+    for (int i = 0; i < 6; i++) begin
+      if (!counter_free[port][i] && values[i] != expected[i])
+        fail($sformatf("port %0d: counter at %02h reads %0d, expected %0d", port, COUNTERS + 4 * i,
+                       values[i], expected[i]));
+    end
+    if (counts_exact[port] ? values[CNT_PACKETS] != xb[port].desc_since_core
+                           : values[CNT_PACKETS] < xb[port].desc_since_core)
+      fail($sformatf("port %0d: CNT_PACKETS %0d, %0d descriptors taken", port, values[CNT_PACKETS],
+                     xb[port].desc_since_core));
+    if (counts_exact[port] && values[CNT_FORCED_WRITE] != xb[port].extra_cycles)
+      fail($sformatf("port %0d: %0d forced writes but %0d cycles lost in responses", port,
+                     values[CNT_FORCED_WRITE], xb[port].extra_cycles));
+    forced_total += values[CNT_FORCED_WRITE];
+    if (xb[port].credits != READ_CREDITS)
+      fail($sformatf("port %0d: crossbar holds %0d read credits", port, xb[port].credits));
+    void'(xb[port].lost());
+    $display("[%0d] port %0d checked: %0d descriptors, %0d words read, counters %p", cycle, port,
+             xb[port].desc_count, xb[port].read_words, values);
+  endtask
+
+  // Stop the sources, resynchronize the credits, read everything back and check every port
+  task automatic end_run();
+    logic [31:0] value;
+    $display("[%0d] draining", cycle);
+    for (int p = 0; p < PORTS; p++) tx[p].stop_generators();
+    for (int p = 0; p < PORTS; p++) begin
+      xb[p].policy = POLICY_ONCE;
+      xb[p].only_subport = -1;
+      for (int s = 0; s < 4; s++) xb[p].hold_vls[s] = 0;
+      xb[p].read_new_first = 0;
+      xb[p].desc_mode = READY_ALWAYS;
+    end
+    wait_tx_idle(6000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (tx[p].up) tx[p].fc_round(0);
+    end
+    wait_tx_idle(1000);
+    wait_quiet(200, 6000);
+    cycles(100);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!xb[p].drained()) fail($sformatf("port %0d: packets left unread", p));
+      check_port(p);
+    end
+
+    // Top PORT_READY mirrors the ports
+    reg_read('h04, value);
+    for (int p = 0; p < PORTS; p++) begin
+      if (value[p] != port_ready[p])
+        fail($sformatf("port %0d: PORT_READY bit %0d with port_ready_p%0d at %0d", p, value[p], p,
+                       port_ready[p]));
+    end
+    $display("FIGURE forced_writes %0d", forced_total);
+  endtask
+
+  // Rows from the transmitter's framer against the reference model's
+  task automatic check_frames();
+    int i;
+    int checked;
+    $readmemh("tests/cases/frames.hex", case_mem);
+    i = 0;
+    checked = 0;
+    while (case_mem[i][127:120] != 8'hFF) begin
+      tb_packet packet;
+      block_t rows[$];
+      int width;
+      int size;
+      int end_row;
+      logic [15:0] crc;
+      packet = new;
+      width = int'(case_mem[i][119:112]);
+      packet.link = case_mem[i][104];
+      size = int'(case_mem[i][15:0]);
+      packet.data = new[size];
+      for (int b = 0; b < size; b++) packet.data[b] = case_mem[i + 1 + b / 8][8 * (b % 8) +: 8];
+      i += 1 + (size + 7) / 8;
+      crc = packet.crc(size - 2);
+      if ({packet.data[size - 1], packet.data[size - 2]} != crc)
+        fail($sformatf("frame case at %0d: CRC %04h differs from the model", i, crc));
+      rows = frame_packet(packet, width, end_row);
+      foreach (rows[r]) begin
+        if (case_mem[i][127:120] != 8'h03 || case_mem[i][65:0] != rows[r])
+          fail($sformatf("frame case at %0d: block %0d is %017h, model %017h", i, r, rows[r],
+                         case_mem[i][65:0]));
+        i++;
+      end
+      if (case_mem[i][127:120] == 8'h03) fail($sformatf("frame case at %0d: model has more rows", i));
+      while (case_mem[i][127:120] == 8'h03) i++;
+      checked++;
+    end
+    $display("[%0d] %0d framing vectors match the reference model", cycle, checked);
+  endtask
+
+  // Register script from the reference model
+  task automatic run_register_script();
+    int i;
+    int count;
+    $readmemh("tests/cases/regs.hex", case_mem);
+    i = 0;
+    count = 0;
+    while (case_mem[i][127:120] != 8'hFF) begin
+      logic [127:0] entry;
+      logic [31:0] rdata;
+      bit error;
+      entry = case_mem[i];
+      ahb_access(entry[112], int'(entry[111:96]), entry[95:64], entry[116:114], rdata, error);
+      if (error != entry[113])
+        fail($sformatf("register %s %04h: %s, model says %s", entry[112] ? "write" : "read",
+                       entry[111:96], error ? "ERROR" : "OKAY", entry[113] ? "ERROR" : "OKAY"));
+      else if (!entry[112] && !error && (rdata & entry[31:0]) != (entry[63:32] & entry[31:0]))
+        fail($sformatf("register read %04h: %08h, model %08h (mask %08h)", entry[111:96], rdata,
+                       entry[63:32], entry[31:0]));
+      i++;
+      count++;
+    end
+    $display("[%0d] %0d register accesses match the reference model", cycle, count);
+  endtask
+
+  // Directed packets of the error run
+  task automatic load_directed();
+    int i;
+    int loaded;
+    $readmemh("tests/cases/errors.hex", case_mem);
+    i = 0;
+    loaded = 0;
+    while (case_mem[i][127:120] != 8'hFF) begin
+      logic [127:0] entry;
+      int port;
+      int subport;
+      entry = case_mem[i];
+      port = int'(entry[119:116]);
+      subport = int'(entry[115:114]);
+      if (entry[127:120] == 8'h10 || entry[127:120] == 8'h11) begin
+        tb_packet packet;
+        int size;
+        packet = new;
+        size = int'(entry[15:0]);
+        packet.data = new[size];
+        for (int b = 0; b < size; b++) packet.data[b] = case_mem[i + 1 + b / 8][8 * (b % 8) +: 8];
+        if (entry[127:120] == 8'h10) begin
+          packet.vl = int'(entry[111:108]);
+          packet.charge_vl = entry[104] ? packet.vl : -1;
+          packet.flags = int'(entry[103:96]);
+          packet.outcome = int'(entry[95:88]);
+          packet.cut = int'(entry[47:32]);
+          packet.dlid = int'(entry[31:16]);
+        end else begin
+          packet.link = 1;
+        end
+        tx[port].directed[subport].push_back(packet);
+        loaded++;
+        i += 1 + (size + 7) / 8;
+      end else begin
+        if (entry[127:120] == 8'h12) begin
+          tb_packet packet;
+          packet = new;
+          packet.link = 1;
+          packet.fc_vl = int'(entry[111:108]);
+          packet.fc_op = int'(entry[103:96]);
+          packet.model_fctbs = int'(entry[11:0]);
+          tx[port].directed[subport].push_back(packet);
+          loaded++;
+        end else if (entry[127:120] == 8'h20) begin
+          if (entry[111:104] != CNT_PACKETS) expect_count[port][entry[106:104]] = int'(entry[15:0]);
+        end
+        i++;
+      end
+    end
+    $display("[%0d] %0d directed packets loaded", cycle, loaded);
+  endtask
+
+  // Arm a probe read for the first cycle after the port comes back
+  task automatic arm_probe(int port);
+    if (port_ready[port]) xb[port].probe_on_fall = 1;
+    else xb[port].probe(0, 1);
+    probe_armed[port] = 1;
+  endtask
+
+  function automatic void check_probe(int port);
+    if (!probe_armed[port]) return;
+    if (xb[port].probe_taken != xb[port].ready_rise)
+      fail($sformatf("port %0d: probe read taken at %0d, port_ready rose at %0d", port,
+                     xb[port].probe_taken, xb[port].ready_rise));
+    if (xb[port].probe_answered < 0)
+      fail($sformatf("port %0d: probe read in the first ready cycle not answered", port));
+    probe_armed[port] = 0;
+  endfunction
+
+  task automatic check_free_blocks();
+    logic [31:0] status;
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_base(p) + STATUS, status);
+      if (status[16:8] > 256) fail($sformatf("port %0d: STATUS shows %0d free blocks", p, status[16:8]));
+    end
+  endtask
+
+  // Traffic of every mode for the reset runs
+  task automatic mixed_traffic(bit port0_1x = 0);
+    int modes [PORTS] = '{0, 0, 1, 1, 2, 2, 2, 2};
+    logic [31:0] configs [PORTS] = '{32'h0042_0503, 32'h0042_0501, 32'h0042_0403, 32'h0042_0201,
+                                     32'h0014_0101, 32'h0042_0201, 32'h0014_0103, 32'h0042_0101};
+    if (port0_1x) begin
+      modes[0] = 2;
+      configs[0] = 32'h0014_0101;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, modes[p], configs[p]);
+      for (int s = 0; s < tx[p].subports; s++) begin
+        case (modes[p])
+          0: tx[p].generate_on(s, configs[p][7:0], 2, p == 1 ? 1055 : 200, -1);
+          1: tx[p].generate_on(s, configs[p][7:0], 2, 120, -1);
+          default: tx[p].generate_on(s, configs[p][7:0], 2, 40, -1);
+        endcase
+      end
+    end
+    xb[1].policy = POLICY_BUSY;
+    xb[1].hold = 3;
+    xb[2].desc_mode = READY_STALL;
+    xb[6].desc_mode = READY_STALL;
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    int worst;
+    int window;
+    watchdog = 20000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 2, 32'h0042_0101);
+      for (int s = 0; s < 4; s++) tx[p].generate_on(s, 1, 2, 2, -1);
+      xb[p].policy = POLICY_BUSY;
+      xb[p].hold = 16;
+    end
+    bring_up(8'hFF);
+    cycles(600);
+    window = 3000;
+    window_on = 1;
+    cycles(window);
+    window_on = 0;
+    worst = 1000000;
+    for (int p = 0; p < PORTS; p++) begin
+      int rate;
+      rate = int'(window_words[p] * 1000 / window);
+      $display("[%0d] port %0d read %0d words in %0d cycles, %0d cycles without a read pending",
+               cycle, p, window_words[p], window, window_starved[p]);
+      if (window_starved[p] != 0)
+        fail($sformatf("port %0d: read not always pending in the measurement window", p));
+      if (rate < worst) worst = rate;
+    end
+    $display("FIGURE read_words_per_kcycle %0d", worst);
+    end_run();
+  endtask
+
+  // Check the descriptor delay after the end block. With ready held at 1 it varies only by the
+  // write wait, which is 1 to WRITE_WAIT_LIMIT cycles.
+  function automatic int latency_spread(int port);
+    longint low;
+    longint high;
+    low = 1000000;
+    high = 0;
+    foreach (xb[port].latencies[i]) begin
+      if (xb[port].latencies[i] < low) low = xb[port].latencies[i];
+      if (xb[port].latencies[i] > high) high = xb[port].latencies[i];
+    end
+    $display("[%0d] port %0d descriptor latency %0d to %0d cycles after the end block over %0d packets",
+             cycle, port, low, high, xb[port].latencies.size());
+    if (xb[port].latencies.size() == 0) begin
+      fail($sformatf("port %0d: no descriptor latency measured", port));
+      return 0;
+    end
+    if (high - low > WRITE_WAIT_LIMIT - 1)
+      fail($sformatf("port %0d: a descriptor came %0d cycles later than the quickest, the write bound allows %0d",
+                     port, high - low, WRITE_WAIT_LIMIT - 1));
+    return int'(high - low);
+  endfunction
+
+  task automatic run_saturation();
+    longint start_words [PORTS];
+    int worst;
+    int spread;
+    int window;
+    watchdog = 20000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 0, 32'h0042_0507);
+      tx[p].saturate = 1;
+      tx[p].generate_on(0, 7, 2, 1055, -1);
+      xb[p].policy = POLICY_BUSY;
+      xb[p].hold = 2;
+    end
+    bring_up(8'hFF);
+    cycles(500);
+    window = 4000;
+    for (int p = 0; p < PORTS; p++) start_words[p] = xb[p].desc_words;
+    cycles(window);
+    worst = 1000000;
+    for (int p = 0; p < PORTS; p++) begin
+      int rate;
+      rate = int'((xb[p].desc_words - start_words[p]) * 1000 / window);
+      $display("[%0d] port %0d wrote %0d words a kcycle", cycle, p, rate);
+      if (rate < worst) worst = rate;
+    end
+    $display("FIGURE write_words_per_kcycle %0d", worst);
+    end_run();
+
+    // Every word is written within the write-queue bound of the quickest packet
+    spread = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      int port_spread;
+      port_spread = latency_spread(p);
+      if (port_spread > spread) spread = port_spread;
+    end
+    $display("FIGURE descriptor_latency_spread %0d", spread);
+  endtask
+
+  task automatic run_max_packets();
+    tb_packet bad;
+    longint start_words [PORTS];
+    longint start_cycle;
+    int worst;
+    longint waits;
+    watchdog = 15000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 0, VL_CFG_RESET);
+      tx[p].generate_on(0, 1, 1055, 1055, -1);
+    end
+    bring_up(8'hFF);
+    cycles(300);
+
+    // A 4 KB packet with a bad VCRC in the middle of the flow on port 3
+    bad = data_packet(0, 16'h3F00, 1055, 77);
+    bad.data[2000] ^= 8'h40;
+    bad.charge_vl = 0;
+    bad.outcome = DROP_VCRC;
+    tx[3].directed[0].push_back(bad);
+    expect_count[3][CNT_VCRC]++;
+
+    start_cycle = cycle;
+    for (int p = 0; p < PORTS; p++) start_words[p] = xb[p].desc_words;
+    for (int p = 0; p < PORTS; p++) tx[p].credit_wait[0] = 0;
+    cycles(2400);
+    worst = 1000000;
+    waits = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      int rate;
+      rate = int'((xb[p].desc_words - start_words[p]) * 1000 / (cycle - start_cycle));
+      if (rate < worst) worst = rate;
+      waits += tx[p].credit_wait[0];
+    end
+    $display("FIGURE max_packet_write_words_per_kcycle %0d", worst);
+    $display("FIGURE max_packet_credit_wait_cycles %0d", waits / PORTS);
+    end_run();
+  endtask
+
+  task automatic run_skew();
+    int skews [PORTS][4] = '{'{0, 1, 2, 0}, '{2, 2, 0, 1}, '{2, 0, 2, 0}, '{0, 3, 0, 0},
+                             '{0, 2, 1, 0}, '{2, 0, 0, 2}, '{2, 1, 0, 2}, '{2, 2, 0, 0}};
+    watchdog = 20000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < 4; l++) tx[p].skew[l] = skews[p][l];
+      if (p < 4) begin
+        setup_port(p, 0, 32'h0042_0503);
+        if (p != 3) tx[p].generate_on(0, 3, 2, p == 0 ? 1055 : 300, 60);
+      end else begin
+        setup_port(p, 1, 32'h0042_0403);
+        tx[p].generate_on(0, 3, 2, 200, 50);
+        tx[p].generate_on(1, 3, 2, 200, 50);
+      end
+      xb[p].desc_mode = p % 2 ? READY_STALL : READY_ALWAYS;
+    end
+
+    // Port 3 is one block beyond the tolerated skew and sends link packets only
+    tx[3].no_lock = 1;
+    counter_free[3][CNT_FRAMING] = 1;
+    bring_up(8'hF7);
+
+    // Carry the packets across several alignment markers
+    wait_tx_idle(15000);
+    $display("[%0d] skew traffic sent", cycle);
+    end_run();
+  endtask
+
+  task automatic run_drain();
+    int worst;
+    int forced_before [4];
+    logic [31:0] value;
+    watchdog = 20000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      if (p < 4) begin
+        setup_port(p, 2, 32'h0014_0101);
+        for (int s = 0; s < 4; s++) tx[p].generate_on(s, 1, 2, 2, -1);
+        xb[p].policy = POLICY_BUSY;
+        xb[p].hold = 4;
+        xb[p].only_subport = 0;
+        xb[p].check_banks = 1;
+      end else begin
+        setup_port(p, 2, 32'h0042_0201);
+        for (int s = 0; s < 4; s++) tx[p].generate_on(s, 1, 9, 9, -1);
+      end
+    end
+    bring_up(8'hFF);
+    worst = 1000000;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int p = 0; p < 4; p++) begin
+        xb[p].only_subport = phase;
+        window_words[p] = 0;
+        window_starved[p] = 0;
+      end
+      cycles(150);
+
+      // Count forced writes from the first phase's steady state on
+      if (phase == 0) begin
+        for (int p = 0; p < 4; p++) begin
+          reg_read(port_base(p) + COUNTERS + 4 * CNT_FORCED_WRITE, value);
+          forced_before[p] = int'(value[15:0]);
+        end
+      end
+      window_on = 1;
+      cycles(600);
+      window_on = 0;
+      for (int p = 0; p < 4; p++) begin
+        int rate;
+        rate = int'(window_words[p] * 1000 / 600);
+        $display("[%0d] port %0d draining subport %0d: %0d words a kcycle, %0d cycles idle", cycle, p,
+                 phase, rate, window_starved[p]);
+        if (window_starved[p] != 0)
+          fail($sformatf("port %0d: read not always pending while draining subport %0d", p, phase));
+        if (rate < worst) worst = rate;
+      end
+    end
+    $display("FIGURE drain_read_words_per_kcycle %0d", worst);
+
+    // Successive one-word packets of one subport sit in successive banks, so no write is forced
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_base(p) + COUNTERS + 4 * CNT_FORCED_WRITE, value);
+      $display("[%0d] port %0d: %0d forced writes while draining one subport at a time", cycle, p,
+               int'(value[15:0]) - forced_before[p]);
+      if (int'(value[15:0]) != forced_before[p])
+        fail($sformatf("port %0d: %0d forced writes in a one-subport drain of one-word packets", p,
+                       int'(value[15:0]) - forced_before[p]));
+    end
+    end_run();
+    for (int p = 4; p < PORTS; p++) begin
+      if (tx[p].words_started != xb[p].desc_words)
+        fail($sformatf("port %0d: %0d words sent, %0d stored", p, tx[p].words_started, xb[p].desc_words));
+    end
+  endtask
+
+  // Blocks held by each pair from the stored packets
+  function automatic int held_blocks(int port, int subport, int vl);
+    int total;
+    total = 0;
+    foreach (xb[port].stored[i]) begin
+      if ((subport < 0 || xb[port].stored[i].subport == subport)
+          && (vl < 0 || xb[port].stored[i].vl == vl))
+        total += xb[port].stored[i].blocks();
+    end
+    return total;
+  endfunction
+
+  // Blocks of packets whose release read has not yet returned its last word
+  function automatic int releasing_blocks(int port);
+    int total;
+    total = 0;
+    foreach (xb[port].outstanding[i]) begin
+      if (xb[port].outstanding[i].releases && xb[port].outstanding[i].packet != null)
+        total += xb[port].outstanding[i].packet.blocks();
+    end
+    return total;
+  endfunction
+
+  task automatic run_pool();
+    int totals [PORTS];
+    int vl15_stored [4];
+    int avail_expect [int];
+    int overrun_kept;
+    int overrun_left;
+    int overrun_count;
+    int i;
+    watchdog = 30000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) totals[p] = -1;
+    overrun_kept = -1;
+    overrun_left = -1;
+    $readmemh("tests/cases/pool.hex", case_mem);
+    i = 0;
+    while (case_mem[i][127:120] != 8'hFF) begin
+      logic [127:0] entry;
+      int port;
+      entry = case_mem[i];
+      port = int'(entry[119:116]);
+      case (entry[127:120])
+        8'h40: begin
+          int mode;
+          mode = int'(entry[115:114]);
+          setup_port(port, mode, {8'h0, entry[95:88], 5'h0, entry[98:96], entry[111:104]});
+          xb[port].policy = POLICY_NONE;
+          if (entry[87:80] == 3) begin
+            tx[port].generate_on(0, 1, int'(entry[15:0]) / 4, int'(entry[15:0]) / 4, -1);
+          end else if (entry[87:80] != 5) begin
+            for (int s = 0; s < tx[port].subports; s++)
+              tx[port].generate_on(s, int'(entry[111:104]), 2, 2, -1);
+          end
+        end
+        8'h42: totals[port] = int'(entry[15:0]);
+        8'h43: avail_expect[int'(entry[47:32])] = int'(entry[15:0]);
+        8'h44: vl15_stored[entry[115:114]] = int'(entry[15:0]);
+        8'h45: begin
+          overrun_kept = int'(entry[15:0]);
+          overrun_left = int'(entry[43:32]);
+        end
+        default: ;
+      endcase
+      i++;
+    end
+
+    // Port 3 keeps three maximum packets of its only active VL
+    xb[3].policy = POLICY_BUSY;
+    xb[3].hold = 3;
+
+    // Port 5: subport 0 VL 0 overruns its credits and is not read, the other pairs keep theirs
+    if (overrun_kept < 0) fail("pool cases hold no overrun record");
+    tx[5].ignore_vls[0] = 1;
+    maybe_counter[5] = CNT_MALFORMED;
+    xb[5].policy = POLICY_ONCE;
+    xb[5].hold_vls[0] = 1;
+
+    // Ports 6 and 7 carry ordinary traffic
+    for (int p = 6; p < PORTS; p++) begin
+      setup_port(p, 1, 32'h0042_0403);
+      tx[p].generate_on(0, 3, 2, 200, -1);
+      tx[p].generate_on(1, 3, 2, 200, -1);
+    end
+    bring_up(8'hFF);
+    cycles(200);
+    tx[5].generate_on(0, 3, 2, 2, -1);
+    tx[5].generate_on(1, 3, 2, 95, -1);
+
+    // Fill: every pair takes what the pool gives it
+    cycles(2500);
+    for (int p = 0; p < 6; p++) begin
+      if (p != 3) tx[p].stop_generators();
+    end
+    cycles(400);
+    for (int p = 0; p < 6; p++) begin
+      if (p == 3 || totals[p] < 0) continue;
+      if (held_blocks(p, -1, -1) != totals[p])
+        fail($sformatf("port %0d: %0d blocks held after the fill, model %0d", p, held_blocks(p, -1, -1),
+                       totals[p]));
+      for (int s = 0; s < tx[p].subports; s++) begin
+        for (int v = 0; v < 8; v++) begin
+          if (tx[p].enabled(s, v) && tx[p].avail(s, v) != 0)
+            fail($sformatf("port %0d: %0d credits left on subport %0d VL %0d after the fill", p,
+                           tx[p].avail(s, v), s, v));
+          if (p == 0 && tx[p].enabled(s, v) && held_blocks(p, s, v) != tx[p].reserve() + tx[p].pool_cap)
+            fail($sformatf("port 0: VL %0d holds %0d blocks, reserve plus cap is %0d", v,
+                           held_blocks(p, s, v), tx[p].reserve() + tx[p].pool_cap));
+        end
+      end
+      $display("[%0d] port %0d holds %0d blocks after the fill", cycle, p, held_blocks(p, -1, -1));
+    end
+
+    // An overrunning pair keeps only what its credits covered, and still counts what it sent
+    overrun_count = 0;
+    foreach (xb[5].stored[k]) begin
+      if (xb[5].stored[k].subport == 0 && xb[5].stored[k].vl == 0) overrun_count++;
+    end
+    $display("[%0d] port 5 stored %0d of %0d overrunning packets, %0d credits left", cycle,
+             overrun_count, xb[5].maybe_sent, tx[5].avail(0, 0));
+    if (overrun_count != overrun_kept)
+      fail($sformatf("port 5: %0d overrunning one-block packets stored, model %0d", overrun_count,
+                     overrun_kept));
+    if (tx[5].avail(0, 0) != overrun_left)
+      fail($sformatf("port 5: %0d credits on subport 0 VL 0 after the overrun, model %0d",
+                     tx[5].avail(0, 0), overrun_left));
+    if (xb[5].maybe_sent < 2 * overrun_kept)
+      fail($sformatf("port 5: only %0d overrunning packets sent", xb[5].maybe_sent));
+
+    // Credited packets of the other pairs all find blocks
+    foreach (xb[5].expected[key]) begin
+      if (xb[5].expected[key].outcome == STORED && xb[5].expected[key].t_end >= 0
+          && cycle - xb[5].expected[key].t_end > 200)
+        fail($sformatf("port 5: credited packet DLID %04h of subport %0d VL %0d not stored beside the overrun",
+                       xb[5].expected[key].dlid, xb[5].expected[key].subport, xb[5].expected[key].vl));
+    end
+
+    // Port 4: VL15 finds its reserve only
+    maybe_counter[4] = CNT_VL15_DROP;
+    tx[4].outcome_default = MAYBE;
+    for (int s = 0; s < tx[4].subports; s++) tx[4].generate_on(s, 9'h100, 18, 18, 6);
+
+    // Port 2: a maximum packet waits on every VL
+    tx[2].outcome_default = STORED;
+    tx[2].generate_on(0, 8'hFF, 287, 287, 8);
+
+    // Port 3: with three maximum packets (51 blocks) held, the active VL gets a maximum
+    // packet's credits. A block stays in use until its release read is served, so count
+    // blocks under a release read as held and wait for the 51-block state.
+    tx[3].stop_generators();
+    begin
+      bit reached;
+      int last_held;
+      reached = 0;
+      last_held = -1;
+      for (int wait_cycles = 0; wait_cycles < 4000 && !reached; wait_cycles++) begin
+        last_held = held_blocks(3, 0, 0) + releasing_blocks(3);
+        if (releasing_blocks(3) == 0 && last_held == 51 && avail_expect.exists(last_held)
+            && tx[3].avail(0, 0) >= avail_expect[last_held])
+          reached = 1;
+        else
+          cycles(1);
+      end
+      if (!reached)
+        fail($sformatf("port 3: %0d credits with %0d blocks held, model %0d", tx[3].avail(0, 0),
+                       last_held, avail_expect.exists(last_held) ? avail_expect[last_held] : -1));
+      else
+        $display("[%0d] port 3 holds %0d blocks and has %0d credits", cycle, last_held,
+                 tx[3].avail(0, 0));
+    end
+    xb[3].policy = POLICY_NONE;
+    tx[3].generate_on(0, 1, 543, 543, 1);
+    cycles(500);
+    if (!avail_expect.exists(held_blocks(3, 0, 0)) || tx[3].avail(0, 0) != avail_expect[held_blocks(3, 0, 0)])
+      fail($sformatf("port 3: %0d credits with %0d blocks held past the cap", tx[3].avail(0, 0),
+                     held_blocks(3, 0, 0)));
+
+    // VL15 outcome on port 4
+    for (int s = 0; s < 4; s++) begin
+      int count;
+      count = 0;
+      foreach (xb[4].stored[k]) begin
+        if (xb[4].stored[k].vl == 15 && xb[4].stored[k].subport == s) count++;
+      end
+      if (count != vl15_stored[s])
+        fail($sformatf("port 4: subport %0d stored %0d VL15 packets, model %0d", s, count,
+                       vl15_stored[s]));
+    end
+
+    // Release slowly until every waiting maximum packet is in
+    for (int k = 0; k < 600; k++) begin
+      int count;
+      cycles(6);
+      if (xb[2].stored.size() != 0 && xb[2].stored[0].size() == 10)
+        xb[2].directed.push_back(xb[2].read_of(xb[2].stored[0], 1));
+      count = 0;
+      foreach (xb[2].stored[j]) begin
+        if (xb[2].stored[j].size() == 1150) count++;
+      end
+      if (count == 8) break;
+    end
+    for (int v = 0; v < 8; v++) begin
+      if (tx[2].queue[0][v].size() != 0)
+        fail($sformatf("port 2: the maximum packet of VL %0d still waits for credits", v));
+    end
+    tx[4].outcome_default = STORED;
+    end_run();
+  endtask
+
+  task automatic run_errors();
+    tx[7].frozen = 1;
+    xb[7].frozen = 1;
+    watchdog = 30000;
+    power_on();
+    run_register_script();
+    setup_port(0, 0, 32'h0042_0503);
+    setup_port(1, 2, 32'h001E_0203);
+    setup_port(2, 1, VL_CFG_RESET);
+    load_directed();
+    for (int s = 0; s < 4; s++) begin
+      if (s != 2) tx[1].generate_on(s, 1, 2, 2, 150);
+    end
+    tx[2].generate_on(0, 1, 9, 9, 150);
+    bring_up(8'h07);
+    wait_tx_idle(8000);
+    end_run();
+  endtask
+
+  task automatic run_descriptors();
+    tb_packet first;
+    int bank;
+    int hits;
+    int forced_before;
+    logic [31:0] value;
+    longint burst_start;
+    longint burst_end;
+    watchdog = 25000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 7) setup_port(p, 1, 32'h0042_0403);
+      else setup_port(p, 0, 32'h0042_0101);
+    end
+    for (int p = 0; p < 4; p++) begin
+      tx[p].generate_on(0, 1, 2, 9, -1);
+      xb[p].desc_mode = READY_STALL;
+    end
+    tx[7].generate_on(0, 3, 2, 100, -1);
+    tx[7].generate_on(1, 3, 2, 100, -1);
+    xb[7].desc_mode = READY_STALL;
+    tx[4].generate_on(0, 1, 2, 95, -1);
+    tx[5].saturate = 1;
+    xb[6].policy = POLICY_NONE;
+    bring_up(8'hFF);
+    cycles(200);
+
+    // Port 4: a long stall overflows the descriptor queue, with chains of up to three blocks
+    maybe_counter[4] = CNT_DESC_DROP;
+    tx[4].outcome_default = MAYBE;
+    foreach (tx[4].queue[0][0][k]) tx[4].queue[0][0][k].outcome = MAYBE;
+    xb[4].desc_mode = READY_HOLD;
+    cycles(600);
+    xb[4].desc_mode = READY_ALWAYS;
+    cycles(100);
+    tx[4].outcome_default = STORED;
+    if (xb[4].maybe_sent == xb[4].maybe_delivered) fail("port 4: the descriptor queue never overflowed");
+
+    // Port 6: reads of an idle port come back after six cycles
+    tx[6].generate_on(0, 1, 2, 2, 1);
+    cycles(100);
+    tx[6].generate_on(0, 1, 40, 40, 1);
+    cycles(200);
+    if (xb[6].stored.size() == 2) begin
+      tb_packet pair [2];
+      tb_read request;
+      pair[0] = xb[6].stored[0];
+      pair[1] = xb[6].stored[1];
+      for (int k = 0; k < 2; k++) begin
+        request = xb[6].read_of(pair[k], 0);
+        request.timed = 1;
+        xb[6].directed.push_back(request);
+        cycles(40);
+      end
+
+      // A partial read of the longer packet
+      request = xb[6].read_of(pair[1].words() > 3 ? pair[1] : pair[0], 0);
+      request.words = 3;
+      xb[6].directed.push_back(request);
+      cycles(40);
+    end else begin
+      fail("port 6: latency packets not stored");
+    end
+    xb[6].policy = POLICY_ONCE;
+
+    // Port 5: a one-word packet read 20 times from one bank while two-word packets arrive, each
+    // read as soon as its descriptor comes
+    xb[5].policy = POLICY_NONE;
+    tx[5].generate_on(0, 1, 2, 2, 1);
+    cycles(100);
+    if (xb[5].stored.size() == 1) begin
+      first = xb[5].stored[0];
+      bank = first.desc_block % 4;
+      xb[5].read_new_first = 1;
+      xb[5].keep_history = 1;
+      tx[5].generate_on(0, 1, 9, 15, 16);
+      cycles(8);
+      burst_start = cycle;
+      for (int k = 0; k < 20; k++) xb[5].directed.push_back(xb[5].read_of(first, 0));
+      for (int k = 0; k < 200 && first.reads < 20; k++) cycles(1);
+      burst_end = cycle;
+      cycles(100);
+      hits = 0;
+      foreach (xb[5].history[k]) begin
+        if (xb[5].history[k].desc_block % 4 == bank && xb[5].history[k].t_end >= burst_start - 20
+            && xb[5].history[k].t_end <= burst_end)
+          hits++;
+      end
+      $display("[%0d] port 5 read its first packet %0d times from bank %0d, %0d packets waited for it",
+               cycle, first.reads, bank, hits);
+      if (first.reads != 20 || hits == 0) fail("port 5: the early-descriptor case was not exercised");
+
+      // Read the same bank in every cycle for longer than the write age limit, with one-word
+      // packets arriving and left unread, so a write for that bank has to be forced
+      xb[5].read_new_first = 0;
+      reg_read(port_base(5) + COUNTERS + 4 * CNT_FORCED_WRITE, value);
+      forced_before = int'(value[15:0]);
+      for (int k = 0; k < 48; k++) xb[5].directed.push_back(xb[5].read_of(first, k == 47));
+      cycles(4);
+      tx[5].generate_on(0, 1, 2, 2, 8);
+      for (int k = 0; k < 300 && first.reads < 68; k++) cycles(1);
+      cycles(100);
+      reg_read(port_base(5) + COUNTERS + 4 * CNT_FORCED_WRITE, value);
+      $display("[%0d] port 5 read bank %0d %0d times in a row: %0d forced writes", cycle, bank,
+               first.reads - 20, int'(value[15:0]) - forced_before);
+      if (first.reads != 68) fail("port 5: the long read of one bank did not finish");
+      if (int'(value[15:0]) == forced_before)
+        fail("port 5: no forced write while one bank was read for 48 cycles with writes waiting");
+    end else begin
+      fail("port 5: first packet not stored");
+    end
+    xb[5].read_new_first = 0;
+    xb[5].policy = POLICY_ONCE;
+    cycles(300);
+    end_run();
+    $display("FIGURE early_descriptor_latency_spread %0d", latency_spread(5));
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    bit error;
+    bit first_error;
+    watchdog = 30000;
+    power_on();
+    mixed_traffic();
+    bring_up(8'hFF);
+    reg_write(SCRATCH, 32'h5A5A_1234);
+    cycles(1500);
+
+    // Core reset in mid-traffic, partner FCTBS moved, port 5 late with its link packets
+    for (int p = 0; p < PORTS; p++) begin
+      tx[p].fctbs_after_reset = p < 4 ? 1000 : 3900;
+      arm_probe(p);
+    end
+    tx[5].fc_hold = 1;
+    ahb_strict = 0;
+    $display("[%0d] core reset", cycle);
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 0;
+    cycles(8);
+    reg_read(SCRATCH, value, 1);
+    cycles(24);
+
+    // Release with an access in the first fabric cycle after it
+    ahb_access(1, SCRATCH, 32'h1111_2222, 3'd2, value, error, 1);
+    first_error = error;
+    $display("[%0d] first write after the core reset ended %0s", cycle, error ? "ERROR" : "OKAY");
+
+    // Place the next address phase on the 24th fabric edge after the release
+    while (fabric_cycle < core_release_fabric + AHB_CORE_READY_CYCLES - 2) @(negedge clk_fabric);
+    ahb_strict = 1;
+    ahb_access(0, SCRATCH, 0, 3'd2, value, error);
+    $display("[%0d] SCRATCH read %0d fabric cycles after rst_core_n rose ended %0s after %0d wait states",
+             cycle, ahb_address_fabric - core_release_fabric, error ? "ERROR" : "OKAY", ahb_waits);
+    if (error)
+      fail($sformatf("AHB ERROR for an access %0d fabric cycles after rst_core_n rose",
+                     ahb_address_fabric - core_release_fabric));
+    else if (value != (first_error ? 32'h0 : 32'h1111_2222))
+      fail($sformatf("SCRATCH reads %08h after the core reset, first write ended %0s", value,
+                     first_error ? "ERROR" : "OKAY"));
+    reg_write(SCRATCH, 32'h3333_4444);
+    reg_read(SCRATCH, value);
+    if (value != 32'h3333_4444) fail($sformatf("SCRATCH reads %08h after the core reset", value));
+    core_domain_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_base(p) + CTRL, value);
+      if (value != 32'h1) fail($sformatf("port %0d: CTRL %08h after core reset", p, value));
+      reg_read(port_base(p) + VL_CFG, value);
+      if (value != VL_CFG_RESET) fail($sformatf("port %0d: VL_CFG %08h after core reset", p, value));
+      reg_read(port_base(p) + COUNTERS + 4 * CNT_PACKETS, value);
+      if (value != 0) fail($sformatf("port %0d: CNT_PACKETS %0d after core reset", p, value));
+      if (port_ready[p]) fail($sformatf("port %0d: port_ready rose without a CTRL write", p));
+    end
+
+    // Back up, port 5 without link packets for a while
+    mixed_traffic();
+    cycles(40);
+    for (int p = 0; p < PORTS; p++) check_probe(p);
+    bring_up(8'hDF);
+    cycles(1200);
+    if (tx[5].cred_stream) fail("port 5: credit limits before its first link packet");
+    tx[5].fc_hold = 0;
+    tx[5].fc_round_due = cycle;
+    bring_up(8'h20);
+    for (int k = 0; k < 3; k++) begin
+      check_free_blocks();
+      cycles(400);
+    end
+    end_run();
+  endtask
+
+  task automatic run_reset_fabric();
+    logic [31:0] value;
+    bit error;
+    watchdog = 25000;
+    power_on();
+    mixed_traffic();
+    bring_up(8'hFF);
+    reg_write(SCRATCH, 32'hCAFE_0001);
+    cycles(800);
+
+    // Fabric reset while a read waits for the core side
+    $display("[%0d] fabric reset during a read", cycle);
+    ahb_strict = 0;
+    ahb_start(0, port_base(0) + COUNTERS + 4 * CNT_PACKETS, 0);
+    repeat (2) @(negedge clk_fabric);
+    ahb_hresetn = 0;
+    repeat (6) begin
+      @(posedge clk_fabric);
+      for (int p = 0; p < PORTS; p++) begin
+        if (!port_ready[p]) fail($sformatf("port %0d: port_ready fell in a fabric reset", p));
+      end
+    end
+    ahb_access(1, SCRATCH, 32'hBEEF_0002, 3'd2, value, error, 2);
+    if (error) fail("first write after the fabric reset ended ERROR");
+    reg_read(SCRATCH, value);
+    if (value != 32'hBEEF_0002) fail($sformatf("SCRATCH reads %08h after the fabric reset", value));
+    cycles(600);
+
+    // Fabric reset while a write waits for the core side
+    $display("[%0d] fabric reset during a write", cycle);
+    ahb_start(1, SCRATCH, 32'h7777_0003);
+    @(negedge clk_fabric);
+    ahb_hresetn = 0;
+    repeat (4) @(posedge clk_fabric);
+    ahb_access(0, SCRATCH, 0, 3'd2, value, error, 2);
+    if (error) fail("first read after the fabric reset ended ERROR");
+    if (value != 32'hBEEF_0002 && value != 32'h7777_0003)
+      fail($sformatf("SCRATCH reads %08h after a fabric reset during a write", value));
+    reg_write(SCRATCH, 32'h8888_0004);
+    reg_read(SCRATCH, value);
+    if (value != 32'h8888_0004) fail($sformatf("SCRATCH reads %08h", value));
+    reg_read(port_base(0) + CTRL, value);
+    if (value != 32'h0) fail($sformatf("port 0: CTRL %08h after fabric resets", value));
+    ahb_strict = 1;
+    cycles(800);
+    end_run();
+  endtask
+
+  task automatic run_reset_port();
+    logic [31:0] value;
+    watchdog = 25000;
+    power_on();
+    mixed_traffic(1);
+    xb[0].policy = POLICY_NONE;
+    bring_up(8'hFF);
+    cycles(600);
+
+    // A mode write outside port reset is refused
+    reg_write(port_base(0) + CTRL, 32'h0, 1);
+    reg_write(port_base(0) + VL_CFG, 32'h0042_0501, 1);
+    reg_read(port_base(0) + CTRL, value);
+    if (value != 32'h4) fail($sformatf("port 0: CTRL %08h after a refused mode change", value));
+    if (!port_ready[0]) fail("port 0: port_ready fell on a refused mode change");
+
+    // Port 3 alone in port reset, mid-traffic
+    $display("[%0d] port 3 reset", cycle);
+    counts_exact[3] = 0;
+    arm_probe(3);
+    reg_write(port_base(3) + CTRL, 32'h3);
+    if (port_ready[3]) fail("port 3: port_ready still 1 when the PORT_RESET write ends");
+    cycles(60);
+    reg_write(port_base(3) + CTRL, 32'h2);
+    if (!port_ready[3]) fail("port 3: port_ready still 0 when the write clearing PORT_RESET ends");
+    reg_read(port_base(3) + STATUS, value);
+    if (value[16:8] != 256 || !value[0]) fail($sformatf("port 3: STATUS %08h after port reset", value));
+    cycles(20);
+    check_probe(3);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 3 && !port_ready[p]) fail($sformatf("port %0d: port_ready fell with port 3's reset", p));
+    end
+    cycles(600);
+
+    // Port 0 from 1x to 4x inside its port reset, with packets waiting and half received
+    $display("[%0d] port 0 mode change", cycle);
+    counts_exact[0] = 0;
+    arm_probe(0);
+    reg_write(port_base(0) + CTRL, 32'h5);
+    tx[0].stopped = 1;
+    tx[0].stop_generators();
+    reg_write(port_base(0) + CTRL, 32'h1);
+    reg_write(port_base(0) + VL_CFG, 32'h0042_0503);
+    tx[0].configure(0, 32'h0042_0503);
+    reg_write(port_base(0) + CTRL, 32'h0);
+    reg_read(port_base(0) + STATUS, value);
+    if (value[16:8] != 256 || !value[0]) fail($sformatf("port 0: STATUS %08h after the mode change", value));
+    cycles(20);
+    check_probe(0);
+    bring_up(8'h01);
+    cycles(50);
+    for (int v = 0; v < 2; v++) begin
+      if (tx[0].avail(0, v) != 66)
+        fail($sformatf("port 0: %0d credits on VL %0d after the mode change", tx[0].avail(0, v), v));
+    end
+    tx[0].stopped = 0;
+    tx[0].generate_on(0, 3, 2, 1055, -1);
+    xb[0].policy = POLICY_ONCE;
+    for (int k = 0; k < 3; k++) begin
+      check_free_blocks();
+      cycles(400);
+    end
+    end_run();
+  endtask
+
+  task automatic run_scan();
+    watchdog = 15000;
+    power_on();
+    setup_port(0, 0, VL_CFG_RESET);
+    setup_port(4, 0, 32'h0042_0101);
+    tx[0].generate_on(0, 1, 2, 300, -1);
+    tx[4].generate_on(0, 1, 2, 20, -1);
+    bring_up(8'h11);
+    cycles(400);
+
+    // Shift, then capture, with the port models muted
+    for (int p = 0; p < PORTS; p++) begin
+      tx[p].frozen = 1;
+      xb[p].frozen = 1;
+    end
+    scan_watch = 1;
+    @(negedge clk_core);
+    test_mode = 1;
+    scan_en = 1;
+    cycles(62);
+    if (scan_pulses < 11) fail($sformatf("%0d scan_phase pulses in 62 shift cycles", scan_pulses));
+    while (!scan_phase) @(posedge clk_core);
+    cycles(3);
+    @(negedge clk_core);
+    scan_en = 0;
+    cycles(20);
+    @(negedge clk_core);
+    test_mode = 0;
+    cycles(20);
+    $display("[%0d] %0d scan_phase pulses seen", cycle, scan_pulses);
+    scan_watch = 0;
+
+    // Back to function through a core reset
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 0;
+    cycles(12);
+    #0.3;
+    rst_core_n = 1;
+    repeat (10) @(posedge clk_fabric);
+    wait_core_visible();
+    core_domain_reset();
+    for (int p = 0; p < PORTS; p++) begin
+      tx[p].link_down();
+      xb[p].drop_all();
+      tx[p].frozen = 0;
+      xb[p].frozen = 0;
+    end
+    setup_port(0, 0, VL_CFG_RESET);
+    setup_port(4, 0, 32'h0042_0101);
+    tx[0].generate_on(0, 1, 2, 300, -1);
+    tx[4].generate_on(0, 1, 2, 20, -1);
+    bring_up(8'h11);
+    cycles(800);
+    end_run();
+  endtask
+
+  // Test selection
+  initial begin
+    crc_setup();
+    cycle = 0;
+    errors = 0;
+    forced_total = 0;
+    reset_edges = 0;
+    window_on = 0;
+    scan_watch = 0;
+    scan_pulses = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      xb[p] = new(p);
+      tx[p] = new(p, xb[p]);
+      maybe_counter[p] = -1;
+      counts_exact[p] = 1;
+      counter_free[p] = '0;
+      probe_armed[p] = 0;
+      invariant_failed[p] = 0;
+      ready_late[p] = 0;
+      for (int i = 0; i < 8; i++) expect_count[p][i] = 0;
+      rdreq_want[p] = 0;
+      desc_ready[p] = 0;
+      lane_valid[p] = '0;
+      lane_data[p] = '0;
+      lane_sync[p] = '0;
+      rdreq_block[p] = '0;
+      rdreq_words[p] = '0;
+      rdreq_release[p] = 0;
+      rdreq_subport[p] = '0;
+      rdreq_vl[p] = '0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("[0] test %s", test_name);
+    check_frames();
+    case (test_name)
+      "workload": run_workload();
+      "saturation": run_saturation();
+      "max_packets": run_max_packets();
+      "skew": run_skew();
+      "drain": run_drain();
+      "pool": run_pool();
+      "errors": run_errors();
+      "descriptors": run_descriptors();
+      "reset_core": run_reset_core();
+      "reset_fabric": run_reset_fabric();
+      "reset_port": run_reset_port();
+      "scan": run_scan();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
