@@ -16,6 +16,24 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# Partition budgets: the north pins meet a register of the cluster's retiming
+# groups, the lane and credit pins take the cluster budget plus 60 ps for the
+# cluster's port buffer and its wire to the partition pin
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["lane_*"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["cred_*"]
+output_ns = [0.0, 0.510]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/igr_port.func.sdc"]

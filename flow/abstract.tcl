@@ -1,0 +1,35 @@
+# Abstract view of the placed partition
+
+source flow/load.tcl
+read_db $build/5_place.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# Wiring is not done yet, so claim every layer up to M5 whole, and M6 outside
+# the bands kept free for the cluster's routes, whose own blockages give way
+# to the claims between them
+foreach name {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [[$db getTech] findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+set m6 [[$db getTech] findLayer M6]
+set edges [list [$die yMin]]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m6} {
+    lappend edges [$box yMin] [$box yMax]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+lappend edges [$die yMax]
+set edges [lsort -integer $edges]
+foreach {y0 y1} $edges {
+  if {$y1 > $y0} {
+    odb::dbObstruction_create $block $m6 [$die xMin] $y0 [$die xMax] $y1
+  }
+}
+
+file mkdir $build/views
+write_abstract_lef $build/views/$design.lef
+puts "abstract: wrote $build/views/$design.lef"

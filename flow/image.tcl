@@ -1,0 +1,12 @@
+# Layout picture
+
+set design $::env(DESIGN)
+set build build/$design
+source flow/kit.tcl
+source flow/$design.cfg.tcl
+read_db $build/5_place.odb
+
+# Cells, macros and pins, without the supply grid and the M6 bands
+save_image -resolution $image_resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Blockages/Routing false} $build/layout.png
+puts "image: wrote $build/layout.png"

@@ -1,0 +1,94 @@
+# Placement
+
+source flow/load.tcl
+read_db $build/4_scan.odb
+read_sdc flow/sdc/$design.flow.sdc
+source $kit_dir/setRC.tcl
+set_dont_use $dont_use
+
+# Stop on endpoints that the constraints leave untimed
+check_setup -verbose > $build/reports/place_check_setup.rpt
+if {$place_check_setup && [file size $build/reports/place_check_setup.rpt] > 0} {
+  error "place: check_setup found untimed parts, see $build/reports/place_check_setup.rpt"
+}
+
+# Record the starting utilization, before port buffers and repair
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set start [open $build/reports/place_start.json w]
+puts $start [format {{"cell_area_um2": %.3f, "macro_area_um2": %.3f, "core_area_um2": %.3f}} $cell_area $macro_area $core_area]
+close $start
+puts [format "place: starting utilization %.1f%%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+
+# Routing layers for the congestion estimate
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Leave short nets that join a port straight to a partition pin as plain
+# wires: the partition buffers its own pins
+set feedthrough_length [expr {20.0 * $dbu}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![[[lindex $iterms 0] getInst] isBlock]} continue
+  set pin [$bterm getBBox]
+  set load [[lindex $iterms 0] getBBox]
+  set length [expr {abs([$pin xCenter] - [$load xCenter]) + abs([$pin yCenter] - [$load yCenter])}]
+  if {$length < $feedthrough_length} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
+# Buffer the ports, so the pins see one small load or driver
+buffer_ports
+
+# Give constant inputs tie cells of their own instead of one across the die
+repair_tie_fanout [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
+repair_tie_fanout [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
+
+# Global placement
+set modes [expr {$place_timing_driven ? {-routability_driven -timing_driven} : {-routability_driven}}]
+global_placement -density $place_density {*}$modes
+write_db $build/5_1_global.odb
+
+# Stitch the scan chains by location, so repair sees them
+source flow/scan_stitch.tcl
+
+# Repair slew, load and setup at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+
+# Repair again the loads that setup repair moved onto clones, mostly on the scan enable
+repair_design
+write_db $build/5_2_repair.odb
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout input_pins} -digits 1 > $build/reports/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.rpt
+report_worst_slack -max
+report_wns
+report_tns
+report_design_area
+
+# Connect the supply pins of port, tie and repair cells
+global_connect
+write_db $build/5_place.odb

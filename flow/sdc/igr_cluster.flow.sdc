@@ -1,0 +1,3 @@
+# Ingress cluster, the flow's own mode
+set sdc_mode flow
+source flow/sdc/igr_cluster.sdc

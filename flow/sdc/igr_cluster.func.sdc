@@ -1,0 +1,3 @@
+# Ingress cluster, func mode
+set sdc_mode func
+source flow/sdc/igr_cluster.sdc

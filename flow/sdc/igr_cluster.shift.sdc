@@ -1,0 +1,3 @@
+# Ingress cluster, shift mode
+set sdc_mode shift
+source flow/sdc/igr_cluster.sdc

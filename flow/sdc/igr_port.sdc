@@ -1,0 +1,87 @@
+# Port partition constraints (ps, fF)
+
+# Pick the mode
+if {![info exists sdc_mode]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+
+# Core clock, or the shift clock that the cluster's gate makes of it
+if {$sdc_mode eq "shift"} {
+  # The gate passes one high phase of the core clock in every five core cycles
+  create_clock -name clk_shift -period 4848.485 -waveform {0 484.848} [get_ports clk]
+  set_clock_uncertainty -setup 150 [get_clocks clk_shift]
+  set_clock_uncertainty -hold 8 [get_clocks clk_shift]
+  set clock clk_shift
+} else {
+  create_clock -name clk_core -period 969.697 [get_ports clk]
+  set_clock_uncertainty -setup 30 [get_clocks clk_core]
+  set_clock_uncertainty -hold 8 [get_clocks clk_core]
+  set clock clk_core
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Test pins held per mode. The flow's own mode (flow) times the functional
+# clocks with the test pins free, so that repair buffers the scan enable and
+# sees the scan paths.
+if {$sdc_mode eq "func"} {
+  # Functional mode: scan and test logic idle
+  set_case_analysis 0 [get_ports test_mode]
+  # Functional mode: scan chains closed
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "capture"} {
+  # Capture: test clocks on, chains closed for the launch and capture pulses
+  set_case_analysis 1 [get_ports test_mode]
+  # Capture: flops take their functional inputs
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+  # Shift: test clocks on
+  set_case_analysis 1 [get_ports test_mode]
+  # Shift: every scan flop takes its scan input
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so they get 10% instead of 5%
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# Port drivers and loads
+if {![info exists ::abstract_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $clock]
+
+# Lanes: the cluster budget of 500 ps outside the die, plus 60 ps for the
+# cluster's wire to this pin and for the offset between the cluster's mean
+# clock arrival and this partition's
+set lanes [get_ports {lane_data* lane_sync* lane_valid*}]
+set_input_delay {*}$outside -max 560 $lanes
+set_input_delay {*}$outside -min 0 $lanes
+
+# Credits: the cluster budget of 450 ps plus the same 60 ps
+set credits [get_ports cred_*]
+set_output_delay {*}$outside -max 510 $credits
+set_output_delay {*}$outside -min 0 $credits
+
+# Crossbar, configuration, reset and test pins meet a register of the
+# cluster's north strip. The top keeps 400 ps for its clock-to-output, its
+# wire down to the pin and the skew between the gated clocks, which leaves
+# 540 ps to the partition's own pin-to-register paths after uncertainty.
+set north_inputs [get_ports {rdreq_* desc_ready cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n test_mode scan_en scan_in*}]
+set_input_delay {*}$outside -max 400 $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+
+set north_outputs [get_ports {rdrsp_* desc_valid desc_subport* desc_vl* desc_block* desc_bytes* desc_dlid* port_ready cfg_done cfg_error cfg_rdata* scan_out*}]
+set_output_delay {*}$outside -max 400 $north_outputs
+set_output_delay {*}$outside -min 0 $north_outputs

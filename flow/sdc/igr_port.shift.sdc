@@ -1,0 +1,3 @@
+# Port partition, shift mode
+set sdc_mode shift
+source flow/sdc/igr_port.sdc
