@@ -164,6 +164,9 @@ def errors():
     d.flow_control(0, 0, 1)
     d.packet(0, 0, d.good(1, 1055, seed=8), 1)
     d.packet(0, 0, d.good(0, 9), 0, flags=FLAG_BAD_SYNC_END)
+    # Bad sync header on the end block in lanes 2, 3 and 0
+    for pktlen in (2, 4, 6):
+        d.packet(0, 0, d.good(0, pktlen), 0, flags=FLAG_BAD_SYNC_END)
     d.packet(0, 0, d.good(0, 9), 0, flags=FLAG_EOP_ZERO)
     d.packet(0, 0, [], None, flags=FLAG_NO_DATA)
     d.packet(0, 0, d.good(0, 2), 0, flags=FLAG_STRAY_AFTER)
@@ -186,6 +189,10 @@ def errors():
     bad = d.good(15, 18)
     bad[30] ^= 0x80
     d.packet(1, 2, bad)
+    # VL15 blocks are back once read, and lane 2 ends a packet with a bad header
+    d.packet(1, 2, d.good(15, 18, seed=2))
+    d.packet(1, 2, d.good(15, 2))
+    d.packet(1, 2, d.good(0, 9), 0, flags=FLAG_BAD_SYNC_END)
     d.packet(1, 2, d.good(0, 60), 0, flags=FLAG_EBP, cut=3)
     d.flow_control(1, 2, 0)
     d.packet(1, 2, d.good(0, 60), 0)
@@ -196,6 +203,10 @@ def errors():
     bad[37] ^= 0x01
     d.packet(2, 1, bad, 0)
     d.packet(2, 1, d.good(0, 1055, seed=2), 0)
+    # Bad end headers on both lanes of subport 1
+    d.packet(2, 1, d.good(0, 2), 0, flags=FLAG_BAD_SYNC_END)
+    d.packet(2, 1, d.good(0, 4), 0, flags=FLAG_BAD_SYNC_END)
+    d.packet(2, 1, d.good(0, 9), 0)
     return d.finish()
 
 
@@ -318,11 +329,11 @@ def pool():
         words.append(word(TAG_POOL_AVAIL, (3 << 116) | (credits.used[(0, 0)] << 32)
                           | credits.granted[(0, 0)]))
 
-    # VL15 with no block while data VLs use up the pool
-    config(4, 0, 0xFF, 2, 66, 4, 10)
-    held = m.fill_pool(0, 0xFF, 2, 66, 10)
+    # VL15 with no block on every subport while data VLs use up the pool
+    config(4, 2, 0x03, 2, 66, 4, 10)
+    held = m.fill_pool(2, 0x03, 2, 66, 10)
     words.append(word(TAG_POOL_TOTAL, (4 << 116) | sum(held.values())))
-    for subport in range(1):
+    for subport in range(4):
         reserve = m.VL15_RESERVE
         stored = 0
         for _ in range(6):

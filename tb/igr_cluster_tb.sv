@@ -873,11 +873,12 @@ module igr_cluster_tb;
     end
   endtask
 
-  // Traffic of every mode for the reset runs
+  // Traffic of every mode for the reset runs. Port 3 enables every VL in 2x, and port 7 leaves
+  // VL0 off, so the credit rotation has to come back to a pair above the lowest index.
   task automatic mixed_traffic(bit port0_1x = 0);
     int modes [PORTS] = '{0, 0, 1, 1, 2, 2, 2, 2};
-    logic [31:0] configs [PORTS] = '{32'h0042_0503, 32'h0042_0501, 32'h0042_0403, 32'h0042_0201,
-                                     32'h0014_0101, 32'h0042_0201, 32'h0014_0103, 32'h0042_0101};
+    logic [31:0] configs [PORTS] = '{32'h0042_0503, 32'h0042_0501, 32'h0042_0403, 32'h0042_02FF,
+                                     32'h0014_0101, 32'h0042_0201, 32'h0014_0103, 32'h0042_0106};
     if (port0_1x) begin
       modes[0] = 2;
       configs[0] = 32'h0014_0101;
@@ -1159,6 +1160,9 @@ module igr_cluster_tb;
     int overrun_kept;
     int overrun_left;
     int overrun_count;
+    int forced_before;
+    logic [31:0] value;
+    tb_packet kept;
     int i;
     watchdog = 30000;
     power_on();
@@ -1267,7 +1271,27 @@ module igr_cluster_tb;
                        xb[5].expected[key].dlid, xb[5].expected[key].subport, xb[5].expected[key].vl));
     end
 
-    // Port 4: VL15 finds its reserve only
+    // Port 1: release the packets in bank 0 and read the one left there in every cycle. The fill
+    // has used up almost every block of the other maps, so the new one-word packets are placed
+    // in bank 0 and their writes wait behind the reads until the write queue is full.
+    kept = null;
+    foreach (xb[1].stored[k]) begin
+      if (xb[1].stored[k].desc_block % 4 != 0) continue;
+      if (kept == null) kept = xb[1].stored[k];
+      else xb[1].directed.push_back(xb[1].read_of(xb[1].stored[k], 1));
+    end
+    if (kept == null) begin
+      fail("port 1: no packet in bank 0 after the fill");
+    end else begin
+      $display("[%0d] port 1 releases %0d packets in bank 0 and reads DLID %04h 200 times", cycle,
+               xb[1].directed.size(), kept.dlid);
+      for (int k = 0; k < 200; k++) xb[1].directed.push_back(xb[1].read_of(kept, 0));
+    end
+    reg_read(port_base(1) + COUNTERS + 4 * CNT_FORCED_WRITE, value);
+    forced_before = int'(value[15:0]);
+    for (int s = 0; s < 4; s++) tx[1].generate_on(s, 8'h0F, 2, 2, 24);
+
+    // Port 4: VL15 finds its reserve only, on every subport
     maybe_counter[4] = CNT_VL15_DROP;
     tx[4].outcome_default = MAYBE;
     for (int s = 0; s < tx[4].subports; s++) tx[4].generate_on(s, 9'h100, 18, 18, 6);
@@ -1319,6 +1343,11 @@ module igr_cluster_tb;
                        vl15_stored[s]));
     end
 
+    // Port 4: read the VL15 packets back, so each subport's reserve is whole again
+    foreach (xb[4].stored[k]) begin
+      if (xb[4].stored[k].vl == 15) xb[4].directed.push_back(xb[4].read_of(xb[4].stored[k], 1));
+    end
+
     // Release slowly until every waiting maximum packet is in
     for (int k = 0; k < 600; k++) begin
       int count;
@@ -1335,7 +1364,31 @@ module igr_cluster_tb;
       if (tx[2].queue[0][v].size() != 0)
         fail($sformatf("port 2: the maximum packet of VL %0d still waits for credits", v));
     end
+
+    // Port 4: a second VL15 burst fits the reserve exactly once the first has been read
+    for (int k = 0; k < 200 && !(xb[4].directed.size() == 0 && xb[4].outstanding.size() == 0); k++)
+      cycles(1);
+    cycles(20);
     tx[4].outcome_default = STORED;
+    for (int s = 0; s < tx[4].subports; s++) tx[4].generate_on(s, 9'h100, 18, 18, vl15_stored[s]);
+    cycles(300);
+    for (int s = 0; s < 4; s++) begin
+      int count;
+      count = 0;
+      foreach (xb[4].stored[k]) begin
+        if (xb[4].stored[k].vl == 15 && xb[4].stored[k].subport == s) count++;
+      end
+      if (count != vl15_stored[s])
+        fail($sformatf("port 4: subport %0d stored %0d VL15 packets after its reserve came back, model %0d",
+                       s, count, vl15_stored[s]));
+    end
+
+    // Port 1: the write queue filled up behind the reads of bank 0
+    reg_read(port_base(1) + COUNTERS + 4 * CNT_FORCED_WRITE, value);
+    $display("[%0d] port 1: %0d forced writes while bank 0 was read in every cycle", cycle,
+             int'(value[15:0]) - forced_before);
+    if (int'(value[15:0]) == forced_before)
+      fail("port 1: no forced write while new packets waited for bank 0");
     end_run();
   endtask
 
@@ -1533,8 +1586,18 @@ module igr_cluster_tb;
       if (port_ready[p]) fail($sformatf("port %0d: port_ready rose without a CTRL write", p));
     end
 
-    // Back up, port 5 without link packets for a while
+    // Back up, port 5 without link packets for a while. A data packet that its partner sends
+    // before the first link packet finds no credit and is dropped as malformed.
     mixed_traffic();
+    begin
+      tb_packet early;
+      early = data_packet(0, 16'hC500, 2, 11);
+      early.charge_vl = 0;
+      early.flags = FLAG_NO_CREDIT_CHECK;
+      early.outcome = DROP_MALFORMED;
+      tx[5].directed[0].push_back(early);
+      expect_count[5][CNT_MALFORMED]++;
+    end
     cycles(40);
     for (int p = 0; p < PORTS; p++) check_probe(p);
     bring_up(8'hDF);
