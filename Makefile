@@ -13,7 +13,7 @@ SESSION := flow/kit.tcl flow/load.tcl
 
 # Views of the placed partition that the cluster takes as a trial abstract
 VIEWS_igr_port :=
-VIEWS_igr_cluster := build/igr_port/views/igr_port.lef build/igr_port/views/igr_port_ss.lib
+VIEWS_igr_cluster := build/igr_port/views/igr_port.lef $(foreach corner,ss tt ff,build/igr_port/views/igr_port_$(corner).lib)
 
 .PHONY: port-synth port-floorplan port-pdn port-scan port-global port-place port-constraints port-check check-selftest port-image port-abstract \
   cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-image FORCE
@@ -111,8 +111,8 @@ build/%/layout.png: build/%/5_place.odb build/%/stamps/image.sha
 # Trial abstract of the placed partition, each view in a session of its own
 build/igr_port/views/igr_port.lef: build/igr_port/5_place.odb build/igr_port/stamps/abstract.sha
 	$(call run,$(OPENROAD) flow/abstract.tcl,7_abstract,igr_port)
-build/igr_port/views/igr_port_ss.lib: build/igr_port/5_place.odb build/igr_port/stamps/abstract.sha
-	$(call run,$(OPENROAD) flow/timing_model.tcl,7_timing_model,igr_port)
+build/igr_port/views/igr_port_%.lib: build/igr_port/5_place.odb build/igr_port/stamps/abstract.sha
+	$(call run,CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/timing_model.tcl,7_timing_model_$*,igr_port)
 
 include flow/scan.mk
 include model/model.mk

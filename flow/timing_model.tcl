@@ -1,4 +1,4 @@
-# Slow-corner timing view of the placed partition
+# Timing view of the placed partition at one corner
 
 source flow/load.tcl
 read_db $build/5_place.odb
@@ -10,5 +10,6 @@ source $kit_dir/setRC.tcl
 estimate_parasitics -placement
 
 file mkdir $build/views
-write_timing_model -library_name ${design}_ss -cell_name $design $build/views/${design}_ss.lib
-puts "model: wrote $build/views/${design}_ss.lib"
+set view ${design}_[string tolower $corner]
+write_timing_model -library_name $view -cell_name $design $build/views/$view.lib
+puts "model: wrote $build/views/$view.lib"

@@ -22,6 +22,47 @@ lef = "build/igr_port/views/igr_port.lef"
 gds = "build/igr_port/6_final.gds"
 lib = { slow = "build/igr_port/views/igr_port_ss.lib", typical = "build/igr_port/views/igr_port_tt.lib", fast = "build/igr_port/views/igr_port_ff.lib" }
 
+# Shift mode keeps the functional budgets of the specification's ports
+[[timing.port]]
+name = ["lane_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["rdreq_*", "desc_ready_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["rdrsp_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["desc_*", "port_ready_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["cred_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
+# Test ports (scan_in, scan_out, scan_en, test_mode, scan_phase) meet a
+# register of the tester's in one core cycle, like the crossbar's
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/igr_cluster.func.sdc"]
