@@ -2,7 +2,7 @@
 LENTICEL-IGR integration notes
 ===============================
 
-The cluster (``igr_cluster``) is a hard block of about 1,030 x 290 um (first estimate) that
+The cluster (``igr_cluster``) is a hard block of 1,041.8 x 366.1 um (placed trial, run C1) that
 receives eight ports of the switch. Its lanes and credits face the SerDes on the south edge, and
 its crossbar ports and AHB slave face the spine on the north edge. You place it with its south
 edge toward the SerDes of its eight ports. The ports, registers and protocols are specified in
@@ -69,8 +69,10 @@ The tester follows these rules:
 * With ``scan_en`` at 1 at the end of slot 4, the next period shifts every chain by one flop. With
   it at 0, every clock gate passes two at-speed pulses, at the ends of slots 0 and 1 (launch and
   capture), and none after until ``scan_en`` is back at 1 at the end of a slot 4.
-* Every stage of a chain inverts, so a bit leaves a chain of odd length inverted. The chain
-  lengths are to be measured after stitching.
+* Every stage of a chain inverts, so a bit leaves a chain of odd length inverted. In the placed
+  trial (run S1) a partition chain holds 3,061 or 3,062 flops, chain 4n adds the 371 flops of
+  retiming group n, chain 32 holds 180 flops and chain 33 holds 104. The lengths of the final
+  netlists come with routing.
 
 The SRAMs are not scanned and have no built-in self-test.
 

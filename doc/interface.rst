@@ -272,10 +272,12 @@ cycle with ``port_ready_pN`` at 1 is taken and answered.
 cfg bus
 =======
 
-The ``cfg_`` bus connects ``igr_top_regs`` to each partition's registers. A request is one cycle
-with ``cfg_valid`` at 1, and its response is the one cycle with ``cfg_done`` at 1, exactly 3 cycles
-later. The top makes one request at a time, so the next ``cfg_valid`` comes no earlier than the
-cycle after ``cfg_done``.
+The ``cfg_`` bus connects ``igr_top_regs`` to each partition's registers through the port's
+retiming group, which registers the request on its way in and the response on its way out. At the
+partition's pins a request is one cycle with ``cfg_valid`` at 1, and its response is the one cycle
+with ``cfg_done`` at 1, exactly 3 cycles later. At ``igr_top_regs`` the response comes 5 cycles
+after the request. The top makes one request at a time, so the next ``cfg_valid`` comes no earlier
+than the cycle after ``cfg_done``.
 
 ======== ==========================================================================
 Cycle    Event

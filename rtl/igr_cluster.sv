@@ -263,7 +263,7 @@ module igr_cluster (
   );
 
   // Top registers, resets and the port configuration bus
-  logic [PORTS-1:0]       port_rst_n;
+  logic                   port_rst_stage_n;
   logic [PORTS-1:0]       port_ready;
   logic [PORTS-1:0]       cfg_valid;
   logic                   cfg_write;
@@ -274,26 +274,26 @@ module igr_cluster (
   logic [PORTS-1:0][31:0] cfg_rdata;
 
   igr_top_regs u_regs (
-    .clk        (gclk[8]),
-    .rst_core_n (rst_core_n),
-    .port_rst_n (port_rst_n),
-    .port_ready (port_ready),
-    .cfg_valid  (cfg_valid),
-    .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
-    .cfg_done   (cfg_done),
-    .cfg_error  (cfg_error),
-    .cfg_rdata  (cfg_rdata),
-    .req_toggle (req_toggle),
-    .req_live   (req_live),
-    .req_write  (req_write),
-    .req_addr   (req_addr),
-    .req_wdata  (req_wdata),
-    .ack_toggle (ack_toggle),
-    .rsp_error  (rsp_error),
-    .rsp_rdata  (rsp_rdata),
-    .core_ready (core_ready)
+    .clk              (gclk[8]),
+    .rst_core_n       (rst_core_n),
+    .port_rst_stage_n (port_rst_stage_n),
+    .port_ready       (port_ready),
+    .cfg_valid        (cfg_valid),
+    .cfg_write        (cfg_write),
+    .cfg_addr         (cfg_addr),
+    .cfg_wdata        (cfg_wdata),
+    .cfg_done         (cfg_done),
+    .cfg_error        (cfg_error),
+    .cfg_rdata        (cfg_rdata),
+    .req_toggle       (req_toggle),
+    .req_live         (req_live),
+    .req_write        (req_write),
+    .req_addr         (req_addr),
+    .req_wdata        (req_wdata),
+    .ack_toggle       (ack_toggle),
+    .rsp_error        (rsp_error),
+    .rsp_rdata        (rsp_rdata),
+    .core_ready       (core_ready)
   );
 
   // Links between each partition and its retiming group
@@ -313,6 +313,14 @@ module igr_cluster (
   logic [PORTS-1:0][7:0]   port_desc_block;
   logic [PORTS-1:0][12:0]  port_desc_bytes;
   logic [PORTS-1:0][15:0]  port_desc_dlid;
+  logic [PORTS-1:0]        port_rst_n;
+  logic [PORTS-1:0]        port_cfg_valid;
+  logic [PORTS-1:0]        port_cfg_write;
+  logic [PORTS-1:0][7:0]   port_cfg_addr;
+  logic [PORTS-1:0][31:0]  port_cfg_wdata;
+  logic [PORTS-1:0]        port_cfg_done;
+  logic [PORTS-1:0]        port_cfg_error;
+  logic [PORTS-1:0][31:0]  port_cfg_rdata;
 
   // Chains 32 and 33 are the top's own and are stitched after placement
   assign scan_out[33:32] = 2'd0;
@@ -349,17 +357,26 @@ module igr_cluster (
     .desc_bytes    (port_desc_bytes[0]),
     .desc_dlid     (port_desc_dlid[0]),
     .port_ready    (port_ready[0]),
-    .cfg_valid     (cfg_valid[0]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_done      (cfg_done[0]),
-    .cfg_error     (cfg_error[0]),
-    .cfg_rdata     (cfg_rdata[0])
+    .cfg_valid     (port_cfg_valid[0]),
+    .cfg_write     (port_cfg_write[0]),
+    .cfg_addr      (port_cfg_addr[0]),
+    .cfg_wdata     (port_cfg_wdata[0]),
+    .cfg_done      (port_cfg_done[0]),
+    .cfg_error     (port_cfg_error[0]),
+    .cfg_rdata     (port_cfg_rdata[0])
   );
 
   igr_xbar_retime u_retime0 (
     .clk                (gclk[0]),
+    .regs_rst_n         (port_rst_stage_n),
+    .port_rst_n         (port_rst_n[0]),
+    .regs_cfg_valid     (cfg_valid[0]),
+    .regs_cfg_write     (cfg_write),
+    .regs_cfg_addr      (cfg_addr),
+    .regs_cfg_wdata     (cfg_wdata),
+    .regs_cfg_done      (cfg_done[0]),
+    .regs_cfg_error     (cfg_error[0]),
+    .regs_cfg_rdata     (cfg_rdata[0]),
     .xbar_rdreq_valid   (rdreq_valid_p0),
     .xbar_rdreq_block   (rdreq_block_p0),
     .xbar_rdreq_words   (rdreq_words_p0),
@@ -393,7 +410,14 @@ module igr_cluster (
     .port_desc_block    (port_desc_block[0]),
     .port_desc_bytes    (port_desc_bytes[0]),
     .port_desc_dlid     (port_desc_dlid[0]),
-    .port_ready         (port_ready[0])
+    .port_ready         (port_ready[0]),
+    .port_cfg_valid     (port_cfg_valid[0]),
+    .port_cfg_write     (port_cfg_write[0]),
+    .port_cfg_addr      (port_cfg_addr[0]),
+    .port_cfg_wdata     (port_cfg_wdata[0]),
+    .port_cfg_done      (port_cfg_done[0]),
+    .port_cfg_error     (port_cfg_error[0]),
+    .port_cfg_rdata     (port_cfg_rdata[0])
   );
 
   // Port 1
@@ -428,17 +452,26 @@ module igr_cluster (
     .desc_bytes    (port_desc_bytes[1]),
     .desc_dlid     (port_desc_dlid[1]),
     .port_ready    (port_ready[1]),
-    .cfg_valid     (cfg_valid[1]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_done      (cfg_done[1]),
-    .cfg_error     (cfg_error[1]),
-    .cfg_rdata     (cfg_rdata[1])
+    .cfg_valid     (port_cfg_valid[1]),
+    .cfg_write     (port_cfg_write[1]),
+    .cfg_addr      (port_cfg_addr[1]),
+    .cfg_wdata     (port_cfg_wdata[1]),
+    .cfg_done      (port_cfg_done[1]),
+    .cfg_error     (port_cfg_error[1]),
+    .cfg_rdata     (port_cfg_rdata[1])
   );
 
   igr_xbar_retime u_retime1 (
     .clk                (gclk[1]),
+    .regs_rst_n         (port_rst_stage_n),
+    .port_rst_n         (port_rst_n[1]),
+    .regs_cfg_valid     (cfg_valid[1]),
+    .regs_cfg_write     (cfg_write),
+    .regs_cfg_addr      (cfg_addr),
+    .regs_cfg_wdata     (cfg_wdata),
+    .regs_cfg_done      (cfg_done[1]),
+    .regs_cfg_error     (cfg_error[1]),
+    .regs_cfg_rdata     (cfg_rdata[1]),
     .xbar_rdreq_valid   (rdreq_valid_p1),
     .xbar_rdreq_block   (rdreq_block_p1),
     .xbar_rdreq_words   (rdreq_words_p1),
@@ -472,7 +505,14 @@ module igr_cluster (
     .port_desc_block    (port_desc_block[1]),
     .port_desc_bytes    (port_desc_bytes[1]),
     .port_desc_dlid     (port_desc_dlid[1]),
-    .port_ready         (port_ready[1])
+    .port_ready         (port_ready[1]),
+    .port_cfg_valid     (port_cfg_valid[1]),
+    .port_cfg_write     (port_cfg_write[1]),
+    .port_cfg_addr      (port_cfg_addr[1]),
+    .port_cfg_wdata     (port_cfg_wdata[1]),
+    .port_cfg_done      (port_cfg_done[1]),
+    .port_cfg_error     (port_cfg_error[1]),
+    .port_cfg_rdata     (port_cfg_rdata[1])
   );
 
   // Port 2
@@ -507,17 +547,26 @@ module igr_cluster (
     .desc_bytes    (port_desc_bytes[2]),
     .desc_dlid     (port_desc_dlid[2]),
     .port_ready    (port_ready[2]),
-    .cfg_valid     (cfg_valid[2]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_done      (cfg_done[2]),
-    .cfg_error     (cfg_error[2]),
-    .cfg_rdata     (cfg_rdata[2])
+    .cfg_valid     (port_cfg_valid[2]),
+    .cfg_write     (port_cfg_write[2]),
+    .cfg_addr      (port_cfg_addr[2]),
+    .cfg_wdata     (port_cfg_wdata[2]),
+    .cfg_done      (port_cfg_done[2]),
+    .cfg_error     (port_cfg_error[2]),
+    .cfg_rdata     (port_cfg_rdata[2])
   );
 
   igr_xbar_retime u_retime2 (
     .clk                (gclk[2]),
+    .regs_rst_n         (port_rst_stage_n),
+    .port_rst_n         (port_rst_n[2]),
+    .regs_cfg_valid     (cfg_valid[2]),
+    .regs_cfg_write     (cfg_write),
+    .regs_cfg_addr      (cfg_addr),
+    .regs_cfg_wdata     (cfg_wdata),
+    .regs_cfg_done      (cfg_done[2]),
+    .regs_cfg_error     (cfg_error[2]),
+    .regs_cfg_rdata     (cfg_rdata[2]),
     .xbar_rdreq_valid   (rdreq_valid_p2),
     .xbar_rdreq_block   (rdreq_block_p2),
     .xbar_rdreq_words   (rdreq_words_p2),
@@ -551,7 +600,14 @@ module igr_cluster (
     .port_desc_block    (port_desc_block[2]),
     .port_desc_bytes    (port_desc_bytes[2]),
     .port_desc_dlid     (port_desc_dlid[2]),
-    .port_ready         (port_ready[2])
+    .port_ready         (port_ready[2]),
+    .port_cfg_valid     (port_cfg_valid[2]),
+    .port_cfg_write     (port_cfg_write[2]),
+    .port_cfg_addr      (port_cfg_addr[2]),
+    .port_cfg_wdata     (port_cfg_wdata[2]),
+    .port_cfg_done      (port_cfg_done[2]),
+    .port_cfg_error     (port_cfg_error[2]),
+    .port_cfg_rdata     (port_cfg_rdata[2])
   );
 
   // Port 3
@@ -586,17 +642,26 @@ module igr_cluster (
     .desc_bytes    (port_desc_bytes[3]),
     .desc_dlid     (port_desc_dlid[3]),
     .port_ready    (port_ready[3]),
-    .cfg_valid     (cfg_valid[3]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_done      (cfg_done[3]),
-    .cfg_error     (cfg_error[3]),
-    .cfg_rdata     (cfg_rdata[3])
+    .cfg_valid     (port_cfg_valid[3]),
+    .cfg_write     (port_cfg_write[3]),
+    .cfg_addr      (port_cfg_addr[3]),
+    .cfg_wdata     (port_cfg_wdata[3]),
+    .cfg_done      (port_cfg_done[3]),
+    .cfg_error     (port_cfg_error[3]),
+    .cfg_rdata     (port_cfg_rdata[3])
   );
 
   igr_xbar_retime u_retime3 (
     .clk                (gclk[3]),
+    .regs_rst_n         (port_rst_stage_n),
+    .port_rst_n         (port_rst_n[3]),
+    .regs_cfg_valid     (cfg_valid[3]),
+    .regs_cfg_write     (cfg_write),
+    .regs_cfg_addr      (cfg_addr),
+    .regs_cfg_wdata     (cfg_wdata),
+    .regs_cfg_done      (cfg_done[3]),
+    .regs_cfg_error     (cfg_error[3]),
+    .regs_cfg_rdata     (cfg_rdata[3]),
     .xbar_rdreq_valid   (rdreq_valid_p3),
     .xbar_rdreq_block   (rdreq_block_p3),
     .xbar_rdreq_words   (rdreq_words_p3),
@@ -630,7 +695,14 @@ module igr_cluster (
     .port_desc_block    (port_desc_block[3]),
     .port_desc_bytes    (port_desc_bytes[3]),
     .port_desc_dlid     (port_desc_dlid[3]),
-    .port_ready         (port_ready[3])
+    .port_ready         (port_ready[3]),
+    .port_cfg_valid     (port_cfg_valid[3]),
+    .port_cfg_write     (port_cfg_write[3]),
+    .port_cfg_addr      (port_cfg_addr[3]),
+    .port_cfg_wdata     (port_cfg_wdata[3]),
+    .port_cfg_done      (port_cfg_done[3]),
+    .port_cfg_error     (port_cfg_error[3]),
+    .port_cfg_rdata     (port_cfg_rdata[3])
   );
 
   // Port 4
@@ -665,17 +737,26 @@ module igr_cluster (
     .desc_bytes    (port_desc_bytes[4]),
     .desc_dlid     (port_desc_dlid[4]),
     .port_ready    (port_ready[4]),
-    .cfg_valid     (cfg_valid[4]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_done      (cfg_done[4]),
-    .cfg_error     (cfg_error[4]),
-    .cfg_rdata     (cfg_rdata[4])
+    .cfg_valid     (port_cfg_valid[4]),
+    .cfg_write     (port_cfg_write[4]),
+    .cfg_addr      (port_cfg_addr[4]),
+    .cfg_wdata     (port_cfg_wdata[4]),
+    .cfg_done      (port_cfg_done[4]),
+    .cfg_error     (port_cfg_error[4]),
+    .cfg_rdata     (port_cfg_rdata[4])
   );
 
   igr_xbar_retime u_retime4 (
     .clk                (gclk[4]),
+    .regs_rst_n         (port_rst_stage_n),
+    .port_rst_n         (port_rst_n[4]),
+    .regs_cfg_valid     (cfg_valid[4]),
+    .regs_cfg_write     (cfg_write),
+    .regs_cfg_addr      (cfg_addr),
+    .regs_cfg_wdata     (cfg_wdata),
+    .regs_cfg_done      (cfg_done[4]),
+    .regs_cfg_error     (cfg_error[4]),
+    .regs_cfg_rdata     (cfg_rdata[4]),
     .xbar_rdreq_valid   (rdreq_valid_p4),
     .xbar_rdreq_block   (rdreq_block_p4),
     .xbar_rdreq_words   (rdreq_words_p4),
@@ -709,7 +790,14 @@ module igr_cluster (
     .port_desc_block    (port_desc_block[4]),
     .port_desc_bytes    (port_desc_bytes[4]),
     .port_desc_dlid     (port_desc_dlid[4]),
-    .port_ready         (port_ready[4])
+    .port_ready         (port_ready[4]),
+    .port_cfg_valid     (port_cfg_valid[4]),
+    .port_cfg_write     (port_cfg_write[4]),
+    .port_cfg_addr      (port_cfg_addr[4]),
+    .port_cfg_wdata     (port_cfg_wdata[4]),
+    .port_cfg_done      (port_cfg_done[4]),
+    .port_cfg_error     (port_cfg_error[4]),
+    .port_cfg_rdata     (port_cfg_rdata[4])
   );
 
   // Port 5
@@ -744,17 +832,26 @@ module igr_cluster (
     .desc_bytes    (port_desc_bytes[5]),
     .desc_dlid     (port_desc_dlid[5]),
     .port_ready    (port_ready[5]),
-    .cfg_valid     (cfg_valid[5]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_done      (cfg_done[5]),
-    .cfg_error     (cfg_error[5]),
-    .cfg_rdata     (cfg_rdata[5])
+    .cfg_valid     (port_cfg_valid[5]),
+    .cfg_write     (port_cfg_write[5]),
+    .cfg_addr      (port_cfg_addr[5]),
+    .cfg_wdata     (port_cfg_wdata[5]),
+    .cfg_done      (port_cfg_done[5]),
+    .cfg_error     (port_cfg_error[5]),
+    .cfg_rdata     (port_cfg_rdata[5])
   );
 
   igr_xbar_retime u_retime5 (
     .clk                (gclk[5]),
+    .regs_rst_n         (port_rst_stage_n),
+    .port_rst_n         (port_rst_n[5]),
+    .regs_cfg_valid     (cfg_valid[5]),
+    .regs_cfg_write     (cfg_write),
+    .regs_cfg_addr      (cfg_addr),
+    .regs_cfg_wdata     (cfg_wdata),
+    .regs_cfg_done      (cfg_done[5]),
+    .regs_cfg_error     (cfg_error[5]),
+    .regs_cfg_rdata     (cfg_rdata[5]),
     .xbar_rdreq_valid   (rdreq_valid_p5),
     .xbar_rdreq_block   (rdreq_block_p5),
     .xbar_rdreq_words   (rdreq_words_p5),
@@ -788,7 +885,14 @@ module igr_cluster (
     .port_desc_block    (port_desc_block[5]),
     .port_desc_bytes    (port_desc_bytes[5]),
     .port_desc_dlid     (port_desc_dlid[5]),
-    .port_ready         (port_ready[5])
+    .port_ready         (port_ready[5]),
+    .port_cfg_valid     (port_cfg_valid[5]),
+    .port_cfg_write     (port_cfg_write[5]),
+    .port_cfg_addr      (port_cfg_addr[5]),
+    .port_cfg_wdata     (port_cfg_wdata[5]),
+    .port_cfg_done      (port_cfg_done[5]),
+    .port_cfg_error     (port_cfg_error[5]),
+    .port_cfg_rdata     (port_cfg_rdata[5])
   );
 
   // Port 6
@@ -823,17 +927,26 @@ module igr_cluster (
     .desc_bytes    (port_desc_bytes[6]),
     .desc_dlid     (port_desc_dlid[6]),
     .port_ready    (port_ready[6]),
-    .cfg_valid     (cfg_valid[6]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_done      (cfg_done[6]),
-    .cfg_error     (cfg_error[6]),
-    .cfg_rdata     (cfg_rdata[6])
+    .cfg_valid     (port_cfg_valid[6]),
+    .cfg_write     (port_cfg_write[6]),
+    .cfg_addr      (port_cfg_addr[6]),
+    .cfg_wdata     (port_cfg_wdata[6]),
+    .cfg_done      (port_cfg_done[6]),
+    .cfg_error     (port_cfg_error[6]),
+    .cfg_rdata     (port_cfg_rdata[6])
   );
 
   igr_xbar_retime u_retime6 (
     .clk                (gclk[6]),
+    .regs_rst_n         (port_rst_stage_n),
+    .port_rst_n         (port_rst_n[6]),
+    .regs_cfg_valid     (cfg_valid[6]),
+    .regs_cfg_write     (cfg_write),
+    .regs_cfg_addr      (cfg_addr),
+    .regs_cfg_wdata     (cfg_wdata),
+    .regs_cfg_done      (cfg_done[6]),
+    .regs_cfg_error     (cfg_error[6]),
+    .regs_cfg_rdata     (cfg_rdata[6]),
     .xbar_rdreq_valid   (rdreq_valid_p6),
     .xbar_rdreq_block   (rdreq_block_p6),
     .xbar_rdreq_words   (rdreq_words_p6),
@@ -867,7 +980,14 @@ module igr_cluster (
     .port_desc_block    (port_desc_block[6]),
     .port_desc_bytes    (port_desc_bytes[6]),
     .port_desc_dlid     (port_desc_dlid[6]),
-    .port_ready         (port_ready[6])
+    .port_ready         (port_ready[6]),
+    .port_cfg_valid     (port_cfg_valid[6]),
+    .port_cfg_write     (port_cfg_write[6]),
+    .port_cfg_addr      (port_cfg_addr[6]),
+    .port_cfg_wdata     (port_cfg_wdata[6]),
+    .port_cfg_done      (port_cfg_done[6]),
+    .port_cfg_error     (port_cfg_error[6]),
+    .port_cfg_rdata     (port_cfg_rdata[6])
   );
 
   // Port 7
@@ -902,17 +1022,26 @@ module igr_cluster (
     .desc_bytes    (port_desc_bytes[7]),
     .desc_dlid     (port_desc_dlid[7]),
     .port_ready    (port_ready[7]),
-    .cfg_valid     (cfg_valid[7]),
-    .cfg_write     (cfg_write),
-    .cfg_addr      (cfg_addr),
-    .cfg_wdata     (cfg_wdata),
-    .cfg_done      (cfg_done[7]),
-    .cfg_error     (cfg_error[7]),
-    .cfg_rdata     (cfg_rdata[7])
+    .cfg_valid     (port_cfg_valid[7]),
+    .cfg_write     (port_cfg_write[7]),
+    .cfg_addr      (port_cfg_addr[7]),
+    .cfg_wdata     (port_cfg_wdata[7]),
+    .cfg_done      (port_cfg_done[7]),
+    .cfg_error     (port_cfg_error[7]),
+    .cfg_rdata     (port_cfg_rdata[7])
   );
 
   igr_xbar_retime u_retime7 (
     .clk                (gclk[7]),
+    .regs_rst_n         (port_rst_stage_n),
+    .port_rst_n         (port_rst_n[7]),
+    .regs_cfg_valid     (cfg_valid[7]),
+    .regs_cfg_write     (cfg_write),
+    .regs_cfg_addr      (cfg_addr),
+    .regs_cfg_wdata     (cfg_wdata),
+    .regs_cfg_done      (cfg_done[7]),
+    .regs_cfg_error     (cfg_error[7]),
+    .regs_cfg_rdata     (cfg_rdata[7]),
     .xbar_rdreq_valid   (rdreq_valid_p7),
     .xbar_rdreq_block   (rdreq_block_p7),
     .xbar_rdreq_words   (rdreq_words_p7),
@@ -946,7 +1075,14 @@ module igr_cluster (
     .port_desc_block    (port_desc_block[7]),
     .port_desc_bytes    (port_desc_bytes[7]),
     .port_desc_dlid     (port_desc_dlid[7]),
-    .port_ready         (port_ready[7])
+    .port_ready         (port_ready[7]),
+    .port_cfg_valid     (port_cfg_valid[7]),
+    .port_cfg_write     (port_cfg_write[7]),
+    .port_cfg_addr      (port_cfg_addr[7]),
+    .port_cfg_wdata     (port_cfg_wdata[7]),
+    .port_cfg_done      (port_cfg_done[7]),
+    .port_cfg_error     (port_cfg_error[7]),
+    .port_cfg_rdata     (port_cfg_rdata[7])
   );
 
 endmodule

@@ -60,11 +60,17 @@ module igr_test_ctrl (
   // Drive every gate enable and the phase marker straight from a flop.
   // The tester inputs are sampled only here, so a scan_en change in the idle slot takes effect at the next slot 0.
   always_ff @(posedge clk) begin
-    enable <= enable_next;
     scan_phase <= test_mode && slot_next == 3'd0;
   end
 
   for (genvar n = 0; n < GATES; n++) begin : gen_gate
+    // Keep one enable flop per gate. Gates n and n + 4, and gate 8 with 0 and 4, have the same
+    // enable, but the gates sit far apart along the row.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      enable[n] <= enable_next[n];
+    end
+
     igr_clock_gate u_gate (
       .clk     (clk),
       .en      (enable[n]),

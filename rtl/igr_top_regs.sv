@@ -3,7 +3,7 @@
 module igr_top_regs (
   input  logic                clk,
   input  logic                rst_core_n,
-  output logic [7:0]          port_rst_n,
+  output logic                port_rst_stage_n,
   input  logic [7:0]          port_ready,
   output logic [7:0]          cfg_valid,
   output logic                cfg_write,
@@ -40,12 +40,10 @@ module igr_top_regs (
 
   assign rst = !core_rst_n;
 
-  // Pipeline the reset to each partition
-  logic [7:0] port_rst_stage;
-
+  // Start the partitions' reset pipeline. Its last stage is in each port's retiming group beside
+  // the partition, because one flop here cannot drive both ends of the row in a cycle.
   always_ff @(posedge clk) begin
-    port_rst_stage <= {8{core_rst_n}};
-    port_rst_n <= port_rst_stage;
+    port_rst_stage_n <= core_rst_n;
   end
 
   // Sample the port ready status
@@ -98,22 +96,31 @@ module igr_top_regs (
   assign start = core_ready && state == STATE_IDLE && req_toggle_sync != ack_toggle;
   assign port_block = block >= 6'd1 && block <= 6'd8;
 
-  // Register the port response
+  // Register the port response. A retiming group without a response returns zeros, and an OR of
+  // the eight takes the addressed port's without waiting for the port index.
   logic        port_done;
   logic        port_error;
   logic [31:0] port_rdata;
+  logic [31:0] any_rdata;
+
+  always_comb begin
+    any_rdata = 32'd0;
+    for (int n = 0; n < 8; n++) begin
+      any_rdata = any_rdata | cfg_rdata[n];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       port_done <= 1'b0;
     end else begin
-      port_done <= state == STATE_PORT_WAIT && cfg_done[port_index];
+      port_done <= state == STATE_PORT_WAIT && cfg_done != 8'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    port_error <= cfg_error[port_index];
-    port_rdata <= cfg_rdata[port_index];
+    port_error <= cfg_error != 8'd0;
+    port_rdata <= any_rdata;
   end
 
   always_ff @(posedge clk) begin

@@ -2,6 +2,15 @@
 
 module igr_xbar_retime (
   input  logic         clk,
+  input  logic         regs_rst_n,
+  output logic         port_rst_n,
+  input  logic         regs_cfg_valid,
+  input  logic         regs_cfg_write,
+  input  logic [7:0]   regs_cfg_addr,
+  input  logic [31:0]  regs_cfg_wdata,
+  output logic         regs_cfg_done,
+  output logic         regs_cfg_error,
+  output logic [31:0]  regs_cfg_rdata,
   input  logic         xbar_rdreq_valid,
   input  logic [7:0]   xbar_rdreq_block,
   input  logic [7:0]   xbar_rdreq_words,
@@ -35,10 +44,39 @@ module igr_xbar_retime (
   input  logic [7:0]   port_desc_block,
   input  logic [12:0]  port_desc_bytes,
   input  logic [15:0]  port_desc_dlid,
-  input  logic         port_ready
+  input  logic         port_ready,
+  output logic         port_cfg_valid,
+  output logic         port_cfg_write,
+  output logic [7:0]   port_cfg_addr,
+  output logic [31:0]  port_cfg_wdata,
+  input  logic         port_cfg_done,
+  input  logic         port_cfg_error,
+  input  logic [31:0]  port_cfg_rdata
 );
 
   localparam int DESC_BITS = 43;
+
+  // Last stage of the partition's reset pipeline. Keep it apart from the other ports' copies,
+  // which have the same input but sit beside their own partitions.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_rst_n <= regs_rst_n;
+  end
+
+  // Configuration request stage
+  always_ff @(posedge clk) begin
+    port_cfg_valid <= regs_cfg_valid;
+    port_cfg_write <= regs_cfg_write;
+    port_cfg_addr <= regs_cfg_addr;
+    port_cfg_wdata <= regs_cfg_wdata;
+  end
+
+  // Configuration response stage, all zeros in a cycle without a response
+  always_ff @(posedge clk) begin
+    regs_cfg_done <= port_cfg_done;
+    regs_cfg_error <= port_cfg_done && port_cfg_error;
+    regs_cfg_rdata <= port_cfg_done ? port_cfg_rdata : 32'd0;
+  end
 
   // Port ready
   always_ff @(posedge clk) begin
