@@ -342,14 +342,24 @@ foreach inst [$block getInsts] {
 }
 puts "scan_stitch: [llength $flops] scan flops, $plain plain flops, [llength $blocks] blocks with chains"
 
-# Check each scan flop: SI open or on its own data as the swap left it (placement
-# may have buffered the two apart), scan enable from its port, not excluded from scan
+# Check each scan flop: SI open or on a net of the logic as the swap left it,
+# scan enable from its port, not excluded from scan. Timing-driven placement can
+# clone or restructure the gate that drives D, which moves D off the net that SI
+# still shares; SI is only ever the swap's placeholder, so that is counted, not
+# refused. SI on a port is an error.
 set clock_of {}
+set moved 0
 foreach inst $flops {
   set name [$inst getName]
   set placeholder [[$inst findITerm SI] getNet]
-  if {$placeholder ne "NULL" && [pin_source [$inst findITerm SI]] ne [pin_source [$inst findITerm D]]} {
-    error "scan_stitch: $name already has SI on [$placeholder getName]"
+  if {$placeholder ne "NULL"} {
+    set source [pin_source [$inst findITerm SI]]
+    if {[lindex $source 0] eq "port"} {
+      error "scan_stitch: $name already has SI on port [lindex $source 1]"
+    }
+    if {$source ne [pin_source [$inst findITerm D]]} {
+      incr moved
+    }
   }
   if {[matches $name $scan_exclude]} {
     error "scan_stitch: $name is excluded from scan but is a scan flop"
@@ -360,6 +370,7 @@ foreach inst $flops {
   }
   dict set clock_of $inst [clock_name [pin_source [$inst findITerm CLK]]]
 }
+puts "scan_stitch: $moved scan inputs found off their flop's data net after placement"
 
 # A scan flop whose D comes straight from a flop of another clock domain is
 # a synchronizer first stage, which must stay plain
