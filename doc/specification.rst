@@ -127,7 +127,8 @@ Every flop has a synchronous reset or none, because ASAP7 scan flops have no asy
      - Keeps running
    * - Core reset
      - ``rst_core_n``, asynchronous, low active. It passes ``igr_reset_sync`` and then a two-flop
-       reset pipeline per port to the partition's synchronous ``rst_n``.
+       reset pipeline to the partition's synchronous ``rst_n``. The first pipeline flop is shared,
+       and the second sits in each port's retiming group, on the port's own gate.
      - every core-domain flop of the top and of all partitions, registers and counters included.
        ``CTRL.PORT_RESET`` comes back at 1, so every port stays in port reset.
      - the fabric side of the AHB slave, which answers every access with ERROR
@@ -396,7 +397,9 @@ The latency from a lane block to the descriptor of its packet is not fixed. It d
 parser slot, the write queue and the packets ahead in the descriptor queue.
 
 The top has four units: ``igr_ahb`` (the AHB-Lite slave), ``igr_top_regs`` (top registers,
-``cfg_`` master, reset synchronizer and reset pipelines), ``igr_xbar_retime`` (one per port) and
+``cfg_`` master, reset synchronizer and the shared reset stage), ``igr_xbar_retime`` (one per
+port: the crossbar links, a register on each direction of the ``cfg_`` bus and the port's last
+reset stage) and
 ``igr_test_ctrl``. Lanes and credits pass between the cluster pins and the partitions without a
 top register.
 
@@ -688,8 +691,8 @@ Chain               Flops                                        Gate           
 Chain c enters at ``scan_in[c]`` and leaves at ``scan_out[c]``.
 
 Functional paths between phases, the ``cfg_`` bus and the reset pipelines among them, are timed
-in shift against one core cycle less 150 ps, and are pipelined to meet it. The chain lengths are
-to be measured after stitching.
+in shift against one core cycle less 150 ps, and are pipelined to meet it. In the placed trial a
+partition chain holds 3,061 or 3,062 flops, and chain 4n adds the scan flops of retiming group n.
 
 The shift simulation shifts a pattern through every chain of the final netlists of both levels,
 with the four phases made by the test controller.
@@ -744,7 +747,8 @@ Cluster
 
 The cluster is one row of eight partitions, west to east (port 0 to port 7), with channels of at
 most 10 um between them and a strip about 25 um high along the north for the top's logic. A first
-estimate of the outline is 1,030 x 290 um. Port n's retiming group sits in the strip above
+estimate of the outline was 1,030 x 290 um, and the placed trial (run C1) is 1,041.8 x 366.1 um,
+because the partition grew taller (see `Deskew depth and cells`_). Port n's retiming group sits in the strip above
 partition n. The test controller, the AHB slave and the top registers sit in the middle of the
 strip, above partitions 3 and 4, so the nine gated clocks leave from the middle.
 
@@ -916,7 +920,7 @@ read path (2 x 256), the reassembly words (4 subports x 3 x 256), the deskew FIF
 has no flop with an enable and no multiplexer cell, so each held bit costs a flop and a select
 of two or three gates, and the QN-only flops add an inverter where the true output is read. No
 function was cut to come nearer the plan, and nothing was added to reach it. The top is under
-its plan because the retiming groups hold about 370 flops per port, not the 1,000 the estimate
+its plan because the retiming groups hold about 450 flops per port, not the 1,000 the estimate
 allowed.
 
 One more deskew entry adds 4 x 67 = 268 flops with their write enables and read selects, about

@@ -342,24 +342,18 @@ foreach inst [$block getInsts] {
 }
 puts "scan_stitch: [llength $flops] scan flops, $plain plain flops, [llength $blocks] blocks with chains"
 
-# Check each scan flop: SI open or on a net of the logic as the swap left it,
-# scan enable from its port, not excluded from scan. Timing-driven placement can
-# clone or restructure the gate that drives D, which moves D off the net that SI
-# still shares; SI is only ever the swap's placeholder, so that is counted, not
-# refused. SI on a port is an error.
+# Check each scan flop: scan enable from its port, not excluded from scan. SI
+# still shares the data net that the swap gave it as a placeholder, unless
+# timing-driven placement cloned or restructured the gate that drives D, which
+# moves D off that net; such flops are counted. Nothing else drives SI before
+# the stitch, which replaces every SI net.
 set clock_of {}
 set moved 0
 foreach inst $flops {
   set name [$inst getName]
   set placeholder [[$inst findITerm SI] getNet]
-  if {$placeholder ne "NULL"} {
-    set source [pin_source [$inst findITerm SI]]
-    if {[lindex $source 0] eq "port"} {
-      error "scan_stitch: $name already has SI on port [lindex $source 1]"
-    }
-    if {$source ne [pin_source [$inst findITerm D]]} {
-      incr moved
-    }
+  if {$placeholder ne "NULL" && [pin_source [$inst findITerm SI]] ne [pin_source [$inst findITerm D]]} {
+    incr moved
   }
   if {[matches $name $scan_exclude]} {
     error "scan_stitch: $name is excluded from scan but is a scan flop"
