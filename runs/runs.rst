@@ -1,0 +1,89 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is setup at SS with 5% OCV and the
+clock's setup uncertainty, ideal clocks and placement parasitics, unless a row says otherwise.
+Hold, overflow and DRC stay empty until the flow reaches the clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 12 10 10 6 8 6 20
+
+   * - Run
+     - Level, what changed
+     - Stage
+     - WNS, ps
+     - TNS, ps
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - P1
+     - ``igr_port``, first synthesis, ``DESKEW_DEPTH`` 4, 38.7 um streets
+     - placement
+     - -4.9
+     - -111.4
+     -
+     -
+     -
+     - 51,717 cells, core 148.2 x 258.1 um
+   * - P2
+     - ``igr_port``, plan width kept, height sized for 53%, 23 um streets
+     - placement
+     - -1.1
+     - -7.2
+     -
+     -
+     -
+     - 53,995 cells, die 121.2 x 336.4 um
+   * - P3
+     - ``igr_port``, ``DESKEW_DEPTH`` 3, chains stitched after global placement, clean clone
+     - placement
+     - -2.7
+     - -32.3
+     -
+     -
+     -
+     - 53,232 cells synthesized, 58,189 placed, die 121.2 x 333.7 um
+   * - C1
+     - ``igr_cluster`` on the P2 abstract
+     - placement
+     - -134.9 (func)
+     - -1,900
+     -
+     -
+     -
+     - 8,243 top cells, die 1,041.8 x 366.1 um
+   * - B1
+     - testbench, twelve runs on the RTL
+     - RTL
+     - ``read_words_per_kcycle`` 1000
+     -
+     -
+     -
+     -
+     - all twelve runs pass, 7 s
+   * - M1
+     - mutants of ``igr_port``
+     - RTL
+     - 25 of 30 caught
+     -
+     -
+     -
+     -
+     - control logic 18 of 20
+   * - S1
+     - shift simulation of both levels
+     - placement
+     - every chain passes
+     -
+     -
+     -
+     -
+     - 34 chains at the top, 4 in each partition
+
+Each run that decided something has a short record beside this table: *P1: first synthesis and
+placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
+checkout*, *C1: cluster placement on the
+trial abstract*, *B1: the testbench on the RTL*, *M1: mutants of igr_port* and *S1: shift
+simulation through every chain*.
