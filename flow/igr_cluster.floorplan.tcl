@@ -81,6 +81,9 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [string match lane_* $name] || [string match cred_* $name]} continue
   if {[regexp {_p([0-9])(\[|$)} $name -> port]} {
     dict lappend crossbar $port $name
+  } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain] && $chain < 32} {
+    # Chains 4n to 4n+3 run through partition n, so their pins go above it
+    dict lappend crossbar [expr {$chain / 4}] $name
   } else {
     lappend global $name
   }
