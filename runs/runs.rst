@@ -54,6 +54,16 @@ Hold, overflow and DRC stay empty until the flow reaches the clock tree and rout
      -
      -
      - 8,243 top cells, die 1,041.8 x 366.1 um
+   * - C2
+     - ``igr_cluster`` with per-port reset and read-back registers, scan pins above their
+       partitions, on the P3 abstract, clean clone
+     - placement
+     - func: no negative slack; flow: -595.0
+     - func: 0
+     -
+     -
+     -
+     - 9,378 top cells, die 1,041.8 x 363.4 um
    * - B1
      - testbench, twelve runs on the RTL
      - RTL
@@ -85,5 +95,5 @@ Hold, overflow and DRC stay empty until the flow reaches the clock tree and rout
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
 checkout*, *C1: cluster placement on the
-trial abstract*, *B1: the testbench on the RTL*, *M1: mutants of igr_port* and *S1: shift
+trial abstract*, *C2: the cluster with its timing fixes*, *B1: the testbench on the RTL*, *M1: mutants of igr_port* and *S1: shift
 simulation through every chain*.
