@@ -325,6 +325,17 @@ module igr_cluster (
   // Chains 32 and 33 are the top's own and are stitched after placement
   assign scan_out[33:32] = 2'd0;
 
+  // Credits exist for VL0 to VL7 only: the partitions drive three bits of the
+  // VL number and the top ties the fourth
+  assign cred_vl_p0[3] = 1'b0;
+  assign cred_vl_p1[3] = 1'b0;
+  assign cred_vl_p2[3] = 1'b0;
+  assign cred_vl_p3[3] = 1'b0;
+  assign cred_vl_p4[3] = 1'b0;
+  assign cred_vl_p5[3] = 1'b0;
+  assign cred_vl_p6[3] = 1'b0;
+  assign cred_vl_p7[3] = 1'b0;
+
   // Port 0
   igr_port u_port0 (
     .clk           (gclk[0]),
@@ -338,7 +349,7 @@ module igr_cluster (
     .lane_valid    (lane_valid_p0),
     .cred_valid    (cred_valid_p0),
     .cred_subport  (cred_subport_p0),
-    .cred_vl       (cred_vl_p0),
+    .cred_vl       (cred_vl_p0[2:0]),
     .cred_limit    (cred_limit_p0),
     .rdreq_valid   (port_rdreq_valid[0]),
     .rdreq_block   (port_rdreq_block[0]),
@@ -433,7 +444,7 @@ module igr_cluster (
     .lane_valid    (lane_valid_p1),
     .cred_valid    (cred_valid_p1),
     .cred_subport  (cred_subport_p1),
-    .cred_vl       (cred_vl_p1),
+    .cred_vl       (cred_vl_p1[2:0]),
     .cred_limit    (cred_limit_p1),
     .rdreq_valid   (port_rdreq_valid[1]),
     .rdreq_block   (port_rdreq_block[1]),
@@ -528,7 +539,7 @@ module igr_cluster (
     .lane_valid    (lane_valid_p2),
     .cred_valid    (cred_valid_p2),
     .cred_subport  (cred_subport_p2),
-    .cred_vl       (cred_vl_p2),
+    .cred_vl       (cred_vl_p2[2:0]),
     .cred_limit    (cred_limit_p2),
     .rdreq_valid   (port_rdreq_valid[2]),
     .rdreq_block   (port_rdreq_block[2]),
@@ -623,7 +634,7 @@ module igr_cluster (
     .lane_valid    (lane_valid_p3),
     .cred_valid    (cred_valid_p3),
     .cred_subport  (cred_subport_p3),
-    .cred_vl       (cred_vl_p3),
+    .cred_vl       (cred_vl_p3[2:0]),
     .cred_limit    (cred_limit_p3),
     .rdreq_valid   (port_rdreq_valid[3]),
     .rdreq_block   (port_rdreq_block[3]),
@@ -718,7 +729,7 @@ module igr_cluster (
     .lane_valid    (lane_valid_p4),
     .cred_valid    (cred_valid_p4),
     .cred_subport  (cred_subport_p4),
-    .cred_vl       (cred_vl_p4),
+    .cred_vl       (cred_vl_p4[2:0]),
     .cred_limit    (cred_limit_p4),
     .rdreq_valid   (port_rdreq_valid[4]),
     .rdreq_block   (port_rdreq_block[4]),
@@ -813,7 +824,7 @@ module igr_cluster (
     .lane_valid    (lane_valid_p5),
     .cred_valid    (cred_valid_p5),
     .cred_subport  (cred_subport_p5),
-    .cred_vl       (cred_vl_p5),
+    .cred_vl       (cred_vl_p5[2:0]),
     .cred_limit    (cred_limit_p5),
     .rdreq_valid   (port_rdreq_valid[5]),
     .rdreq_block   (port_rdreq_block[5]),
@@ -908,7 +919,7 @@ module igr_cluster (
     .lane_valid    (lane_valid_p6),
     .cred_valid    (cred_valid_p6),
     .cred_subport  (cred_subport_p6),
-    .cred_vl       (cred_vl_p6),
+    .cred_vl       (cred_vl_p6[2:0]),
     .cred_limit    (cred_limit_p6),
     .rdreq_valid   (port_rdreq_valid[6]),
     .rdreq_block   (port_rdreq_block[6]),
@@ -1003,7 +1014,7 @@ module igr_cluster (
     .lane_valid    (lane_valid_p7),
     .cred_valid    (cred_valid_p7),
     .cred_subport  (cred_subport_p7),
-    .cred_vl       (cred_vl_p7),
+    .cred_vl       (cred_vl_p7[2:0]),
     .cred_limit    (cred_limit_p7),
     .rdreq_valid   (port_rdreq_valid[7]),
     .rdreq_block   (port_rdreq_block[7]),

@@ -14,7 +14,7 @@ module igr_port #(
   input  logic [3:0]   lane_valid,
   output logic         cred_valid,
   output logic [1:0]   cred_subport,
-  output logic [3:0]   cred_vl,
+  output logic [2:0]   cred_vl,
   output logic [11:0]  cred_limit,
   input  logic         rdreq_valid,
   input  logic [7:0]   rdreq_block,

@@ -25,7 +25,7 @@ module igr_vlbm
   input  logic [7:0]   pool_cap,
   output logic         cred_valid,
   output logic [1:0]   cred_subport,
-  output logic [3:0]   cred_vl,
+  output logic [2:0]   cred_vl,
   output logic [11:0]  cred_limit,
   output logic         bw_valid,
   output logic [7:0]   bw_block,

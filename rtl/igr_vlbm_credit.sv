@@ -37,7 +37,7 @@ module igr_vlbm_credit
   input  logic [8:0]  garbage_blocks,
   output logic        cred_valid,
   output logic [1:0]  cred_subport,
-  output logic [3:0]  cred_vl,
+  output logic [2:0]  cred_vl,
   output logic [11:0] cred_limit,
   output logic [11:0] credits_total
 );
@@ -401,7 +401,7 @@ module igr_vlbm_credit
     visit_stale <= granted(pointer);
     visit_abr <= pointer_abr;
     cred_subport <= visit_pair[4:3];
-    cred_vl <= {1'b0, visit_pair[2:0]};
+    cred_vl <= visit_pair[2:0];
     cred_limit <= visit_abr + {5'd0, visit_credits};
   end
 

@@ -105,7 +105,7 @@ module igr_vlbm_link (
       forward_slot = queue_head + 2'(i);
       if (3'(i) < queue_count && queue_block[forward_slot] == lk_rd_block) begin
         forward_hit = 1'b1;
-        forward_next = queue_next[forward_slot][7:0];
+        forward_next = 8'(queue_next[forward_slot]);
       end
     end
     if (chain_write && chain_block == lk_rd_block) begin
