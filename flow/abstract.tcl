@@ -1,15 +1,15 @@
-# Abstract view of the placed partition
+# Abstract view of the partition
 
 source flow/load.tcl
-read_db $build/5_place.odb
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
+read_db $build/$source.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
-# Wiring is not done yet, so claim every layer up to M5 whole, and M6 outside
-# the bands kept free for the cluster's routes, whose own blockages give way
-# to the claims between them
+# Claim every layer up to M5 whole, and M6 outside the bands kept free for
+# the cluster's routes, whose own blockages give way to the claims between them
 foreach name {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [[$db getTech] findLayer $name] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
 }
@@ -32,4 +32,4 @@ foreach {y0 y1} $edges {
 
 file mkdir $build/views
 write_abstract_lef $build/views/$design.lef
-puts "abstract: wrote $build/views/$design.lef"
+puts "abstract: wrote $build/views/$design.lef from $source"

@@ -1,0 +1,40 @@
+# Final database, netlist, constraints and parasitics
+
+source flow/corners.tcl
+read_db $build/7_route.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/$design.flow.sdc
+source $kit_dir/setRC.tcl
+
+# Write the database and DEF first: extraction drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells $physical_cells $build/6_final.v
+write_sdc -no_timestamp $build/6_final.sdc
+
+# Extract with the platform's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/6_final.spef
+foreach scene $scenes {
+  read_spef -corner $scene $build/6_final.spef
+}
+
+# Mean clock arrival at the registers, the insertion delay that a level
+# above balances its own registers against
+source flow/clock_arrival.tcl
+set registers [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"]
+lassign [mean_arrival $registers 4] insertion count
+set latency [open $build/reports/clock_latency.txt w]
+puts $latency [format "%.1f" $insertion]
+close $latency
+puts [format "final: mean register clock arrival %.1f ps over %d registers at the slow corner" $insertion $count]
+
+# Reports at both corners on the extracted wires
+report_checks {*}$setup_scenes -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/reports/final_setup.rpt
+report_checks {*}$hold_scenes -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/reports/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
