@@ -1,6 +1,6 @@
 # LENTICEL-IGR build
 
-THREADS ?= 4
+THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export THREADS FLOW_HOME
 
@@ -10,11 +10,25 @@ STAMP := python3 scripts/stamp.py
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SESSION := flow/kit.tcl flow/load.tcl
+BACKEND := flow/kit.tcl flow/corners.tcl
+
+# Views and layouts that the GDS merge takes
+KLAYOUT := klayout
+PYTHON_EXE ?= python3
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x32.lef
+KIT_GDS := $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LEFS_igr_port :=
+LEFS_igr_cluster := build/igr_port/views/igr_port.lef
+GDS_igr_port :=
+GDS_igr_cluster := build/igr_port/6_final.gds
 
 # Views of the placed partition that the cluster takes as a trial abstract
 VIEWS_igr_port :=
 VIEWS_igr_cluster := build/igr_port/views/igr_port.lef $(foreach corner,ss tt ff,build/igr_port/views/igr_port_$(corner).lib)
 
+.PHONY: port-views port-cts port-route port-final port-gds cluster-cts cluster-route cluster-final cluster-gds
 .PHONY: port-synth port-floorplan port-pdn port-scan port-global port-place port-constraints port-check check-selftest port-image port-abstract \
   cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-image FORCE
 .SECONDARY:
@@ -22,6 +36,10 @@ VIEWS_igr_cluster := build/igr_port/views/igr_port.lef $(foreach corner,ss tt ff
 .DELETE_ON_ERROR:
 
 port-synth: build/igr_port/1_synth.v
+port-cts: build/igr_port/6_cts.odb
+port-route: build/igr_port/7_route.odb
+port-final: build/igr_port/6_final.odb
+port-gds: build/igr_port/6_final.gds
 port-floorplan: build/igr_port/2_floorplan.odb
 port-pdn: build/igr_port/3_pdn.odb
 port-scan: build/igr_port/4_scan.odb
@@ -50,7 +68,7 @@ check-selftest:
 	else \
 	  echo "check-selftest: the check failed the bad report, as it must"; \
 	fi
-port-image: build/igr_port/layout.png
+port-image: build/igr_port/layout_6_final.png
 port-abstract: $(VIEWS_igr_cluster)
 
 cluster-synth: build/igr_cluster/1_synth.v
@@ -58,7 +76,11 @@ cluster-floorplan: build/igr_cluster/2_floorplan.odb
 cluster-pdn: build/igr_cluster/3_pdn.odb
 cluster-scan: build/igr_cluster/4_scan.odb
 cluster-place: build/igr_cluster/5_place.odb
-cluster-image: build/igr_cluster/layout.png
+cluster-cts: build/igr_cluster/6_cts.odb
+cluster-route: build/igr_cluster/7_route.odb
+cluster-final: build/igr_cluster/6_final.odb
+cluster-gds: build/igr_cluster/6_final.gds
+cluster-image: build/igr_cluster/layout_6_final.png
 
 # Run one tool session for a level (the pattern's, or the one named third)
 # with its log, echo the flow's own progress lines, and show the end of the
@@ -81,6 +103,14 @@ build/%/stamps/scan.sha: FORCE
 	@$(STAMP) $@ flow/scan_swap.tcl flow/$*.cfg.tcl $(SESSION)
 build/%/stamps/place.sha: FORCE
 	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl flow/$*.cfg.tcl $(SESSION) $(wildcard flow/sdc/$*.*)
+build/%/stamps/cts.sha: FORCE
+	@$(STAMP) $@ flow/cts.tcl flow/clock_arrival.tcl flow/sram_clock.tcl flow/partition_clock.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+build/%/stamps/route.sha: FORCE
+	@$(STAMP) $@ flow/route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+build/%/stamps/final.sha: FORCE
+	@$(STAMP) $@ flow/final.tcl flow/clock_arrival.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+build/%/stamps/gds.sha: FORCE
+	@$(STAMP) $@ Makefile
 build/%/stamps/report.sha: FORCE
 	@$(STAMP) $@ flow/report_floorplan.tcl flow/$*.cfg.tcl $(SESSION) $(wildcard flow/sdc/$*.*)
 build/%/stamps/image.sha: FORCE
@@ -100,19 +130,63 @@ build/%/4_scan.odb: build/%/3_pdn.odb build/%/stamps/scan.sha
 build/%/5_place.odb: build/%/4_scan.odb build/%/stamps/place.sha
 	$(call run,$(OPENROAD) flow/place.tcl,5_place)
 
+build/%/6_cts.odb: build/%/5_place.odb build/%/stamps/cts.sha $$(VIEWS_$$*)
+	$(call run,$(OPENROAD) flow/cts.tcl,6_cts)
+build/%/7_route.odb: build/%/6_cts.odb build/%/stamps/route.sha
+	$(call run,$(OPENROAD) flow/route.tcl,7_route)
+build/%/6_final.odb: build/%/7_route.odb build/%/stamps/final.sha
+	$(call run,$(OPENROAD) flow/final.tcl,8_final)
+
+# Stream the routed DEF with the cells' layouts; the kit's SRAMs have no
+# layout and stay empty
+build/%/6_final.gds: build/%/6_final.odb build/%/stamps/gds.sha $$(GDS_$$*) $$(LEFS_$$*)
+	@echo "== 9_gds $*"
+	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output build/$*/klayout.lyt --reference-dir build/$* --lef-files $(KIT_LEFS) $(LEFS_$*)
+	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
+	  -rd in_files="$(KIT_GDS) $(GDS_$*)" -rd seal_file= -rd out_file=$@.partial \
+	  -rd tech_file=build/$*/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > build/$*/logs/9_gds.log 2>&1 || { tail -20 build/$*/logs/9_gds.log; exit 1; }
+	@mv $@.partial $@
+	@grep -E 'ERROR|WARNING' build/$*/logs/9_gds.log | head -20 || true
+
 # Floorplan and scan figures of the placed design, for scripts/check_floorplan.py
 build/%/reports/floorplan.json: build/%/5_place.odb build/%/stamps/report.sha
 	$(call run,$(OPENROAD) flow/report_floorplan.tcl,6_report)
 
 # Layout picture of the placed design
-build/%/layout.png: build/%/5_place.odb build/%/stamps/image.sha
-	$(call run,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,6_image)
+build/%/layout_5_place.png: build/%/5_place.odb build/%/stamps/image.sha
+	$(call run,IMAGE_STAGE=5_place QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,6_image_place)
+build/%/layout_6_final.png: build/%/6_final.odb build/%/stamps/image.sha
+	$(call run,IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl,11_image)
 
-# Trial abstract of the placed partition, each view in a session of its own
-build/igr_port/views/igr_port.lef: build/igr_port/5_place.odb build/igr_port/stamps/abstract.sha
-	$(call run,$(OPENROAD) flow/abstract.tcl,7_abstract,igr_port)
-build/igr_port/views/igr_port_%.lib: build/igr_port/5_place.odb build/igr_port/stamps/abstract.sha
-	$(call run,CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/timing_model.tcl,7_timing_model_$*,igr_port)
+# Hand-off views of the partition, each timing view in a session of its own.
+# VIEW_SOURCE=6_cts gives trial views, so the cluster can start early.
+VIEW_SOURCE ?= 6_final
+export VIEW_SOURCE
+build/igr_port/views/igr_port.lef: build/igr_port/$(VIEW_SOURCE).odb build/igr_port/stamps/abstract.sha
+	$(call run,$(OPENROAD) flow/abstract.tcl,10_abstract,igr_port)
+build/igr_port/views/igr_port_%.lib: build/igr_port/$(VIEW_SOURCE).odb build/igr_port/stamps/abstract.sha
+	$(call run,CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/timing_model.tcl,10_timing_model_$*,igr_port)
+
+# Hand-off set: abstract, timing views, netlist, parasitics and constraints
+port-views: $(VIEWS_igr_cluster) build/igr_port/6_final.gds
+	@cp build/igr_port/6_final.v build/igr_port/views/igr_port.v
+	@cp build/igr_port/6_final.spef build/igr_port/views/igr_port.spef
+	@cp build/igr_port/6_final.sdc build/igr_port/views/igr_port.sdc
+	@cp build/igr_port/6_final.gds build/igr_port/views/igr_port.gds
+	@ls build/igr_port/views
+
+# Sign-off of both levels from a clean checkout, then the project's own checks
+.PHONY: signoff port-signoff cluster-signoff own-checks
+signoff: port-signoff cluster-signoff own-checks
+port-signoff: build/igr_port/6_final.gds port-views
+	signoff run signoff/igr_port.toml -j $(THREADS) --out build/signoff/igr_port
+cluster-signoff: build/igr_cluster/6_final.gds port-signoff
+	signoff run signoff/igr_cluster.toml -j $(THREADS) --out build/signoff/igr_cluster
+own-checks: build/igr_port/6_final.gds build/igr_cluster/6_final.gds
+	python3 scripts/own_checks.py
 
 include flow/scan.mk
+include flow/checks.mk
 include model/model.mk
