@@ -22,6 +22,9 @@ KIT_GDS := $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a
 LEFS_igr_port :=
 LEFS_igr_cluster := build/igr_port/views/igr_port.lef
 GDS_igr_port :=
+CLOCK_HOOK_igr_port := flow/sram_clock.tcl
+CLOCK_HOOK_igr_cluster := flow/partition_clock.tcl
+CLOCK_PREPARE_igr_cluster := flow/gate_placement.tcl
 GDS_igr_cluster := build/igr_port/6_final.gds
 
 # Views of the placed partition that the cluster takes as a trial abstract
@@ -104,9 +107,11 @@ build/%/stamps/scan.sha: FORCE
 build/%/stamps/place.sha: FORCE
 	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl flow/$*.cfg.tcl $(SESSION) $(wildcard flow/sdc/$*.*)
 build/%/stamps/cts.sha: FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/clock_arrival.tcl flow/sram_clock.tcl flow/partition_clock.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+	@$(STAMP) $@ flow/cts.tcl flow/clock_arrival.tcl $(CLOCK_HOOK_$*) $(CLOCK_PREPARE_$*) flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+build/%/stamps/global.sha: FORCE
+	@$(STAMP) $@ flow/global_route.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/route.sha: FORCE
-	@$(STAMP) $@ flow/route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+	@$(STAMP) $@ flow/route.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/final.sha: FORCE
 	@$(STAMP) $@ flow/final.tcl flow/clock_arrival.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/gds.sha: FORCE
@@ -132,7 +137,9 @@ build/%/5_place.odb: build/%/4_scan.odb build/%/stamps/place.sha
 
 build/%/6_cts.odb: build/%/5_place.odb build/%/stamps/cts.sha $$(VIEWS_$$*)
 	$(call run,$(OPENROAD) flow/cts.tcl,6_cts)
-build/%/7_route.odb: build/%/6_cts.odb build/%/stamps/route.sha
+build/%/7_2_repair.odb: build/%/6_cts.odb build/%/stamps/global.sha
+	$(call run,$(OPENROAD) flow/global_route.tcl,7_global)
+build/%/7_route.odb: build/%/7_2_repair.odb build/%/stamps/route.sha
 	$(call run,$(OPENROAD) flow/route.tcl,7_route)
 build/%/6_final.odb: build/%/7_route.odb build/%/stamps/final.sha
 	$(call run,$(OPENROAD) flow/final.tcl,8_final)

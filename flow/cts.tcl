@@ -13,6 +13,11 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Place clock gates before the tree, where a level asks for it
+if {[info exists clock_prepare]} {
+  source $clock_prepare
+}
+
 # Take the SRAMs' and partitions' clock pins off the net, so the tree builder
 # balances the registers alone; they get branches of their own after the tree
 set detached {}

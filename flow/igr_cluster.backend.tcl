@@ -17,10 +17,13 @@ set cts_cluster_diameter 40
 # gate's own registers wait behind a delay line for the partition's insertion
 # delay, which the partition's final run reports
 set detached_clock_masters {igr_port}
+set clock_prepare flow/gate_placement.tcl
 set clock_hook flow/partition_clock.tcl
 set partition_latency_report build/igr_port/reports/clock_latency.txt
 set partition_clock_buffer BUFx12_ASAP7_75t_L
+set partition_repeater_spacing 120.0
 set partition_line_buffer BUFx4_ASAP7_75t_L
+set partition_line_step 20.0
 
 # Hold margin at the fast corner, for the tree and routing repairs
 set hold_margin_ps 10

@@ -39,6 +39,18 @@ foreach inst [$block getInsts] {
   puts "floorplan: [$inst getName] at $x $row_y"
 }
 
+# Keep rows only in the north strip, so that all the top's logic sits there
+# and none fills the channels or the margin under the partitions
+set strip_bottom [expr {round(($row_y + $partition_height) * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] < $strip_bottom} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "floorplan: $removed rows under the north strip removed"
+
 # Snap a pin coordinate onto an M5 track
 proc on_track {value} {
   return [expr {round(($value - 0.012) / 0.048) * 0.048 + 0.012}]
@@ -46,16 +58,40 @@ proc on_track {value} {
 
 # Lane and credit pins straight under the partition pins they feed
 set south 0
+set south_tracks {}
+set tied {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match lane_* $name] && ![string match cred_* $name]} continue
+  set placed 0
   foreach iterm [[$bterm getNet] getITerms] {
     if {[[[$iterm getInst] getMaster] getName] ne "igr_port"} continue
     set box [$iterm getBBox]
     set x [on_track [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
     place_pin -pin_name $name -layer $pin_layer -location [list $x 0] -pin_size {0.024 0.240} -force_to_die_boundary
+    dict set south_tracks [expr {round($x / 0.048)}] $name
+    set placed 1
     incr south
   }
+  if {!$placed} {
+    lappend tied $name
+  }
+}
+
+# The top ties the fourth VL bit of each credit port: put it on the next free
+# track east of the bit below it
+foreach name $tied {
+  regsub {\[3\]$} $name {[2]} neighbour
+  dict for {track owner} $south_tracks {
+    if {$owner eq $neighbour} break
+  }
+  while {[dict exists $south_tracks $track]} {
+    incr track
+  }
+  set x [on_track [expr {$track * 0.048}]]
+  place_pin -pin_name $name -layer $pin_layer -location [list $x 0] -pin_size {0.024 0.240} -force_to_die_boundary
+  dict set south_tracks $track $name
+  incr south
 }
 
 # Spread a list of ports evenly along part of the north edge on pin tracks

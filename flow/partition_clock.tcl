@@ -34,31 +34,77 @@ proc clock_sinks {net} {
   return $sinks
 }
 
-# Each gate's output net, by gate number
+# Undo clones of the clock gates that placement repair made: hang the
+# clone's loads back on the original gate and remove the clone
+set originals {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![string match clone_* [$inst getName]]} {
+    dict set originals [$inst getName] $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![string match clone_* [$inst getName]]} continue
+  regsub {^clone_[0-9]+_} [$inst getName] {} name
+  set original_net [[[dict get $originals $name] findITerm GCLK] getNet]
+  set clone_net [[$inst findITerm GCLK] getNet]
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $original_net
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $clone_net
+  puts "partition_clock: clone [regsub -all {\\} $name {}] merged back"
+}
+
+# Each clock gate's output net, by gate number
 set gate_nets {}
+set gate_numbers {}
+set gate_names {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[regexp {gen_gate\[([0-9]+)\]} [$inst getName] -> gate]} {
+  if {[regexp {gen_gate\\?\[([0-9]+)\\?\]} [$inst getName] -> gate]} {
     dict set gate_nets $gate [[$inst findITerm GCLK] getNet]
+    dict set gate_numbers $gate $gate
+    dict set gate_names $gate [$inst getName]
   }
 }
 
-# Hang each partition on a strong buffer beside its clock pin, fed straight
-# from its gate
+# Hang each partition on its gate through strong buffers, one beside the
+# gate and one every repeater_spacing along the way to the clock pin
 set partition_pins {}
 foreach {iterm net} $detached {
   set inst [$iterm getInst]
   regexp {([0-9]+)$} [$inst getName] -> port
   set pin_box [$iterm getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $partition_clock_buffer] "clkbuf_partition_$port"]
-  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block "clk_partition_$port"]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  $iterm connect $branch
+  set gate_net [dict get $gate_nets $port]
+  foreach gate_iterm [$gate_net getITerms] {
+    if {[$gate_iterm isOutputSignal]} {
+      lassign [[$gate_iterm getInst] getLocation] gate_x gate_y
+    }
+  }
+  set pin_x [$pin_box xMin]
+  set pin_y [expr {[$pin_box yMax] + 2 * $dbu}]
+  set length [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($dbu)}]
+  set count [expr {max(1, int(ceil($length / $partition_repeater_spacing)))}]
+  set source $gate_net
+  for {set i 0} {$i < $count} {incr i} {
+    set fraction [expr {$count == 1 ? 1.0 : double($i) / ($count - 1)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $partition_clock_buffer] "clkbuf_partition_${port}_$i"]
+    $buffer setLocation [expr {round($gate_x + $fraction * ($pin_x - $gate_x))}] [expr {round($gate_y + $fraction * ($pin_y - $gate_y))}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clk_partition_${port}_$i"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    set source $output
+  }
+  $iterm connect $source
   dict set partition_pins $port [get_pins "[$inst getName]/clk"]
+  puts [format "partition_clock: partition %d clock pin %.0f um from its gate, %d buffers" $port $length $count]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -76,10 +122,10 @@ proc add_line_buffer {gate} {
     }
   }
   set index [llength [dict get $lines $gate]]
-  set buffer [odb::dbInst_create $block $line_master "clkbuf_gate${gate}_line_$index"]
+  set buffer [odb::dbInst_create $block $line_master "clkbuf_gate${gate}_line_[incr ::line_serial]"]
   $buffer setLocation {*}[$driver getLocation]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block "clk_gate${gate}_line_$index"]
+  set output [odb::dbNet_create $block "clk_gate${gate}_line_$::line_serial"]
   $output setSigType CLOCK
   if {$index == 0} {
     # Move every load but the partition branch behind the line
@@ -102,6 +148,29 @@ proc add_line_buffer {gate} {
   [$buffer findITerm Y] connect $output
   dict lappend lines $gate $buffer
 }
+set line_serial 0
+
+# Take out the line buffer next to the gate
+proc remove_line_buffer {gate} {
+  global lines gate_nets
+  set buffer [lindex [dict get $lines $gate] end]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [dict get $gate_nets $gate]
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  dict set lines $gate [lrange [dict get $lines $gate] 0 end-1]
+}
 
 # Registers of each gate, and the target arrival for each
 set targets {}
@@ -109,20 +178,31 @@ set sinks {}
 dict for {gate gate_net} $gate_nets {
   dict set sinks $gate [clock_sinks $gate_net]
 }
-set total 0.0
-dict for {port pin} $partition_pins {
-  set arrival [expr {[max_rise_arrival $pin] + $partition_latency}]
-  dict set targets $port $arrival
-  set total [expr {$total + $arrival}]
-}
-set mean_target [expr {$total / [dict size $partition_pins]}]
-dict for {gate gate_net} $gate_nets {
-  if {![dict exists $targets $gate]} {
-    dict set targets $gate $mean_target
+# Target of each gate's registers: its partition pin's arrival plus the
+# partition's insertion delay; gate 8 takes the mean of the partitions'.
+# Loads move off the gates as the lines grow, so this is measured again
+# before every correction.
+proc gate_targets {} {
+  global partition_pins partition_latency gate_nets gate_numbers
+  set by_port {}
+  set total 0.0
+  dict for {port pin} $partition_pins {
+    set arrival [expr {[max_rise_arrival $pin] + $partition_latency}]
+    dict set by_port $port $arrival
+    set total [expr {$total + $arrival}]
   }
+  set mean [expr {$total / [dict size $partition_pins]}]
+  set result {}
+  dict for {gate gate_net} $gate_nets {
+    set number [dict get $gate_numbers $gate]
+    dict set result $gate [expr {[dict exists $by_port $number] ? [dict get $by_port $number] : $mean}]
+  }
+  return $result
 }
+set targets [gate_targets]
 
 # Lengthen each line to its target, measuring one buffer's delay first
+set steps {}
 set lines {}
 dict for {gate gate_net} $gate_nets {
   dict set lines $gate {}
@@ -136,26 +216,49 @@ detailed_placement
 estimate_parasitics -placement
 dict for {gate gate_net} $gate_nets {
   set after [lindex [mean_arrival [dict get $sinks $gate]] 0]
-  set step [expr {max($after - [dict get $before $gate], 5.0)}]
+  # A first buffer beside a weak gate can speed the branch up: take at
+  # least the buffer's own delay as the step
+  set step [expr {max($after - [dict get $before $gate], $partition_line_step)}]
   set extra [expr {int(round(([dict get $targets $gate] - $after) / $step))}]
   puts [format "partition_clock: gate %d registers at %.1f ps, target %.1f ps, %.1f ps a buffer, %d more" \
     $gate $after [dict get $targets $gate] $step $extra]
   for {set i 0} {$i < $extra} {incr i} {
     add_line_buffer $gate
   }
+  dict set steps $gate $step
 }
 detailed_placement
 estimate_parasitics -placement
 
+# Correct each line twice by its remaining error
+foreach pass {1 2} {
+  set targets [gate_targets]
+  dict for {gate gate_net} $gate_nets {
+    set error [expr {[lindex [mean_arrival [dict get $sinks $gate]] 0] - [dict get $targets $gate]}]
+    set change [expr {int(round($error / [dict get $steps $gate]))}]
+    puts [format "partition_clock: gate %d off by %.1f ps, %d buffers" $gate $error [expr {-$change}]]
+    for {set i 0} {$i < $change && [llength [dict get $lines $gate]] > 1} {incr i} {
+      remove_line_buffer $gate
+    }
+    for {set i 0} {$i < -$change} {incr i} {
+      add_line_buffer $gate
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Report each gate's registers against its partition's
+set targets [gate_targets]
 set report [open $build/reports/cts_partition_clock.txt w]
 puts $report [format "partition insertion delay %.1f ps at the slow corner" $partition_latency]
 dict for {gate gate_net} $gate_nets {
   set registers [lindex [mean_arrival [dict get $sinks $gate]] 0]
-  set line [format "gate %d: %3d line buffers, registers %7.1f ps, target %7.1f ps" $gate \
+  set number [dict get $gate_numbers $gate]
+  set line [format "gate %d (%s): %3d line buffers, registers %7.1f ps, target %7.1f ps" $number [dict get $gate_names $gate] \
     [llength [dict get $lines $gate]] $registers [dict get $targets $gate]]
-  if {[dict exists $partition_pins $gate]} {
-    append line [format ", partition pin %7.1f ps" [max_rise_arrival [dict get $partition_pins $gate]]]
+  if {[dict exists $partition_pins $number]} {
+    append line [format ", partition pin %7.1f ps" [max_rise_arrival [dict get $partition_pins $number]]]
   }
   puts $report $line
   puts "partition_clock: $line"

@@ -1,37 +1,11 @@
-# Global and detailed routing
+# Detailed routing
 
 source flow/corners.tcl
-read_db $build/6_cts.odb
+source flow/$design.route.tcl
+read_db $build/7_2_repair.odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/$design.flow.sdc
 source $kit_dir/setRC.tcl
-set_dont_use $dont_use
-
-# Global routing with the tracks that detailed routing will find
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-foreach {layers adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/route_congestion.rpt -verbose
-write_db $build/7_1_global.odb
-
-# Repair setup and hold on the routed estimate
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_checks {*}$setup_scenes -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/route_global_setup.rpt
-report_checks {*}$hold_scenes -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build/reports/route_global_hold.rpt
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-write_db $build/7_2_repair.odb
 
 # Fill every free site before detailed routing, so the rows stay whole
 filler_placement $fill_cells
@@ -39,6 +13,6 @@ check_placement -verbose
 global_connect
 
 # Detailed routing
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -save_guide_updates -verbose 1
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 write_db $build/7_route.odb

@@ -156,3 +156,20 @@ set_false_path -hold -from [get_clocks clk_fabric] -to $core_clocks
 set_max_delay 969.697 -ignore_clock_latency -from $core_clocks -to [get_clocks clk_fabric]
 # Handshake, core to fabric: held by the bound above, no hold relation between the clocks
 set_false_path -hold -from $core_clocks -to [get_clocks clk_fabric]
+
+# Scan enable in the flow's own mode: the tester changes it only in the idle
+# slot, in which no gate is enabled, so a gated register first sees the new
+# value two core edges later. The bench asserts that no gate is enabled in the
+# cycle in which scan_en changes. The test controller's own registers run on
+# the ungated clock and keep one cycle. Sign-off holds scan_en by case analysis.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path 2 -setup -from [get_ports scan_en]
+  set_multicycle_path 1 -hold -from [get_ports scan_en]
+  set_multicycle_path 1 -setup -from [get_ports scan_en] -to [get_cells u_test.*]
+  set_multicycle_path 0 -hold -from [get_ports scan_en] -to [get_cells u_test.*]
+
+  # Chain 33 shifts on the fabric clock, which the tester runs at the shift
+  # rate and holds still while scan_en changes, so scan_en has no timed path
+  # into the fabric domain
+  set_false_path -from [get_ports scan_en] -to [get_clocks clk_fabric]
+}

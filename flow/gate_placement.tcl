@@ -1,0 +1,35 @@
+# Clock gate placement
+
+# Move each clock gate and its enable register to the middle of the
+# registers and partition pin that the gate clocks, so that its branch of the
+# tree starts beside its loads instead of at the test controller
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} continue
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+
+  # Legalizing takes the gate into the north strip, the only rows there are
+  $inst setLocation $x $y
+  set enable [[[$inst findITerm ENA] getNet] getITerms]
+  foreach iterm $enable {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setLocation $x $y
+    }
+  }
+  incr moved
+}
+detailed_placement
+puts "gate_placement: $moved clock gates moved beside their loads"
