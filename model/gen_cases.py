@@ -158,6 +158,8 @@ def errors():
     d.packet(0, 0, m.set_pktlen(d.good(0, 1055, seed=5), 20), 0)
     d.packet(0, 0, d.good(9, 9))
     d.packet(0, 0, d.good(0, 1056, seed=6), 0, flags=FLAG_NO_CREDIT_CHECK)
+    # A runaway packet of 256 words fills the word counts
+    d.packet(0, 0, d.good(0, 2047, seed=10), 0, flags=FLAG_NO_CREDIT_CHECK)
     d.packet(0, 0, d.good(0, 2)[:8], 0)
     d.flow_control(0, 0, 0)
     d.packet(0, 0, d.good(1, 1055, seed=7), 1, flags=FLAG_EBP, cut=300)
@@ -207,6 +209,8 @@ def errors():
     d.packet(2, 1, d.good(0, 2), 0, flags=FLAG_BAD_SYNC_END)
     d.packet(2, 1, d.good(0, 4), 0, flags=FLAG_BAD_SYNC_END)
     d.packet(2, 1, d.good(0, 9), 0)
+    # A link packet longer than one word
+    d.link(2, 1, m.link_packet(0, 5) + [0] * 40)
     return d.finish()
 
 

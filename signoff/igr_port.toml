@@ -55,3 +55,24 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 
 [power]
 workload = "test=workload"
+
+# Coverage exclusions: code that no legal input reaches
+[[coverage.exclude]]
+module = "igr_vlbm_credit"
+text = ["reserve_total_q > 12'd511"]
+reason = "igr_port_regs refuses every VL_CFG or CTRL write whose reserves exceed the 256 blocks of the buffer, so the reserve total never passes 256"
+
+[[coverage.exclude]]
+module = "igr_vlbm_credit"
+text = ["end_abr_new = base_abr_fresh ?"]
+reason = "the parser's output register holds either a data word or a flow-control packet in a cycle, so a flow-control packet never meets a packet's last word at the input stage and base_abr_fresh stays 0"
+
+[[coverage.exclude]]
+module = "igr_vlbm_credit"
+text = ["mtu_room = mtu_left[7] ?"]
+reason = "a top-up stops at the reserve and a pool grant at mtu_credits less the unused credits, so a pair never holds more unused credits than mtu_credits and mtu_left is never negative"
+
+[[coverage.exclude]]
+module = "igr_vlbm_link"
+text = ["lk_rd_next = forward_hit_q ?"]
+reason = "a packet is read only after its descriptor, which waits for the bank write of every word. By then its link writes have left the four-entry queue, so no legal read meets a queued link write"

@@ -328,6 +328,9 @@ module igr_cluster_tb;
   bit scan_watch;
   longint scan_last = -1;
   int scan_pulses;
+  int scan_slot = -1;
+  logic scan_en_seen = 0;
+  int scan_en_slot = 4;
 
   // Clocks
   initial begin
@@ -412,6 +415,16 @@ module igr_cluster_tb;
     end else begin
       reset_edges = 0;
     end
+
+    // The tester changes scan_en only in the idle slot 4, in which no clock
+    // gate is enabled, so a gated register first sees it two edges later.
+    // The flow's two-cycle constraint on scan_en rests on this.
+    if (!test_mode) scan_slot = -1;
+    else if (scan_phase) scan_slot = 0;
+    else if (scan_slot >= 0) scan_slot = scan_slot + 1;
+    if (scan_en !== scan_en_seen && cycle > 0 && !(test_mode && scan_slot == 4))
+      fail($sformatf("scan_en changed in slot %0d, not in the idle slot 4", scan_slot));
+    scan_en_seen = scan_en;
 
     // scan_phase is one cycle in five while test_mode is 1, else 0
     if (scan_watch) begin
@@ -513,6 +526,22 @@ module igr_cluster_tb;
     ahb_hsel = 0;
     ahb_htrans = 2'b00;
     ahb_hwdata = wdata;
+  endtask
+
+  // Wait for the end of a transfer that ahb_start left in its data phase
+  task automatic ahb_finish(output logic [31:0] rdata, output bit error);
+    int waits;
+    waits = 0;
+    while (!ahb_hreadyout) begin
+      @(negedge clk_fabric);
+      waits++;
+      if (waits > 400) begin
+        fail("AHB access never ends");
+        break;
+      end
+    end
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
   endtask
 
   task automatic reg_write(int address, logic [31:0] value, bit expect_error = 0);
@@ -1060,6 +1089,26 @@ module igr_cluster_tb;
     // Carry the packets across several alignment markers
     wait_tx_idle(15000);
     $display("[%0d] skew traffic sent", cycle);
+
+    // Port 1: lane 2 slips one block behind on an idle link. The next marker finds it late, so
+    // the subport loses alignment once, counts one framing error and realigns on that marker.
+    tx[1].stopped = 1;
+    cycles(10);
+    tx[1].skew[2]++;
+    expect_count[1][CNT_FRAMING]++;
+    begin
+      int countdown;
+      countdown = tx[1].am_countdown;
+      while (tx[1].am_countdown <= countdown) begin
+        countdown = tx[1].am_countdown;
+        cycles(1);
+      end
+    end
+    cycles(20);
+    $display("[%0d] port 1 lane 2 slipped before the marker", cycle);
+    tx[1].stopped = 0;
+    tx[1].generate_on(0, 3, 2, 300, 10);
+    wait_tx_idle(4000);
     end_run();
   endtask
 
@@ -1443,7 +1492,20 @@ module igr_cluster_tb;
     tx[4].outcome_default = MAYBE;
     foreach (tx[4].queue[0][0][k]) tx[4].queue[0][0][k].outcome = MAYBE;
     xb[4].desc_mode = READY_HOLD;
-    cycles(600);
+    cycles(200);
+
+    // Port 4: three-block chains dropped just ahead of one-word packets, so each second drop
+    // waits behind the walk of the chain before it
+    for (int k = 0; k < 4; k++) begin
+      for (int j = 0; j < 2; j++) begin
+        tb_packet packet;
+        packet = data_packet(0, 16'h4A00 + 2 * k + j, j == 0 ? 95 : 2, k);
+        packet.charge_vl = 0;
+        packet.outcome = MAYBE;
+        tx[4].directed[0].push_back(packet);
+      end
+    end
+    cycles(400);
     xb[4].desc_mode = READY_ALWAYS;
     cycles(100);
     tx[4].outcome_default = STORED;
@@ -1656,9 +1718,63 @@ module igr_cluster_tb;
     if (value != 32'h8888_0004) fail($sformatf("SCRATCH reads %08h", value));
     reg_read(port_base(0) + CTRL, value);
     if (value != 32'h0) fail($sformatf("port 0: CTRL %08h after fabric resets", value));
+
+    // Fabric reset right after a write ends. The first access waits for the core side to
+    // answer the request toggle that the reset left behind.
+    $display("[%0d] fabric reset after a write", cycle);
+    @(negedge clk_fabric);
+    ahb_hresetn = 0;
+    ahb_access(1, SCRATCH, 32'h9999_0005, 3'd2, value, error, 2);
+    if (error) fail("write after a one-cycle fabric reset ended ERROR");
+    ahb_hresetn = 0;
+    ahb_access(0, SCRATCH, 0, 3'd2, value, error, 2);
+    $display("[%0d] read after the next fabric reset took %0d wait states", cycle, ahb_waits);
+    if (error || value != 32'h9999_0005)
+      fail($sformatf("SCRATCH read after a fabric reset that followed a write: %08h, %0s", value,
+                     error ? "ERROR" : "OKAY"));
     ahb_strict = 1;
     cycles(800);
     end_run();
+
+    // Core reset under a port register read that waits for the core side. The read ends with
+    // ERROR unless the core side did it before the reset took effect.
+    $display("[%0d] core reset during a port register read", cycle);
+    ahb_strict = 0;
+    ahb_start(0, port_base(0) + STATUS, 0);
+    @(posedge clk_core);
+    #0.3;
+    rst_core_n = 0;
+    ahb_finish(value, error);
+    $display("[%0d] read in flight at the core reset ended %0s", cycle, error ? "ERROR" : "OKAY");
+    cycles(12);
+    #0.3;
+    rst_core_n = 1;
+    wait_core_visible();
+
+    // Fabric reset just after a core reset begins, each a little later. The first access after
+    // the fabric reset waits for an answer that the core side no longer gives, and ends with ERROR.
+    for (int delay = 0; delay < 3; delay++) begin
+      @(negedge clk_fabric);
+      ahb_hresetn = 0;
+      ahb_access(1, SCRATCH, 32'h5555_0000 + delay, 3'd2, value, error, 2);
+      if (error) fail("write after a one-cycle fabric reset ended ERROR");
+      @(posedge clk_core);
+      #0.3;
+      rst_core_n = 0;
+      repeat (delay) @(negedge clk_fabric);
+      ahb_hresetn = 0;
+      ahb_access(0, SCRATCH, 0, 3'd2, value, error, 2);
+      $display("[%0d] access after both resets, fabric reset %0d cycles later: %0s after %0d wait states",
+               cycle, delay, error ? "ERROR" : "OKAY", ahb_waits);
+      if (!error) fail("access after a fabric reset inside a core reset ended OKAY");
+      cycles(12);
+      #0.3;
+      rst_core_n = 1;
+      wait_core_visible();
+    end
+    reg_read(SCRATCH, value);
+    if (value != 32'h0) fail($sformatf("SCRATCH reads %08h after the core resets", value));
+    ahb_strict = 1;
   endtask
 
   task automatic run_reset_port();
@@ -1744,11 +1860,15 @@ module igr_cluster_tb;
     scan_watch = 1;
     @(negedge clk_core);
     test_mode = 1;
+    void'($value$plusargs("scan_en_slot=%d", scan_en_slot));
+    while (!scan_phase) @(posedge clk_core);
+    cycles(scan_en_slot - 1);
+    @(negedge clk_core);
     scan_en = 1;
     cycles(62);
     if (scan_pulses < 11) fail($sformatf("%0d scan_phase pulses in 62 shift cycles", scan_pulses));
     while (!scan_phase) @(posedge clk_core);
-    cycles(3);
+    cycles(scan_en_slot - 1);
     @(negedge clk_core);
     scan_en = 0;
     cycles(20);
@@ -1774,12 +1894,45 @@ module igr_cluster_tb;
       tx[p].frozen = 0;
       xb[p].frozen = 0;
     end
-    setup_port(0, 0, VL_CFG_RESET);
-    setup_port(4, 0, 32'h0042_0101);
-    tx[0].generate_on(0, 1, 2, 300, -1);
-    tx[4].generate_on(0, 1, 2, 20, -1);
-    bring_up(8'h11);
-    cycles(800);
+
+    // Every port with all eight VLs, in 1x so that every pair of the partition carries
+    // traffic. Port 6 runs in 2x with no shared pool and holds its descriptors long enough to
+    // drop packets, so a drop that is not accounted leaves a pair short of its reserve.
+    for (int p = 0; p < PORTS; p++) begin
+      if (p == 6) begin
+        setup_port(p, 1, 32'h0000_02FF);
+        for (int s = 0; s < 2; s++) tx[p].generate_on(s, 8'hFF, 2, 127, -1);
+      end else begin
+        setup_port(p, 2, 32'h0042_01FF);
+        for (int s = 0; s < 4; s++) tx[p].generate_on(s, 8'hFF, 2, 20, -1);
+      end
+    end
+    maybe_counter[6] = CNT_DESC_DROP;
+    tx[6].outcome_default = MAYBE;
+    bring_up(8'hFF);
+    xb[6].desc_mode = READY_HOLD;
+    cycles(200);
+
+    // Port 6: four-block chains that end together on both subports, so one drop waits behind
+    // the walk of the other
+    for (int k = 0; k < 3; k++) begin
+      for (int s = 0; s < 2; s++) begin
+        tb_packet packet;
+        packet = data_packet(k % 2, 16'h4B00 + 2 * k, 127, k);
+        packet.charge_vl = k % 2;
+        packet.outcome = MAYBE;
+        tx[6].directed[s].push_back(packet);
+        packet = data_packet(k % 2, 16'h4B01 + 2 * k, 2, k);
+        packet.charge_vl = k % 2;
+        packet.outcome = MAYBE;
+        tx[6].directed[s].push_back(packet);
+      end
+    end
+    cycles(200);
+    xb[6].desc_mode = READY_ALWAYS;
+    cycles(200);
+    tx[6].outcome_default = STORED;
+    if (xb[6].maybe_sent == xb[6].maybe_delivered) fail("port 6: the descriptor queue never overflowed");
     end_run();
   endtask
 
