@@ -950,10 +950,29 @@ The south band is the one to watch, against a limit of 70% for each band at glob
 cluster is 8 x 118 + 7 x 10 = 1,014 um across plus margins, so 1,030 um, and 254 + 25 um plus the
 south pin margin, so 290 um.
 
+Frozen outline
+--------------
+
+The RTL is frozen at the outline below. The partition's outline comes from the first synthesis
+at ``DESKEW_DEPTH`` 3 and the cluster's from eight partitions in a row, the 10 um channels and
+the 25 um north strip. Starting utilization counts standard cells and macros over the core
+before port buffers and repair. A later RTL change needs a reason from a report, a review or a
+failing test, and must keep this outline.
+
+================ ==================== ==================== =====================
+Level            Die, um              Core, um             Starting utilization
+================ ==================== ==================== =====================
+``igr_port``     121.230 x 333.720    116.910 x 329.400    53.4%
+``igr_cluster``  1,041.822 x 363.420  1,037.502 x 359.100  87.4%
+================ ==================== ==================== =====================
+
+The cluster's figure is mostly the partitions, which fill 86.8% of its core. Its own cells sit
+in rows of the north strip only.
+
 Pins and streets
 ----------------
 
-A partition has 287 pins on its south edge (lanes 268, credits 19) and 416 on its north edge
+A partition has 286 pins on its south edge (lanes 268, credits 18) and 416 on its north edge
 (crossbar 282, descriptors 45 with ready, ``port_ready``, ``cfg_`` 76, clock, reset and test 12).
 At four M5 tracks (0.192 um) per pin they need 55 um and 80 um of the 118 um edge. The cluster has
 2,296 pins on its south edge and 2,789 on its north edge (328 per port, AHB 91, clocks, resets

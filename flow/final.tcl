@@ -24,11 +24,15 @@ foreach scene $scenes {
 # above balances its own registers against
 source flow/clock_arrival.tcl
 set registers [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"]
-lassign [mean_arrival $registers 4] insertion count
 set latency [open $build/reports/clock_latency.txt w]
-puts $latency [format "%.1f" $insertion]
+foreach scene $scenes {
+  set setup_scene [list -scene $scene]
+  lassign [mean_arrival $registers 4] insertion count
+  puts $latency [format "%s %.1f" [string toupper $scene] $insertion]
+  puts [format "final: mean register clock arrival %.1f ps over %d registers at %s" $insertion $count [string toupper $scene]]
+}
 close $latency
-puts [format "final: mean register clock arrival %.1f ps over %d registers at the slow corner" $insertion $count]
+set setup_scene [list -scene [lindex $scenes 0]]
 
 # Reports at both corners on the extracted wires
 report_checks {*}$setup_scenes -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/reports/final_setup.rpt

@@ -4,11 +4,17 @@ source flow/clock_arrival.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The partition's own insertion delay, from its final run
+# Balance at the corner where hold is judged: the top's delay lines and the
+# partition's tree scale differently between the corners, and the lane
+# inputs, which pass straight to the partitions, can take no hold buffer
+set saved_scene $setup_scene
+set setup_scene [list -scene [string tolower $partition_balance_corner]]
+
+# The partition's own insertion delay at that corner, from its final run
 set latency_file [open $partition_latency_report]
-set partition_latency [string trim [read $latency_file]]
+set partition_latency [dict get [read $latency_file] $partition_balance_corner]
 close $latency_file
-puts [format "partition_clock: partition insertion delay %.1f ps" $partition_latency]
+puts [format "partition_clock: partition insertion delay %.1f ps at %s" $partition_latency $partition_balance_corner]
 
 # Registers below a clock net, through the tree's buffers
 proc clock_sinks {net} {
@@ -73,8 +79,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers on the ungated core clock (the test controller's), grouped by
+# their clock net: each group gets a line of its own to the partitions' mean,
+# like gate 8, so that the ports' budgets hold for them too
+set sinks {}
+set nets [list [[$block findBTerm $ungated_clock_port] getNet]]
+set group 100
+while {[llength $nets]} {
+  set nets [lassign $nets current]
+  set flops {}
+  foreach iterm [$current getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} continue
+    if {[string match BUF* $master] || [string match clkbuf* [$inst getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    } elseif {[llength [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]" -filter "is_register_clock==1"]]} {
+      lappend flops [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $flops]} {
+    dict set gate_nets $group $current
+    dict set gate_numbers $group -1
+    dict set gate_names $group "[llength $flops] ungated registers on [$current getName]"
+    dict set sinks $group $flops
+    incr group
+  }
+}
+
 # Hang each partition on its gate through strong buffers, one beside the
-# gate and one every repeater_spacing along the way to the clock pin
+# gate, one beside the pin and one every repeater spacing between
 set partition_pins {}
 foreach {iterm net} $detached {
   set inst [$iterm getInst]
@@ -89,7 +128,7 @@ foreach {iterm net} $detached {
   set pin_x [$pin_box xMin]
   set pin_y [expr {[$pin_box yMax] + 2 * $dbu}]
   set length [expr {(abs($pin_x - $gate_x) + abs($pin_y - $gate_y)) / double($dbu)}]
-  set count [expr {max(1, int(ceil($length / $partition_repeater_spacing)))}]
+  set count [expr {max(2, int(ceil($length / $partition_repeater_spacing)) + 1)}]
   set source $gate_net
   for {set i 0} {$i < $count} {incr i} {
     set fraction [expr {$count == 1 ? 1.0 : double($i) / ($count - 1)}]
@@ -109,6 +148,40 @@ foreach {iterm net} $detached {
 detailed_placement
 estimate_parasitics -placement
 
+# The cluster's port budgets stand against one mean arrival, so every
+# partition pin should see the clock at the same time: delay the earlier
+# branches to the latest, adding buffers beside each gate twice over
+proc equalize_partition_pins {} {
+  global partition_pins block gate_nets dbu
+  set latest 0.0
+  dict for {port pin} $partition_pins {
+    set latest [expr {max($latest, [max_rise_arrival $pin])}]
+  }
+  dict for {port pin} $partition_pins {
+    set missing [expr {$latest - [max_rise_arrival $pin]}]
+    set count [expr {int(round($missing / $::partition_pin_step))}]
+    for {set i 0} {$i < $count} {incr i} {
+      # Insert a buffer between the gate and the branch's first buffer
+      set first [$block findInst "clkbuf_partition_${port}_0"]
+      set gate_net [dict get $gate_nets $port]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::partition_line_buffer] "clkbuf_partition_${port}_new"]
+      incr ::pin_serial
+      $buffer setLocation {*}[$first getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "clk_partition_${port}_delay_$::pin_serial"]
+      $net setSigType CLOCK
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $net
+      [$buffer findITerm A] connect $gate_net
+      [$buffer findITerm Y] connect $net
+      $first rename "clkbuf_partition_${port}_delay_$::pin_serial"
+      $buffer rename "clkbuf_partition_${port}_0"
+    }
+    puts [format "partition_clock: partition %d pin %.1f ps behind the latest, %d delay buffers" $port $missing $count]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 # Delay each gate's register tree behind a line of buffers so that its
 # registers see the clock when the partition's registers do
 set line_master [[ord::get_db] findMaster $partition_line_buffer]
@@ -128,11 +201,14 @@ proc add_line_buffer {gate} {
   set output [odb::dbNet_create $block "clk_gate${gate}_line_$::line_serial"]
   $output setSigType CLOCK
   if {$index == 0} {
-    # Move every load but the partition branch behind the line
+    # Move every load but the partition branch behind the line; from a net
+    # of the ungated tree, only its registers
     set loads {}
     foreach iterm [$gate_net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      if {[string match clkbuf_partition_* [[$iterm getInst] getName]]} continue
+      set inst [$iterm getInst]
+      if {[string match clkbuf_partition_* [$inst getName]]} continue
+      if {$gate >= 100 && [lsearch -exact [lmap pin [dict get $::sinks $gate] {get_full_name $pin}] [get_full_name [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]] < 0} continue
       lappend loads $iterm
     }
     foreach iterm $loads {
@@ -173,10 +249,10 @@ proc remove_line_buffer {gate} {
 }
 
 # Registers of each gate, and the target arrival for each
-set targets {}
-set sinks {}
 dict for {gate gate_net} $gate_nets {
-  dict set sinks $gate [clock_sinks $gate_net]
+  if {![dict exists $sinks $gate]} {
+    dict set sinks $gate [clock_sinks $gate_net]
+  }
 }
 # Target of each gate's registers: its partition pin's arrival plus the
 # partition's insertion delay; gate 8 takes the mean of the partitions'.
@@ -199,9 +275,9 @@ proc gate_targets {} {
   }
   return $result
 }
-set targets [gate_targets]
-
-# Lengthen each line to its target, measuring one buffer's delay first
+# Start each line with one buffer, which takes the registers off the gate
+# and leaves it only the partition branch, then line up the partition pins
+# and lengthen each line to its target
 set steps {}
 set lines {}
 dict for {gate gate_net} $gate_nets {
@@ -214,6 +290,10 @@ dict for {gate gate_net} $gate_nets {
 }
 detailed_placement
 estimate_parasitics -placement
+set pin_serial 0
+equalize_partition_pins
+equalize_partition_pins
+set targets [gate_targets]
 dict for {gate gate_net} $gate_nets {
   set after [lindex [mean_arrival [dict get $sinks $gate]] 0]
   # A first buffer beside a weak gate can speed the branch up: take at
@@ -230,8 +310,8 @@ dict for {gate gate_net} $gate_nets {
 detailed_placement
 estimate_parasitics -placement
 
-# Correct each line twice by its remaining error
-foreach pass {1 2} {
+# Correct each line three times by its remaining error
+foreach pass {1 2 3} {
   set targets [gate_targets]
   dict for {gate gate_net} $gate_nets {
     set error [expr {[lindex [mean_arrival [dict get $sinks $gate]] 0] - [dict get $targets $gate]}]
@@ -251,7 +331,7 @@ foreach pass {1 2} {
 # Report each gate's registers against its partition's
 set targets [gate_targets]
 set report [open $build/reports/cts_partition_clock.txt w]
-puts $report [format "partition insertion delay %.1f ps at the slow corner" $partition_latency]
+puts $report [format "partition insertion delay %.1f ps at %s" $partition_latency $partition_balance_corner]
 dict for {gate gate_net} $gate_nets {
   set registers [lindex [mean_arrival [dict get $sinks $gate]] 0]
   set number [dict get $gate_numbers $gate]
@@ -264,3 +344,4 @@ dict for {gate gate_net} $gate_nets {
   puts "partition_clock: $line"
 }
 close $report
+set setup_scene $saved_scene
