@@ -112,6 +112,8 @@ build/%/stamps/global.sha: FORCE
 	@$(STAMP) $@ flow/global_route.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/route.sha: FORCE
 	@$(STAMP) $@ flow/route.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+build/%/stamps/eco.sha: FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/$*.eco.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/final.sha: FORCE
 	@$(STAMP) $@ flow/final.tcl flow/clock_arrival.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/gds.sha: FORCE
@@ -141,7 +143,9 @@ build/%/7_2_repair.odb: build/%/6_cts.odb build/%/stamps/global.sha
 	$(call run,$(OPENROAD) flow/global_route.tcl,7_global)
 build/%/7_route.odb: build/%/7_2_repair.odb build/%/stamps/route.sha
 	$(call run,$(OPENROAD) flow/route.tcl,7_route)
-build/%/6_final.odb: build/%/7_route.odb build/%/stamps/final.sha
+build/%/7_3_eco.odb: build/%/7_route.odb build/%/stamps/eco.sha
+	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
+build/%/6_final.odb: build/%/7_3_eco.odb build/%/stamps/final.sha
 	$(call run,$(OPENROAD) flow/final.tcl,8_final)
 
 # Stream the routed DEF with the cells' layouts; the kit's SRAMs have no
@@ -151,10 +155,10 @@ build/%/6_final.gds: build/%/6_final.odb build/%/stamps/gds.sha $$(GDS_$$*) $$(L
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	  --output build/$*/klayout.lyt --reference-dir build/$* --lef-files $(KIT_LEFS) $(LEFS_$*)
 	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
-	  -rd in_files="$(KIT_GDS) $(GDS_$*)" -rd seal_file= -rd out_file=$@.partial \
+	  -rd in_files="$(KIT_GDS) $(GDS_$*)" -rd seal_file= -rd out_file=build/$*/6_final.partial.gds \
 	  -rd tech_file=build/$*/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
 	  > build/$*/logs/9_gds.log 2>&1 || { tail -20 build/$*/logs/9_gds.log; exit 1; }
-	@mv $@.partial $@
+	@mv build/$*/6_final.partial.gds $@
 	@grep -E 'ERROR|WARNING' build/$*/logs/9_gds.log | head -20 || true
 
 # Floorplan and scan figures of the placed design, for scripts/check_floorplan.py

@@ -22,7 +22,9 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+if {![info exists route_repair_setup] || $route_repair_setup} {
+  repair_timing -setup -repair_tns 100
+}
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repair.rpt
