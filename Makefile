@@ -23,6 +23,10 @@ LEFS_igr_port :=
 LEFS_igr_cluster := build/igr_port/views/igr_port.lef
 GDS_igr_port :=
 CLOCK_HOOK_igr_port := flow/sram_clock.tcl
+# The partition's final database comes from the ECO on its routes; the
+# cluster's, for now, straight from routing
+FINAL_SOURCE_igr_port := 7_3_eco
+FINAL_SOURCE_igr_cluster := 7_route
 CLOCK_HOOK_igr_cluster := flow/partition_clock.tcl
 CLOCK_PREPARE_igr_cluster := flow/gate_placement.tcl
 GDS_igr_cluster := build/igr_port/6_final.gds
@@ -145,8 +149,8 @@ build/%/7_route.odb: build/%/7_2_repair.odb build/%/stamps/route.sha
 	$(call run,$(OPENROAD) flow/route.tcl,7_route)
 build/%/7_3_eco.odb: build/%/7_route.odb build/%/stamps/eco.sha
 	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
-build/%/6_final.odb: build/%/7_3_eco.odb build/%/stamps/final.sha
-	$(call run,$(OPENROAD) flow/final.tcl,8_final)
+build/%/6_final.odb: build/%/$$(FINAL_SOURCE_$$*).odb build/%/stamps/final.sha
+	$(call run,FINAL_SOURCE=$(FINAL_SOURCE_$*) $(OPENROAD) flow/final.tcl,8_final)
 
 # Stream the routed DEF with the cells' layouts; the kit's SRAMs have no
 # layout and stay empty

@@ -1,7 +1,7 @@
 # Final database, netlist, constraints and parasitics
 
 source flow/corners.tcl
-read_db $build/7_3_eco.odb
+read_db $build/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
 read_sdc flow/sdc/$design.flow.sdc
 source $kit_dir/setRC.tcl

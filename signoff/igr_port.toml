@@ -56,6 +56,22 @@ reason = "scan flops are swapped in and stitched by location after synthesis"
 [power]
 workload = "test=workload"
 
+# Register bits that the map leaves out
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no register of the partition is wider than 24 bits, so the top byte of read data is 0, as the register map gives"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable register of the partition has these bits, so writes ignore them, as the register map gives"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate or test point of its own; its scan flops take scan_en alone, and test_mode stays in the port list so that every partition pin of the cluster's test interface is the same"
+
 # Coverage exclusions: code that no legal input reaches
 [[coverage.exclude]]
 module = "igr_vlbm_credit"
