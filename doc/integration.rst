@@ -2,7 +2,7 @@
 LENTICEL-IGR integration notes
 ===============================
 
-The cluster (``igr_cluster``) is a hard block of 1,041.8 x 366.1 um (placed trial, run C1) that
+The cluster (``igr_cluster``) is a hard block of 1,041.8 x 363.4 um (frozen outline) that
 receives eight ports of the switch. Its lanes and credits face the SerDes on the south edge, and
 its crossbar ports and AHB slave face the spine on the north edge. You place it with its south
 edge toward the SerDes of its eight ports. The ports, registers and protocols are specified in
@@ -115,28 +115,37 @@ VSS alternating. You place a bump on every site.
 
 Static IR is at most 3% per rail at 1.25 times the functional peak, which is 2.4% at the
 measured workload power. The cluster takes all of it, 0.5% inside each partition and 1.9% in the
-top, counted from the bumps. The drop up to the bumps is outside this budget. The workload power
-and the IR results in func and shift are to be measured.
+top, counted from the bumps. The drop up to the bumps is outside this budget. On the workload a
+partition draws 76.0 mW at SS (51.0 mW of it the SRAM estimates) and drops 0.86% in func (run
+SO1), over its share; the shift-mode figures and the cluster's are still to be measured.
 
 
 Hand-off views
 ==============
 
 Every view is delivered for both levels, the partition ``igr_port`` and the cluster
-``igr_cluster``. None is built yet.
+``igr_cluster``. ``make port-views`` writes the partition's under ``build/igr_port/views/``:
+the LEF abstract claims M1 to M5 whole and M6 outside the bands kept free for the cluster's
+routes, and each Liberty view is written in a session with only its own corner loaded and
+from constraints without a port driving cell, so that its clock-to-output and hold figures are
+that corner's.
 
-============================== ======================================================== ===========
-View                           Contents                                                 Status
-============================== ======================================================== ===========
-GDS                            routed layout                                            not built
-LEF                            outline, pins, blockages, power pins                     not built
-Liberty                        timing model at SS, TT and FF                            not built
-netlist                        final Verilog netlist                                    not built
-SPEF                           extracted parasitics for each corner                     not built
-SDC                            constraints for func, capture and shift                  not built
-IR results                     static IR in func and in shift                           not built
-phase and chain plan           chain order, lengths and phases                          plan only
-============================== ======================================================== ===========
+===================== ======================================================== ==================
+View                  Contents                                                 Status
+===================== ======================================================== ==================
+GDS                   routed layout                                            partition
+LEF                   outline, pins, blockages, power pins                     partition
+Liberty               timing model at SS, TT and FF                            partition
+netlist               final Verilog netlist                                    partition
+SPEF                  extracted parasitics, one set of rules for every corner  partition
+SDC                   constraints for func, capture and shift                  both, in flow/sdc
+IR results            static IR in func and in shift                           partition, func
+phase and chain plan  chain order, lengths and phases                          built
+===================== ======================================================== ==================
+
+The cluster's views come once its detailed routing converges. The cluster was placed and routed
+against the partition's views written from its repaired global routes, whose pins and routing
+blockages equal those of the final partition.
 
 Until the cluster signs off, the figures in its views rest on the current layout and on the
 ASAP7 SRAM models, whose timing is typical-only and whose power figures are estimates.

@@ -2,8 +2,10 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is setup at SS with 5% OCV and the
-clock's setup uncertainty, ideal clocks and placement parasitics, unless a row says otherwise.
-Hold, overflow and DRC stay empty until the flow reaches the clock tree and routing.
+clock's setup uncertainty; up to placement with ideal clocks and placement parasitics, after it
+with the built tree, and from P6 on with extracted wires. Hold is the worst at FF. The flow's
+own mode leaves ``scan_en`` free, so its setup figures after the tree are those of the
+scan-enable tree, which sign-off holds still in every mode.
 
 .. list-table::
    :header-rows: 1
@@ -91,9 +93,56 @@ Hold, overflow and DRC stay empty until the flow reaches the clock tree and rout
      -
      -
      - 34 chains at the top, 4 in each partition
+   * - P4
+     - ``igr_port`` clock tree, SRAMs on their own tree about 60 ps ahead, both corners
+     - clock tree
+     - -2.6 (flow mode, ``scan_en``)
+     - -37.7
+     - +9.1
+     -
+     -
+     - 2,127 hold buffers, 21,335 um2
+   * - P5
+     - ``igr_port`` global routing, a tenth of each layer held back instead of a quarter
+     - global route
+     - -21.0 (flow mode, ``scan_en``)
+     - -6,498
+     - +3.0
+     - 1,708 at a quarter, 0 at a tenth
+     -
+     - 253 hold buffers more
+   * - P6
+     - ``igr_port`` detailed routing, fill of all flavours, extraction, GDS
+     - GDS
+     - -67.1 (flow mode, ``scan_en``)
+     - -54,504
+     - -0.2
+     - 0
+     - 0 router markers
+     - 61,716 cells, 21,388 um2, 55.5%
+   * - C3
+     - ``igr_cluster`` gated clocks balanced against the partitions' insertion delay
+     - clock tree
+     - -220.8 (flow mode)
+     - -1,004
+     - +2.8
+     -
+     -
+     - 595 hold buffers, groups within 10 ps at FF
+   * - SO1
+     - sign-off of ``igr_port`` on P6, every mode, SS, TT and FF
+     - sign-off
+     - func -19.2 (10 endpoints)
+     - -53.5
+     - -0.17 (2 endpoints)
+     - 0
+     - 0 (DRC), LVS clean
+     - 76.0 mW, IR 0.86%, see the record
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
 checkout*, *C1: cluster placement on the
-trial abstract*, *C2: the cluster with its timing fixes*, *B1: the testbench on the RTL*, *M1: mutants of igr_port* and *S1: shift
-simulation through every chain*.
+trial abstract*, *C2: the cluster with its timing fixes*, *B1: the testbench on the RTL*, *M1: mutants of igr_port*, *S1: shift
+simulation through every chain*, *P4: the partition's clock tree and its SRAM branch*, *P5: global
+routing of the partition*, *P6: detailed routing and the final partition*, *C3: the cluster's
+gated clocks against the partitions* and *SO1: the partition's first whole sign-off*.
