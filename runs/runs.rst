@@ -129,6 +129,15 @@ scan-enable tree, which sign-off holds still in every mode.
      -
      -
      - 595 hold buffers, groups within 10 ps at FF
+   * - C4
+     - ``igr_cluster`` on views of the partition's repaired global routes, routed on M2 to M7
+     - detailed route
+     - -447.2 (flow mode, before repair)
+     - -24,473
+     - +6.2
+     - 0
+     - 12 markers on M3, unfinished
+     - 5,088 hold buffers, 14.0% of cell area
    * - SO1
      - sign-off of ``igr_port`` on P6, every mode, SS, TT and FF
      - sign-off
@@ -145,4 +154,5 @@ checkout*, *C1: cluster placement on the
 trial abstract*, *C2: the cluster with its timing fixes*, *B1: the testbench on the RTL*, *M1: mutants of igr_port*, *S1: shift
 simulation through every chain*, *P4: the partition's clock tree and its SRAM branch*, *P5: global
 routing of the partition*, *P6: detailed routing and the final partition*, *C3: the cluster's
-gated clocks against the partitions* and *SO1: the partition's first whole sign-off*.
+gated clocks against the partitions*, *C4: routing the cluster* and *SO1: the partition's first
+whole sign-off*.

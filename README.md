@@ -21,7 +21,7 @@ signs off yet: what is open is listed below and, item by item, in `signoff/pendi
 
 ## RTL freeze
 
-The RTL is frozen at commit `a884dd5` with this outline (specification, section *Frozen
+The RTL is frozen as of commit `d475ead`, its last change, with this outline (specification, section *Frozen
 outline*). A later RTL change needs a reason from a report, a review or a failing test.
 
 | Level | Die, um | Core, um | Starting utilization |
@@ -37,7 +37,7 @@ refused it and the four-state reset simulation could not run.
 ## Targets and results
 
 Partition figures come from the sign-off run SO1 on the routed partition of commit `5def99c`
-(run P6); cluster figures from run C3 and the later cluster rows of the run table. The runs are
+(run P6); cluster figures from runs C3 and C4. The runs are
 in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Result | Run | Status |
@@ -52,14 +52,15 @@ in [runs/runs.rst](runs/runs.rst).
 | Coverage at least 90% of lines and branches | 99.7% and 99.6% (partition), 99.7% and 99.6% (cluster) | SO1, coverage runs | met |
 | Mutants 26 of 30 and 14 of 20 | 28 and 20 (partition), 26 and 15 (cluster) | SO1, coverage runs | met |
 | SLVT at most 32% of cells | 0.3% (156 of 61,716) | P6 | met at the partition |
-| Hold buffers under 10% of cell area | 1.9% (2,548 cells, 185.7 um2) | P6 | met at the partition |
+| Hold buffers under 10% of cell area | partition 1.9% (2,548 cells, 185.7 um2); cluster 14.0% (5,088 cells, 371.1 um2) after global routing | P6, C4 | met at the partition, open at the cluster |
 | Starting utilization 53% | 53.4% | P3 | met |
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
 | Channels between partitions at most 10 um | 9.67 um | C3 | met |
 | SRAM clock pins about 70 ps ahead of their registers | 55 to 81 ps at SS | P4 | met |
 | Shift simulation through every chain, final netlist | the partition's four chains pass | own check | partition met |
 | Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,272 logic cells after synthesis | SO1 (size) | within the bar |
-| Cluster: clock tree, routing, GDS, sign-off | see below | C3 | open |
+| Cluster: clock tree, global routing | groups within 10 ps at FF, no overflow | C3, C4 | met |
+| Cluster: detailed routing, GDS, sign-off | 12 markers on M3, not finished | C4 | open |
 
 ## What is closed and what is open
 
