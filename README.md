@@ -79,8 +79,13 @@ Closed in this pass:
   delay (every group of registers within 10 ps at FF), and its global routing without overflow;
 - the flow's two-cycle constraint on `scan_en` at the cluster, with the bench check it rests on;
 - the project's own checks, each with a self-test: the four-state reset simulation (passes),
-  the layout figures (the partition passes all seven), flat timing across both levels, the shift
-  simulation (passes on the partition's final netlist), `make signoff` and `make own-checks`.
+  the layout figures (the partition passes all seven), flat timing across both levels (run on
+  the placed netlists), and the shift simulation (passes on the partition's final netlist).
+
+`make signoff` and `make own-checks` are written but have not run end to end from a clean
+checkout. The partition's stages ran one at a time as they were written; the cluster's detailed
+routing has not finished, and the checks that need both final layouts (flat timing, shift-mode
+IR, the cluster's shift simulation) have not run on them.
 
 Open, each in `signoff/pending` with its figure and cause:
 - the partition's setup (-19.2 ps, 10 endpoints) and hold (-0.17 ps, 2 endpoints), and 26 pins
