@@ -39,10 +39,17 @@ Detailed routing::
     [INFO DRT-0199]   Number of violations = 26.
     [INFO DRT-0199]   Number of violations = 14.
     [INFO DRT-0199]   Number of violations = 13.
-    [INFO DRT-0199]   Number of violations = 12.       (11 metal spacing and a short, on M3)
-    [INFO DRT-0195] Start 7th stubborn tiles iteration.
+    [INFO DRT-0199]   Number of violations = 13.       (11 metal spacing and a short, on M3)
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.   (57 minutes)
+    [INFO DRT-0199]   Number of violations = 4.        (4 metal spacing, on M3)
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 6.
+    [INFO DRT-0199]   Number of violations = 4.        (round 16)
 
-The stubborn-tile round reached 80% of the die in 15 minutes and then stayed there for more
-than forty while the machine also ran the partition's sign-off and CI; it had not ended when
-this pass closed. The cluster therefore has no final database, GDS or views yet, and no whole
-sign-off run.
+The first stubborn-tile round reached 80% of the die in 15 minutes and took 57 in all, while
+the machine also ran the partition's sign-off, its ECO and CI. The rounds after it took about a
+minute each and swung between four and six spacing markers on M3 without clearing them. The run
+was stopped at round 16 for time, so the cluster has no routed database, GDS or views yet and
+no whole sign-off run. The four markers are to be found from the router's report of a run that
+ends, and cleared by a local reroute or by spreading the cells next to them.

@@ -60,7 +60,7 @@ in [runs/runs.rst](runs/runs.rst).
 | Shift simulation through every chain, final netlist | the partition's four chains pass | own check | partition met |
 | Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,272 logic cells after synthesis | SO1 (size) | within the bar |
 | Cluster: clock tree, global routing | groups within 10 ps at FF, no overflow | C3, C4 | met |
-| Cluster: detailed routing, GDS, sign-off | 12 markers on M3, not finished | C4 | open |
+| Cluster: detailed routing, GDS, sign-off | 4 spacing markers on M3 left after 16 rounds, stopped | C4 | open |
 
 ## What is closed and what is open
 
@@ -94,8 +94,9 @@ Open, each in `signoff/pending` with its figure and cause:
   the final database of this pass has no ECO;
 - the partition's static IR, 0.86% against its 0.5% share, at the SRAM clock hub in the middle
   band, which needs denser M5 and M6 straps there;
-- the cluster's detailed routing, which reached 12 markers on M3 and stayed in its stubborn-tile
-  round past the time of this pass, and with it the cluster's GDS, views and whole sign-off run,
+- the cluster's detailed routing, which came down to four spacing markers on M3 and swung
+  between four and six over its last rounds until it was stopped for time, and with it the
+  cluster's GDS, views and whole sign-off run,
   flat timing, the cluster's shift simulation on its final netlist and IR in both modes;
 - the cluster's hold buffers, 14.0% of its cell area after global routing against a limit of
   10%: the top's clock runs about 580 ps at FF to match the partitions, and 5% OCV on that
