@@ -205,4 +205,5 @@ own-checks: build/igr_port/6_final.gds build/igr_cluster/6_final.gds
 include flow/scan.mk
 include flow/checks.mk
 include flow/flat.mk
+include flow/ir.mk
 include model/model.mk

@@ -1,0 +1,42 @@
+# Static IR drop in scan shift
+
+.PHONY: port-shift-ir cluster-shift-ir shift-ir-selftest
+
+SHIFT_IR := python3 scripts/shift_ir.py
+IR_THREADS ?= 4
+
+# The analysis reads the database that the shift simulation ran on, so that
+# every net of the activity window is found
+SHIFT_IR_ODB_igr_port ?= $(SHIFT_ODB_igr_port)
+SHIFT_IR_ODB_igr_cluster ?= $(SHIFT_ODB_igr_cluster)
+
+# Simulate again whenever the database is newer than its activity window
+build/scan/igr_port_activity/shift.vcd: $(SHIFT_ODB_igr_port)
+	$(MAKE) --no-print-directory port-shift-activity
+build/scan/igr_cluster_activity/shift.vcd: $(SHIFT_ODB_igr_cluster) $(SHIFT_ODB_igr_port)
+	$(MAKE) --no-print-directory cluster-shift-activity
+
+port-shift-ir: build/scan/igr_port_activity/shift.vcd
+	THREADS=$(IR_THREADS) $(SHIFT_IR) igr_port --odb $(SHIFT_IR_ODB_igr_port)
+
+# The partitions draw their own shift power, which the partition's report
+# gives, so run port-shift-ir first. The bumps are those of the grid's record
+# (SHIFT_IR_SOURCES=record), or its own top strap crossings (crossings).
+SHIFT_IR_SOURCES ?= record
+cluster-shift-ir: build/scan/igr_cluster_activity/shift.vcd
+	THREADS=$(IR_THREADS) $(SHIFT_IR) igr_cluster --odb $(SHIFT_IR_ODB_igr_cluster) --sources $(SHIFT_IR_SOURCES)
+
+# The analysis must fail a missing activity window, an unreadable database
+# and a limit that no grid meets
+shift-ir-selftest: build/scan/igr_port_activity/shift.vcd
+	@mkdir -p build/ir/selftest
+	@echo "== shift IR without an activity window, expecting a failure"
+	$(SHIFT_IR) igr_port --odb $(SHIFT_IR_ODB_igr_port) --activity build/ir/selftest/no_activity \
+	  --work build/ir/selftest/no_activity_work --report build/ir/selftest/no_activity.json --expect-fail 'missing .*shift.vcd'
+	@echo "== shift IR on an empty database, expecting a failure"
+	@: > build/ir/selftest/empty.odb
+	THREADS=$(IR_THREADS) $(SHIFT_IR) igr_port --odb build/ir/selftest/empty.odb \
+	  --work build/ir/selftest/empty_work --report build/ir/selftest/empty.json --expect-fail 'openroad stopped'
+	@echo "== shift IR against a limit of 0.001%, expecting a failure"
+	THREADS=$(IR_THREADS) $(SHIFT_IR) igr_port --odb $(SHIFT_IR_ODB_igr_port) --limit 0.001 \
+	  --work build/ir/selftest/tight_work --report build/ir/selftest/tight.json --expect-fail 'VDD drop .* over 0.001%.*VSS drop'

@@ -48,6 +48,7 @@ in [runs/runs.rst](runs/runs.rst).
 | Slew at most 0.32 ns, `igr_port` | 26 pins over, worst 0.350 ns | SO1 | open |
 | `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | SO1 (bench) | met |
 | Static IR, partition share 0.5% | 0.71% VDD, 0.86% VSS at 76.0 mW | SO1 | open |
+| Static IR in shift, partition share 0.5% | 0.19% at 41.9 mW (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check | met at the partition, see the pending list |
 | DRC, LVS, equivalence, gate-level bench, crossings, `igr_port` | clean | SO1 | met |
 | Coverage at least 90% of lines and branches | 99.7% and 99.6% (partition), 99.7% and 99.6% (cluster) | SO1, coverage runs | met |
 | Mutants 26 of 30 and 14 of 20 | 28 and 20 (partition), 26 and 15 (cluster) | SO1, coverage runs | met |
@@ -57,7 +58,7 @@ in [runs/runs.rst](runs/runs.rst).
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
 | Channels between partitions at most 10 um | 9.67 um | C3 | met |
 | SRAM clock pins about 70 ps ahead of their registers | 55 to 81 ps at SS | P4 | met |
-| Shift simulation through every chain, final netlist | the partition's four chains pass | own check | partition met |
+| Shift simulation through every chain, final netlist | the partition's four chains pass (3,202 shift cycles, toggle rate 0.47) | own check | partition met |
 | Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,272 logic cells after synthesis | SO1 (size) | within the bar |
 | Cluster: clock tree, global routing | groups within 10 ps at FF, no overflow | C3, C4 | met |
 | Cluster: detailed routing, GDS, sign-off | 4 spacing markers on M3 left after 16 rounds, stopped | C4 | open |
