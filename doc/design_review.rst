@@ -99,7 +99,8 @@ Architecture plan
      - IR was to be judged at TT, while the targets stand at SS.
      - serious
      - Power and IR are judged at SS at both levels, with the 0.5% and 1.9% split kept.
-     - the power and IR checks of sign-off at both levels (not run yet: no routed layout)
+     - the power and IR checks of sign-off at SS: the partition in run SO1 (76.0 mW, 0.86%, over
+       its share); the cluster not run yet (its routing has not finished)
 
 Later changes
 =============
