@@ -81,7 +81,8 @@ Closed in this pass:
 - the flow's two-cycle constraint on `scan_en` at the cluster, with the bench check it rests on;
 - the project's own checks, each with a self-test: the four-state reset simulation (passes),
   the layout figures (the partition passes all seven), flat timing across both levels (run on
-  the placed netlists), and the shift simulation (passes on the partition's final netlist).
+  the placed netlists), the shift simulation (passes on the partition's final netlist) and
+  shift-mode IR (passes on the partition's final grid).
 
 `make signoff` and `make own-checks` are written but have not run end to end from a clean
 checkout. The partition's stages ran one at a time as they were written; the cluster's detailed
@@ -97,8 +98,8 @@ Open, each in `signoff/pending` with its figure and cause:
   band, which needs denser M5 and M6 straps there;
 - the cluster's detailed routing, which came down to four spacing markers on M3 and swung
   between four and six over its last rounds until it was stopped for time, and with it the
-  cluster's GDS, views and whole sign-off run,
-  flat timing, the cluster's shift simulation on its final netlist and IR in both modes;
+  cluster's GDS, views and whole sign-off run, flat timing, the cluster's shift simulation on
+  its final netlist and the cluster's IR in both modes;
 - the cluster's hold buffers, 14.0% of its cell area after global routing against a limit of
   10%: the top's clock runs about 580 ps at FF to match the partitions, and 5% OCV on that
   against inputs timed at the mean arrival costs hold margin at every boundary;
@@ -109,8 +110,9 @@ Open, each in `signoff/pending` with its figure and cause:
 
 Noticed and left alone: the partition is 2.2 times its planned cells (12,400 flops of storage
 that the plan fixes, with no enable flop in ASAP7); two mutants of the credit allocator survive
-at the partition and four at the cluster, which change no output under legal inputs that the
-bench makes; the RTL assertion on packet length fires on a runaway packet of exactly 8,192
+at the partition, which change no output under legal inputs as the previous round found; at the
+cluster four of 30 and five of 20 survive (over the bars of 26 and 14 caught), and those were
+not analysed in this pass; the RTL assertion on packet length fires on a runaway packet of exactly 8,192
 bytes, which the bench therefore avoids; the cluster's figures rest on views of the partition's
 repaired global routes, whose pins and routing blockages equal the final ones.
 
