@@ -111,8 +111,8 @@ Open, each in `signoff/pending` with its figure and cause:
 Noticed and left alone: the partition is 2.2 times its planned cells (12,400 flops of storage
 that the plan fixes, with no enable flop in ASAP7); two mutants of the credit allocator survive
 at the partition, which change no output under legal inputs as the previous round found; at the
-cluster four of 30 and five of 20 survive (over the bars of 26 and 14 caught), and those were
-not analysed in this pass; the RTL assertion on packet length fires on a runaway packet of exactly 8,192
+cluster four of 30 and five of 20 survive (26 and 15 caught, against bars of 26 and 14), and those were
+not analyzed in this pass; the RTL assertion on packet length fires on a runaway packet of exactly 8,192
 bytes, which the bench therefore avoids; the cluster's figures rest on views of the partition's
 repaired global routes, whose pins and routing blockages equal the final ones.
 
