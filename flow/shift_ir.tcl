@@ -169,5 +169,5 @@ foreach {net volts} [list VDD $supply VSS 0.0] {
   } else {
     puts "shift_ir: $net fed at its block pins"
   }
-  analyze_power_grid -net $net {*}$sources -error_file $work/$net.errors
+  analyze_power_grid -net $net {*}$sources -error_file $work/$net.errors -voltage_file $work/$net.voltage.csv
 }

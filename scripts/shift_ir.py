@@ -2,6 +2,7 @@
 """Static IR drop in scan shift."""
 
 import argparse
+import csv
 import itertools
 import json
 import os
@@ -148,6 +149,19 @@ def partition_power(report):
     return figures["power_mw"]["grid"]
 
 
+def worst_pin(path, ground):
+    """Instance pin at the worst voltage of a net, from the solver's voltage file."""
+    if not path.is_file():
+        return None
+    with open(path) as stream:
+        rows = list(csv.DictReader(stream))
+    if not rows:
+        return None
+    row = (max if ground else min)(rows, key=lambda row: float(row["Voltage"]))
+    return {"instance": row["Instance"], "x_um": float(row["X location"]), "y_um": float(row["Y location"]),
+            "voltage_v": float(row["Voltage"])}
+
+
 def power_report(path):
     """Group and total power in mW from report_power."""
     figures = {}
@@ -229,7 +243,7 @@ def analyze(args):
     log(f"{design}: database {odb}, activity {vcd}, parasitics {spef or 'estimated'}, corner {corner}, "
         f"limit {limit}% per net")
     work.mkdir(parents=True, exist_ok=True)
-    for stale in [report, work / "activity.rpt", work / "power.rpt"]:
+    for stale in [report, work / "activity.rpt", work / "power.rpt"] + [work / f"{net}.voltage.csv" for net in NETS]:
         stale.unlink(missing_ok=True)
 
     # Declare the pins of every simulated net
@@ -289,6 +303,7 @@ def analyze(args):
                 "worst_drop_pct": round(100.0 * float(fields["Worstcase IR drop"]) / supply, 4),
                 "average_drop_mv": round(float(fields["Average IR drop"]) * 1e3, 3),
                 "net_voltage_v": float(fields["Supply voltage"]),
+                "worst_pin": worst_pin(work / f"{fields['Net']}.voltage.csv", fields["Net"] == "VSS"),
             }
 
     # Judge each net against the limit
@@ -301,8 +316,10 @@ def analyze(args):
             continue
         figure = results[net]
         verdict = "pass" if figure["worst_drop_pct"] <= limit else "FAIL"
+        where = figure["worst_pin"]
+        at = f" at {where['instance']} ({where['x_um']:.1f}, {where['y_um']:.1f})" if where else ""
         log(f"{net}: worst drop {figure['worst_drop_mv']:.3f} mV, {figure['worst_drop_pct']:.3f}% of "
-            f"{supply:.3f} V, limit {limit}%, {verdict}")
+            f"{supply:.3f} V{at}, limit {limit}%, {verdict}")
         if verdict != "pass":
             misses.append(f"{net} drop {figure['worst_drop_pct']:.3f}% over {limit}%")
     log(f"power in shift {power['total']:.3f} mW from Liberty and activity, {power['added']:.3f} mW added for macros, "

@@ -103,6 +103,9 @@ Open, each in `signoff/pending` with its figure and cause:
 - the cluster's hold buffers, 14.0% of its cell area after global routing against a limit of
   10%: the top's clock runs about 580 ps at FF to match the partitions, and 5% OCV on that
   against inputs timed at the mean arrival costs hold margin at every boundary;
+- the cluster's bump record, which puts each VDD point on the edge of a VSS strap and each VSS
+  point on a VDD strap, so it is not yet given to sign-off as `power.sources`; the shift-mode IR
+  script checks every point against its net's straps and refuses it;
 - the record of sign-off figures (`runs/signoff.csv`), written by a run with `--record` once a
   level's open items close;
 - the partition's flow constraints still give `scan_en` one cycle (-67 ps on the routed
