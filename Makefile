@@ -23,8 +23,8 @@ LEFS_igr_port :=
 LEFS_igr_cluster := build/igr_port/views/igr_port.lef
 GDS_igr_port :=
 CLOCK_HOOK_igr_port := flow/sram_clock.tcl
-# The partition's final database comes from the ECO on its routes; the
-# cluster's, for now, straight from routing
+# The partition's final database comes from the threshold-swap ECO on its
+# routes; the cluster's straight from routing
 FINAL_SOURCE_igr_port := 7_3_eco
 FINAL_SOURCE_igr_cluster := 7_route
 CLOCK_HOOK_igr_cluster := flow/partition_clock.tcl
@@ -117,7 +117,7 @@ build/%/stamps/global.sha: FORCE
 build/%/stamps/route.sha: FORCE
 	@$(STAMP) $@ flow/route.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/eco.sha: FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/$*.eco.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+	@$(STAMP) $@ flow/eco.tcl flow/eco_apply.tcl flow/$*.eco.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/final.sha: FORCE
 	@$(STAMP) $@ flow/final.tcl flow/clock_arrival.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/gds.sha: FORCE
@@ -149,6 +149,7 @@ build/%/7_route.odb: build/%/7_2_repair.odb build/%/stamps/route.sha
 	$(call run,$(OPENROAD) flow/route.tcl,7_route)
 build/%/7_3_eco.odb: build/%/7_route.odb build/%/stamps/eco.sha
 	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
+	$(call run,$(OPENROAD) flow/eco_apply.tcl,7_eco_apply)
 build/%/6_final.odb: build/%/$$(FINAL_SOURCE_$$*).odb build/%/stamps/final.sha
 	$(call run,FINAL_SOURCE=$(FINAL_SOURCE_$*) $(OPENROAD) flow/final.tcl,8_final)
 
@@ -184,6 +185,19 @@ build/igr_port/views/igr_port.lef: build/igr_port/$(VIEW_SOURCE).odb build/igr_p
 build/igr_port/views/igr_port_%.lib: build/igr_port/$(VIEW_SOURCE).odb build/igr_port/stamps/abstract.sha
 	$(call run,CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/timing_model.tcl,10_timing_model_$*,igr_port)
 
+# The cluster's hand-off views, from its final database
+build/igr_cluster/views/igr_cluster.lef: build/igr_cluster/6_final.odb build/igr_cluster/stamps/abstract.sha
+	$(call run,VIEW_SOURCE=6_final $(OPENROAD) flow/abstract.tcl,10_abstract,igr_cluster)
+build/igr_cluster/views/igr_cluster_%.lib: build/igr_cluster/6_final.odb build/igr_cluster/stamps/abstract.sha
+	$(call run,VIEW_SOURCE=6_final CORNER=$(shell echo $* | tr a-z A-Z) $(OPENROAD) flow/timing_model.tcl,10_timing_model_$*,igr_cluster)
+.PHONY: cluster-views
+cluster-views: build/igr_cluster/views/igr_cluster.lef $(foreach corner,ss tt ff,build/igr_cluster/views/igr_cluster_$(corner).lib) build/igr_cluster/6_final.gds
+	@cp build/igr_cluster/6_final.v build/igr_cluster/views/igr_cluster.v
+	@cp build/igr_cluster/6_final.spef build/igr_cluster/views/igr_cluster.spef
+	@cp build/igr_cluster/6_final.sdc build/igr_cluster/views/igr_cluster.sdc
+	@cp build/igr_cluster/6_final.gds build/igr_cluster/views/igr_cluster.gds
+	@ls build/igr_cluster/views
+
 # Hand-off set: abstract, timing views, netlist, parasitics and constraints
 port-views: $(VIEWS_igr_cluster) build/igr_port/6_final.gds
 	@cp build/igr_port/6_final.v build/igr_port/views/igr_port.v
@@ -192,12 +206,21 @@ port-views: $(VIEWS_igr_cluster) build/igr_port/6_final.gds
 	@cp build/igr_port/6_final.gds build/igr_port/views/igr_port.gds
 	@ls build/igr_port/views
 
+# Bump record of the cluster, from its grid's straps. Sign-off reads the
+# committed copy as power.sources; the target fails while the two differ.
+.PHONY: cluster-bumps
+build/igr_cluster/reports/bumps.toml: build/igr_cluster/3_pdn.odb flow/bumps.tcl flow/bump_points.tcl
+	$(call run,BUMPS_OUT=$@ $(OPENROAD) flow/bumps.tcl,3_bumps,igr_cluster)
+cluster-bumps: build/igr_cluster/reports/bumps.toml
+	@cmp -s $< signoff/igr_cluster.bumps.toml || { echo "bumps: signoff/igr_cluster.bumps.toml differs from the grid's record $<; copy it over"; exit 1; }
+	@echo "bumps: signoff/igr_cluster.bumps.toml matches the grid"
+
 # Sign-off of both levels from a clean checkout, then the project's own checks
 .PHONY: signoff port-signoff cluster-signoff own-checks
 signoff: port-signoff cluster-signoff own-checks
 port-signoff: build/igr_port/6_final.gds port-views
 	signoff run signoff/igr_port.toml -j $(THREADS) --out build/signoff/igr_port
-cluster-signoff: build/igr_cluster/6_final.gds port-signoff
+cluster-signoff: build/igr_cluster/6_final.gds cluster-views port-signoff cluster-bumps
 	signoff run signoff/igr_cluster.toml -j $(THREADS) --out build/signoff/igr_cluster
 own-checks: build/igr_port/6_final.gds build/igr_cluster/6_final.gds
 	python3 scripts/own_checks.py

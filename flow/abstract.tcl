@@ -1,4 +1,5 @@
-# Abstract view of the partition
+# Abstract view of a level: the partition's keeps its free M6 bands, the
+# cluster's claims every layer that it uses
 
 source flow/load.tcl
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
@@ -7,6 +8,12 @@ read_db $build/$source.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set die [$block getDieArea]
+
+file mkdir $build/views
+if {$design ne "igr_port"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  puts "abstract: wrote $build/views/$design.lef from $source, occupied layers claimed whole"
+} else {
 
 # Claim every layer up to M5 whole, and M6 outside the bands kept free for
 # the cluster's routes, whose own blockages give way to the claims between them
@@ -33,3 +40,4 @@ foreach {y0 y1} $edges {
 file mkdir $build/views
 write_abstract_lef $build/views/$design.lef
 puts "abstract: wrote $build/views/$design.lef from $source"
+}

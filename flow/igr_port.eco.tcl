@@ -1,6 +1,4 @@
-# Port partition ECO settings
-
-# Margins of the repairs on the routed database, which leave room for the
-# reroute of the changed nets
-set eco_setup_margin_ps 10
-set eco_hold_margin_ps 5
+# Port partition ECO settings: the setup margin of the threshold swaps on the
+# extracted routed database, and the most rounds of them
+set eco_setup_margin_ps 3
+set eco_rounds 4

@@ -84,19 +84,7 @@ if {[info exists ::env(IDEAL_PIN_MASTERS)]} {
   }
 }
 
-# Collect a net's strap shapes on one layer, in microns
-proc strap_boxes {net layer} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set boxes {}
-  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
-    foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
-        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-      }
-    }
-  }
-  return $boxes
-}
+source flow/bump_points.tcl
 
 # List a net's feed points: the bump record's, each of which must lie on the
 # net's own top straps, or five points along each top strap over its crossing
@@ -127,27 +115,7 @@ proc feed_points {net} {
     return $points
   }
   global supply_pin_layer
-  set level [[[ord::get_db_tech] findLayer $supply_pin_layer] getRoutingLevel]
-  set below [[[ord::get_db_tech] findRoutingLayer [expr {$level - 1}]] getName]
-  set core [[ord::get_db_block] getCoreArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set bottom [expr {[$core yMin] / double($dbu)}]
-  set top [expr {[$core yMax] / double($dbu)}]
-  foreach column [strap_boxes $net $supply_pin_layer] {
-    set x [expr {([lindex $column 0] + [lindex $column 2]) / 2}]
-    foreach row [strap_boxes $net $below] {
-      set y [expr {([lindex $row 1] + [lindex $row 3]) / 2}]
-      if {$x < [lindex $row 0] || $x > [lindex $row 2]} {
-        continue
-      }
-      foreach step {-8 -4 0 4 8} {
-        if {$y + $step > $bottom && $y + $step < $top} {
-          lappend points $x [expr {$y + $step}]
-        }
-      }
-    }
-  }
-  return $points
+  return [crossing_points $net $supply_pin_layer]
 }
 
 # Feed each net at its bumps, each point a square of SOURCE_SIZE um on the top

@@ -182,7 +182,7 @@ def main():
     parser.add_argument("--activity", help="shift simulation's work folder (default build/scan/DESIGN_activity)")
     parser.add_argument("--spef", help="extracted parasitics (default build/DESIGN/6_final.spef with the final database)")
     parser.add_argument("--limit", type=float, help="limit in percent of the supply (default the level's ir_drop_pct)")
-    parser.add_argument("--bumps", help="bump record of the cluster (default build/igr_cluster/reports/bumps.toml)")
+    parser.add_argument("--bumps", help="bump record of the cluster (default signoff/igr_cluster.bumps.toml, which sign-off reads)")
     parser.add_argument("--partition-report", default="build/igr_port/reports/shift_ir.json",
                         help="partition's own shift IR report, for its power at the cluster")
     parser.add_argument("--sources", choices=["record", "crossings"], default="record",
@@ -226,7 +226,7 @@ def analyze(args):
     if spef is None:
         final_spef = pathlib.Path(f"build/{design}/6_final.spef")
         spef = str(final_spef) if odb.name == "6_final.odb" and final_spef.is_file() else ""
-    bumps = pathlib.Path(args.bumps or "build/igr_cluster/reports/bumps.toml") if cluster else None
+    bumps = pathlib.Path(args.bumps or "signoff/igr_cluster.bumps.toml") if cluster else None
 
     # Check the inputs
     limit, corner, macro_mw = limits_of(design)

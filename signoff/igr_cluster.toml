@@ -1,5 +1,6 @@
 # Ingress cluster sign-off
-include = "signoff/igr_cluster.limits.toml"
+# The bump record is generated from the grid (make cluster-bumps)
+include = ["signoff/igr_cluster.limits.toml", "signoff/igr_cluster.bumps.toml"]
 design = "designs/igr_cluster.json"
 patience = 8
 
@@ -80,6 +81,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
+
+# Outputs and inputs that the design leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["cred_vl_p0[3]", "cred_vl_p1[3]", "cred_vl_p2[3]", "cred_vl_p3[3]", "cred_vl_p4[3]", "cred_vl_p5[3]", "cred_vl_p6[3]", "cred_vl_p7[3]"]
+reason = "the partitions report credits for VL 0 to 7 only, so the top ties the fourth VL bit of each credit port low; the port keeps four bits as the specification's interface gives"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the bridge takes every NONSEQ or SEQ transfer as a single one and ignores IDLE and BUSY, so htrans[1] alone decides; htrans[0] only tells NONSEQ from SEQ and IDLE from BUSY"
+
+# Clock-domain crossings between the AHB bridge (clk_fabric) and the
+# configuration registers (clk_core): a toggle handshake whose request fields
+# and response stay still while the toggles differ
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_regs.u_reset_sync.stage1"]
+reason = "the core reset is asserted asynchronously and released through the two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ack_toggle", "core_ready", "req_toggle"]
+reason = "each handshake toggle, and the core's ready level, enters the other domain through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_live", "req_write", "req_addr", "req_wdata"]
+reason = "the bridge holds the request fields from its toggle until the acknowledge returns; the registers take them only when the synchronised request toggle differs from the acknowledge toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rsp_rdata", "rsp_error"]
+reason = "the registers hold the response from the acknowledge toggle until the next request; the bridge takes it only once the synchronised acknowledge toggle equals its request toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_port*.cfg_rdata"]
+to = ["cfg_rdata"]
+reason = "bits 24 to 31 of each partition's read data are tied low inside the partition (its sign-off lists them as constant outputs), so its timing view has no arc for them and they never change"
 
 [power]
 workload = "test=workload"
