@@ -380,8 +380,17 @@ module igr_buf
   end
 
   // Check bank sharing, the write wait bound and descriptor order
+  // The checks arm once the reset has been high for eight cycles in a row:
+  // a random start state of a simulation, before the reset has reached
+  // this module through its pipeline, neither arms them nor holds them off
+  logic [3:0] reset_run = 4'd0;
+  logic       reset_seen = 1'b0;
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    reset_run <= !rst ? 4'd0 : reset_run == 4'd8 ? 4'd8 : reset_run + 4'd1;
+    if (reset_run == 4'd8) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !rst) begin
       assert ((bank_read & write_bank) == 4'b0000)
         else $error("read and write on one bank in one cycle");
       assert (!(bw_valid && queue_full) || write_sel == oldest)

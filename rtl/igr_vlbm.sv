@@ -566,7 +566,11 @@ module igr_vlbm
   // Blocks of data packets whose credits are not yet settled
   logic [8:0]        in_progress;
   logic              rst_q;
-  logic              reset_seen;
+  // The checks arm once the reset has been high for eight cycles in a row:
+  // a random start state of a simulation, before the reset has reached
+  // this module through its pipeline, neither arms them nor holds them off
+  logic [3:0]       reset_run = 4'd0;
+  logic             reset_seen = 1'b0;
 
   always_comb begin
     in_progress = end_data ? 9'(end_kept) + 9'(end_dropped) : 9'd0;
@@ -580,7 +584,8 @@ module igr_vlbm
   // Check the buffer invariant and the free rules, from the first reset on
   always_ff @(posedge clk) begin
     rst_q <= rst;
-    if (rst) begin
+    reset_run <= !rst ? 4'd0 : reset_run == 4'd8 ? 4'd8 : reset_run + 4'd1;
+    if (reset_run == 4'd8) begin
       reset_seen <= 1'b1;
     end
     if (reset_seen && !rst && !rst_q) begin

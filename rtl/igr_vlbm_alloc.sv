@@ -60,7 +60,11 @@ module igr_vlbm_alloc (
   logic [8:0]       free_exact_q;
   logic [63:0]      exact_bits;
   logic             rst_q;
-  logic             reset_seen;
+  // The checks arm once the reset has been high for eight cycles in a row:
+  // a random start state of a simulation, before the reset has reached
+  // this module through its pipeline, neither arms them nor holds them off
+  logic [3:0]       reset_run = 4'd0;
+  logic             reset_seen = 1'b0;
 
   // Find the lowest free row of every map in eight groups of eight rows
   for (genvar m = 0; m < 4; m++) begin : g_map
@@ -189,7 +193,8 @@ module igr_vlbm_alloc (
   always_ff @(posedge clk) begin
     free_exact_q <= free_exact;
     rst_q <= rst;
-    if (rst) begin
+    reset_run <= !rst ? 4'd0 : reset_run == 4'd8 ? 4'd8 : reset_run + 4'd1;
+    if (reset_run == 4'd8) begin
       reset_seen <= 1'b1;
     end
     if (reset_seen && !rst && !rst_q) begin

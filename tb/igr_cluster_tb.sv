@@ -1878,15 +1878,11 @@ module igr_cluster_tb;
     $display("[%0d] %0d scan_phase pulses seen", cycle, scan_pulses);
     scan_watch = 0;
 
-    // Back to function through a core reset
+    // Back to function through a reset of both domains: on a netlist the shift
+    // has loaded every scan register, the AHB bridge's on the fabric clock too
+    // (in the RTL, scan_en moves nothing)
     @(posedge clk_core);
-    #0.3;
-    rst_core_n = 0;
-    cycles(12);
-    #0.3;
-    rst_core_n = 1;
-    repeat (10) @(posedge clk_fabric);
-    wait_core_visible();
+    power_on();
     core_domain_reset();
     for (int p = 0; p < PORTS; p++) begin
       tx[p].link_down();
