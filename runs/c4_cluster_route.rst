@@ -49,7 +49,19 @@ Detailed routing::
 
 The first stubborn-tile round reached 80% of the die in 15 minutes and took 57 in all, while
 the machine also ran the partition's sign-off, its ECO and CI. The rounds after it took about a
-minute each and swung between four and six spacing markers on M3 without clearing them. The run
-was stopped at round 16 for time, so the cluster has no routed database, GDS or views yet and
-no whole sign-off run. The four markers are to be found from the router's report of a run that
-ends, and cleared by a local reroute or by spreading the cells next to them.
+minute each and swung between four and six spacing markers on M3.
+
+This record first said that the run was stopped for time at round 16, leaving no routed
+database. Correction, read from the router's log in the next session: the router went on and
+ended on its own::
+
+    [INFO DRT-0199]   Number of violations = 11.       (round 17)
+    [INFO DRT-0199]   Number of violations = 3.        (rounds 18 to 20)
+    [INFO DRT-0199]   Number of violations = 1.        (rounds 21 and 22)
+    [INFO DRT-0199]   Number of violations = 0.        (round 23)
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 05:14:29, elapsed time = 01:13:44, memory = 20454.88 (MB), peak = 22467.26 (MB)
+
+It wrote ``7_route.odb`` with an empty marker report (``route_drc.rpt``), 314,009 um of signal
+wire on M2 to M7 and 193,152 vias. The cluster's final database, GDS, views and sign-off of run
+C5 come from this routed database.

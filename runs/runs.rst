@@ -136,7 +136,7 @@ scan-enable tree, which sign-off holds still in every mode.
      - -24,473
      - +6.2
      - 0
-     - 4 spacing markers on M3, stopped at round 16
+     - 0 after 23 rounds (1 h 14 min); first recorded as stopped at round 16, see the record
      - 5,088 hold buffers, 14.0% of cell area
    * - SO1
      - sign-off of ``igr_port`` on P6, every mode, SS, TT and FF
