@@ -752,6 +752,11 @@ because the partition grew taller (see `Deskew depth and cells`_). Port n's reti
 partition n. The test controller, the AHB slave and the top registers sit in the middle of the
 strip, above partitions 3 and 4, so the nine gated clocks leave from the middle.
 
+Sign-off wants a buffer at every switching port, so the cluster keeps ten rows (2.7 um) along
+its south edge under the partitions, which hold only the buffers of the lane and credit pins and
+the tie cells of the constant ones; the north strip is 22.3 um high, and the die is unchanged
+(run C5).
+
 The cluster's lane and credit pins lie on the south edge, each directly under the partition pin it
 feeds, on M5. Each port's crossbar, descriptor and ``port_ready`` pins lie on the north edge above
 its partition, on M7. The AHB, clock, reset and test pins lie on the north edge above partitions 3
@@ -955,7 +960,8 @@ Frozen outline
 
 The RTL is frozen at the outline below. The partition's outline comes from the first synthesis
 at ``DESKEW_DEPTH`` 3 and the cluster's from eight partitions in a row, the 10 um channels and
-the 25 um north strip. Starting utilization counts standard cells and macros over the core
+the north strip (25 um when the outline was frozen, 22.3 um over a 2.7 um south strip since run
+C5, for the same die). Starting utilization counts standard cells and macros over the core
 before port buffers and repair. A later RTL change needs a reason from a report, a review or a
 failing test, and must keep this outline.
 
@@ -967,7 +973,8 @@ Level            Die, um              Core, um             Starting utilization
 ================ ==================== ==================== =====================
 
 The cluster's figure is mostly the partitions, which fill 86.8% of its core. Its own cells sit
-in rows of the north strip only.
+in rows of the north strip, and the buffers of its south pins in the ten rows of the south strip
+(see `Cluster`_).
 
 Pins and streets
 ----------------

@@ -23,11 +23,27 @@ foreach inst [$block getInsts] {
 
   # Legalizing takes the gate into the north strip, the only rows there are
   $inst setLocation $x $y
-  set enable [[[$inst findITerm ENA] getNet] getITerms]
-  foreach iterm $enable {
-    if {[$iterm isOutputSignal]} {
-      [$iterm getInst] setLocation $x $y
+  # The enable's driver, and through a one-input inverter or buffer (ASAP7's
+  # flops give only QN) the register behind it, go beside the gate
+  set net [[$inst findITerm ENA] getNet]
+  for {set depth 0} {$depth < 2 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
     }
+    if {$driver eq ""} break
+    $driver setLocation $x $y
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    set master [[$driver getMaster] getName]
+    if {[llength $inputs] != 1 || ![regexp {^(INV|BUF)} $master]} break
+    set net [[lindex $inputs 0] getNet]
   }
   incr moved
 }

@@ -8,9 +8,11 @@ set synth_blackbox_parameters {DESKEW_DEPTH}
 set extra_lefs {build/igr_port/views/igr_port.lef}
 set extra_liberty {build/igr_port/views/igr_port_ss.lib}
 
-# Floorplan: one row of partitions west to east under a strip for the top's logic
+# Floorplan: one row of partitions west to east under a strip for the top's
+# logic, over a strip of ten rows for the buffers of the south pins
 set core_margin 2.16
-set north_strip 25.0
+set north_strip 22.3
+set south_strip 2.7
 
 # Channels between partitions at most 10 um: the pitch is rounded down to the grid
 set channel 10.0

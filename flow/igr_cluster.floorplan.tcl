@@ -15,7 +15,7 @@ proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 set x_pitch [expr {floor(($partition_width + $channel) / 0.432 + 1e-6) * 0.432}]
-set row_y [snap_up $core_margin 0.192]
+set row_y [snap_up [expr {$core_margin + $south_strip}] 0.192]
 
 # Outline: eight partitions in a row, the top's strip along the north
 set die_width [snap_up [expr {$core_margin + 7 * $x_pitch + $partition_width + $core_margin}] 0.054]
@@ -39,17 +39,24 @@ foreach inst [$block getInsts] {
   puts "floorplan: [$inst getName] at $x $row_y"
 }
 
-# Keep rows only in the north strip, so that all the top's logic sits there
-# and none fills the channels or the margin under the partitions
+# Keep rows only in the north strip, where all the top's logic sits, and in
+# the south strip under the partitions, which holds the buffers of the south
+# pins: none fills the channels
 set strip_bottom [expr {round(($row_y + $partition_height) * $dbu)}]
+set south_top [expr {round($row_y * $dbu)}]
 set removed 0
+set south_rows 0
 foreach row [$block getRows] {
-  if {[lindex [$row getOrigin] 1] < $strip_bottom} {
+  set y [lindex [$row getOrigin] 1]
+  set top [expr {$y + [[$row getSite] getHeight]}]
+  if {$top <= $south_top} {
+    incr south_rows
+  } elseif {$y < $strip_bottom} {
     odb::dbRow_destroy $row
     incr removed
   }
 }
-puts "floorplan: $removed rows under the north strip removed"
+puts "floorplan: $removed rows beside the partitions removed, $south_rows rows in the south strip"
 
 # Snap a pin coordinate onto an M5 track
 proc on_track {value} {

@@ -36,22 +36,9 @@ puts [format "place: starting utilization %.1f%%" [expr {100 * ($cell_area + $ma
 # Routing layers for the congestion estimate
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# Leave short nets that join a port straight to a partition pin as plain
-# wires: the partition buffers its own pins
-set feedthrough_length [expr {20.0 * $dbu}]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 1 || ![[[lindex $iterms 0] getInst] isBlock]} continue
-  set pin [$bterm getBBox]
-  set load [[lindex $iterms 0] getBBox]
-  set length [expr {abs([$pin xCenter] - [$load xCenter]) + abs([$pin yCenter] - [$load yCenter])}]
-  if {$length < $feedthrough_length} {
-    set_dont_touch [get_nets [$net getName]]
-  }
-}
-
-# Buffer the ports, so the pins see one small load or driver
+# Buffer every port, so the pins see one small load or driver. At the cluster
+# this takes the lane and credit pins too, whose buffers sit in the south strip
+# between the pins and the partitions; sign-off wants a buffer at each port.
 buffer_ports
 
 # Give constant inputs tie cells of their own instead of one across the die

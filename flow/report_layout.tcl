@@ -150,12 +150,51 @@ if {[llength $partitions] > 0} {
     set row_north [expr {max($row_north, [$box yMax])}]
   }
 
-  # Count the top's cells that lie wholly in the strip
+  # Count the top's cells that lie wholly in the strip. A buffer of a port
+  # south of the row, on a net of that port, belongs to the pin and not to the
+  # top's logic, and so does a tie cell that drives only such a buffer (a
+  # constant output): they are counted apart.
+  proc port_buffer {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc port_tie {inst} {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isOutputSignal]} continue
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend loads [$other getInst]
+        }
+      }
+      return [expr {[llength $loads] == 1 && [llength [$net getBTerms]] == 0 && [port_buffer [lindex $loads 0]]}]
+    }
+    return 0
+  }
   set inside 0
   set outside {}
+  set port_buffers_south 0
   foreach inst $cells {
-    if {[[$inst getBBox] yMin] >= $row_north} {
+    set box [$inst getBBox]
+    if {[$box yMin] >= $row_north} {
       incr inside
+      continue
+    }
+    set on_port [expr {[$box yMax] <= $row_south && ([port_buffer $inst] || [port_tie $inst])}]
+    if {$on_port} {
+      incr port_buffers_south
     } else {
       lappend outside $inst
     }
@@ -181,10 +220,10 @@ if {[llength $partitions] > 0} {
   foreach inst [lrange $outside 0 19] {
     lappend examples "\"[string map {\\ {}} [$inst getName]]\""
   }
-  puts $out [format {  "north_strip": {"south_edge_um": %s, "north_edge_um": %s, "height_um": %s, "cells_inside": %d, "cells_outside": %d, "area_outside_um2": %s, "outside_in_channels": %d, "outside_beside_row": %d, "outside_south_of_row": %d, "outside_examples": [%s]},} \
+  puts $out [format {  "north_strip": {"south_edge_um": %s, "north_edge_um": %s, "height_um": %s, "cells_inside": %d, "cells_outside": %d, "area_outside_um2": %s, "outside_in_channels": %d, "outside_beside_row": %d, "outside_south_of_row": %d, "port_buffers_south_of_row": %d, "outside_examples": [%s]},} \
     [um $row_north] [um [$core yMax]] [um [expr {[$core yMax] - $row_north}]] $inside [llength $outside] [um2 [area_of $outside]] \
-    [dict get $places channel] [dict get $places beside] [dict get $places south] [join $examples {, }]]
-  puts "layout: top logic $inside cells in the north strip, [llength $outside] outside ($places)"
+    [dict get $places channel] [dict get $places beside] [dict get $places south] $port_buffers_south [join $examples {, }]]
+  puts "layout: top logic $inside cells in the north strip, [llength $outside] outside ($places), $port_buffers_south port buffers and their ties south of the row"
 }
 
 puts $out "  \"odb_units_per_um\": $dbu"

@@ -114,10 +114,13 @@ def strip_check(layout, targets):
         height = float(field(layout, "north_strip", "height_um"))
         places = {place: int(field(layout, "north_strip", f"outside_{place}"))
                   for place in ("in_channels", "beside_row", "south_of_row")}
+        buffers = int(layout["north_strip"].get("port_buffers_south_of_row", 0))
         detail = f"{inside} cells in the {height:.1f} um strip, {outside} outside ({area:.1f} um2"
         detail += "".join(f", {count} {place.replace('_', ' ')}" for place, count in places.items() if count) + ")"
         if outside:
             detail += f", for example {', '.join(field(layout, 'north_strip', 'outside_examples')[:5])}"
+        if buffers:
+            detail += f"; {buffers} buffers of the south pins (and ties of constant ones) south of the row, which belong to the pins"
         return outside == 0 and inside > 0, detail
     return check
 
