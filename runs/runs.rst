@@ -147,6 +147,69 @@ scan-enable tree, which sign-off holds still in every mode.
      - 0
      - 0 (DRC), LVS clean
      - 76.0 mW, IR 0.86%, see the record
+   * - E1
+     - ``igr_port``, threshold-swap ECO on P6's routes (89 cells), no wire moved
+     - ECO
+     - +4.1 (extracted)
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 82 cells to SLVT
+   * - P7
+     - ``igr_port`` trial: M5 pairs at three row ends, routing margins; stopped in global-route repair
+     - global route
+     - -103.7 (flow mode, before repair)
+     -
+     - -6.6
+     -
+     -
+     - IR not compared
+   * - SO2
+     - sign-off of ``igr_port`` on E1, every mode, SS, TT and FF, ``--record``
+     - sign-off
+     - +4.1
+     - 0
+     - +0.7
+     - 0
+     - 0 (DRC), LVS clean
+     - 76.0 mW, IR 0.86%, 26 slew pins
+   * - C5
+     - ``igr_cluster`` on E1's views, south strip of port buffers, gate enables beside their gates
+     - detailed route
+     - -333.5 (flow mode)
+     - -19,162
+     - +0.1
+     - 0
+     - 0 after 19 rounds (43 min)
+     - 3,740 hold buffers, 10.03% of cell area
+   * - SO3
+     - sign-off of ``igr_cluster`` on C4, stopped before mutants and DRC
+     - sign-off
+     - -138.2 (gate 7 enable)
+     -
+     - -27.7 (SS)
+     - 0
+     - LVS clean
+     - gatesim 0 of 24, IR 2.37% (see the record)
+   * - SO4
+     - whole sign-off of ``igr_cluster`` on C5, every mode, SS, TT and FF
+     - sign-off
+     - -102.0 (42 endpoints, inputs)
+     - 
+     - -9.8 (104 endpoints, test inputs)
+     - 0
+     - LVS clean, DRC not ended
+     - gatesim 24 of 24, IR 6.35%, port skew 75.8 ps
+   * - S2
+     - own checks on the final layouts of E1 and C5
+     - checks
+     - flat -73.9
+     - -1,440
+     - flat -16.7 (FF)
+     -
+     -
+     - shift simulation 4 and 34 chains pass
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -154,5 +217,8 @@ checkout*, *C1: cluster placement on the
 trial abstract*, *C2: the cluster with its timing fixes*, *B1: the testbench on the RTL*, *M1: mutants of igr_port*, *S1: shift
 simulation through every chain*, *P4: the partition's clock tree and its SRAM branch*, *P5: global
 routing of the partition*, *P6: detailed routing and the final partition*, *C3: the cluster's
-gated clocks against the partitions*, *C4: routing the cluster* and *SO1: the partition's first
-whole sign-off*.
+gated clocks against the partitions*, *C4: routing the cluster*, *SO1: the partition's first
+whole sign-off*, *E1: threshold-swap ECO on the routed partition*, *P7: row-end straps for the
+partition's IR*, *SO2: the partition's sign-off after the ECO*, *C5: the cluster again, on the
+final partition*, *SO3: sign-off of the C4 cluster*, *SO4: the cluster's whole sign-off* and
+*S2: the project's own checks on the final layouts*.

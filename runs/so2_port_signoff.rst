@@ -63,3 +63,7 @@ own (``flow/eco_apply.tcl``), and LVS passed.
 The slew misses need buffers or larger drivers, which a threshold swap cannot give; the IR
 miss is the row ends beside the bank SRAMs (run P7). The two surviving mutants are those of
 the credit allocator that the previous round found to change no output under legal inputs.
+
+After the RTL change of commit ``869288c`` (the checks' arming), ``signoff run
+signoff/igr_port.toml --only rtl`` on the same partition proved its final netlist equal to the
+changed RTL (``PASS  rtl``).

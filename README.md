@@ -15,13 +15,19 @@ staggered shift phases for scan.
 *The routed `igr_port` partition (121 x 334 um): two rows of SRAM banks in facing pairs with
 their pin streets, the link SRAM between the rows, lane logic in the south band. Run P6.*
 
+<img src="doc/images/igr_cluster_routed.png" alt="Routed igr_cluster" width="640">
+
+*The routed `igr_cluster` (1,042 x 363 um): eight partitions in a row, the top's logic in the
+north strip, the buffers of the lane and credit pins in the thin south strip. Run C5.*
+
 This is the first full pass. Both levels are taken from placement through clock trees and
-routing to GDS, and the sign-off command has been run on each; the RTL is frozen. Neither level
-signs off yet: what is open is listed below and, item by item, in `signoff/pending`.
+routing to GDS and hand-off views, and the sign-off command has been run in full on each; the
+RTL is frozen. Neither level signs off yet: what is open is listed below and, item by item, in
+`signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen as of commit `d475ead`, its last change, with this outline (specification, section *Frozen
+The RTL was frozen as of commit `d475ead` with this outline (specification, section *Frozen
 outline*). A later RTL change needs a reason from a report, a review or a failing test.
 
 | Level | Die, um | Core, um | Starting utilization |
@@ -29,95 +35,117 @@ outline*). A later RTL change needs a reason from a report, a review or a failin
 | `igr_port` | 121.230 x 333.720 | 116.910 x 329.400 | 53.4% |
 | `igr_cluster` | 1,041.822 x 363.420 | 1,037.502 x 359.100 | 87.4% |
 
-The last RTL changes, each with its reason: the partition's credit VL narrowed to three bits,
-since bit 3 was tied low and left the cluster's early sign-off an output with no timing arc
-(the cluster ties that bit); and one part-select in the link queue rewritten, since Icarus
-refused it and the four-state reset simulation could not run.
+The last RTL changes before the freeze, each with its reason: the partition's credit VL
+narrowed to three bits, since bit 3 was tied low and left the cluster's early sign-off an output
+with no timing arc (the cluster ties that bit); and one part-select in the link queue rewritten,
+since Icarus refused it and the four-state reset simulation could not run.
+
+One change since the freeze, commit `869288c`, for a failing test: the cluster's gate-level runs
+failed 24 of 24, because the RTL checks (assertions) of the partition, which stands as RTL
+inside the cluster's netlists, armed from registers that a random start sets before the reset
+has come through the cluster's reset pipeline. The checks now arm after eight cycles of reset,
+and the bench resets both clock domains after the scan test. Synthesis strips the checks, but
+the partition's netlist came out one cell larger (53,286 cells against 53,285), so the layouts
+of this pass (P6, E1, C5) stand on the RTL before the change. Sign-off's `rtl` check proved the
+cluster's final netlist equal to the changed RTL (SO4), and the partition's in a run of that
+check alone (recorded with SO2).
 
 ## Targets and results
 
-Partition figures come from the sign-off run SO1 on the routed partition of commit `5def99c`
-(run P6); cluster figures from runs C3 and C4. The runs are
-in [runs/runs.rst](runs/runs.rst).
+Partition figures come from sign-off run SO2 on the partition of run E1 (P6's routes with a
+threshold-swap ECO, flow of commit `212b161`); cluster figures from run SO4 on run C5 (the
+flow committed with its record). Own checks name their runs. The runs are in
+[runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Result | Run | Status |
 |---|---|---|---|
-| Core clock 969.697 ps, `igr_port`, func and capture, SS, 5% OCV | setup -19.2 ps on 10 of 25,978 endpoints (bank read registers into SRAM write data) | SO1 | open |
-| Hold 0 ps, `igr_port`, every mode, FF | -0.17 ps on 2 endpoints | SO1 | open |
-| Shift clock 4,848.5 ps, `igr_port` | setup +3,739.6 ps, hold as above | SO1 | hold open |
-| Slew at most 0.32 ns, `igr_port` | 26 pins over, worst 0.350 ns | SO1 | open |
-| `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | SO1 (bench) | met |
-| Static IR, partition share 0.5% | 0.71% VDD, 0.86% VSS at 76.0 mW | SO1 | open |
-| Static IR in shift, partition share 0.5% | 0.19% at 41.9 mW (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check | met at the partition, see the pending list |
-| DRC, LVS, equivalence, gate-level bench, crossings, `igr_port` | clean | SO1 | met |
-| Coverage at least 90% of lines and branches | 99.7% and 99.6% (partition), 99.7% and 99.6% (cluster) | SO1, coverage runs | met |
-| Mutants 26 of 30 and 14 of 20 | 28 and 20 (partition), 26 and 15 (cluster) | SO1, coverage runs | met |
-| SLVT at most 32% of cells | 0.3% (156 of 61,716) | P6 | met at the partition |
-| Hold buffers under 10% of cell area | partition 1.9% (2,548 cells, 185.7 um2); cluster 14.0% (5,088 cells, 371.1 um2) after global routing | P6, C4 | met at the partition, open at the cluster |
+| Core clock 969.697 ps, `igr_port`, func and capture, SS, 5% OCV | setup +4.1 ps | SO2 | met |
+| Hold 0 ps, `igr_port`, every mode and corner | +0.7 ps at FF (worst) | SO2 | met |
+| Shift clock 4,848.5 ps, `igr_port` | setup +3,762.9 ps | SO2 | met |
+| Slew at most 0.32 ns, `igr_port` | 26 pins over at SS (worst 0.350 ns), 12 at TT, 27 at FF | SO2 | open |
+| Static IR, partition share 0.5% | 0.71% VDD, 0.86% VSS at 76.0 mW | SO2 | open |
+| Static IR in shift, partition share 0.5% | 0.19% at 41.9 mW (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check, S2 | met |
+| DRC, LVS, equivalence, RTL proof, gate-level bench, crossings, power, clocks, constraints, `igr_port` | clean | SO2 | met |
+| `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | SO2 (bench) | met |
+| Coverage at least 90% of lines and branches | 99.7% and 99.6% at both levels | SO2, SO4 | met |
+| Mutants 26 of 30 and 14 of 20 | 28 and 20 (partition) | SO2 | met |
+| Core clock, `igr_cluster`, func and capture, SS | setup -102 ps on 42 endpoints (the `desc_ready` inputs, behind hold buffers) | SO4 | open |
+| Hold, `igr_cluster`, every mode and corner | -9.8 ps at FF on 104 endpoints (test-port inputs); output hold in shift -18.9 ps at SS | SO4 | open |
+| Slew at most 0.32 ns, `igr_cluster` | 13 pins over at SS, worst 0.520 ns at the test pin of clock gate 7 | SO4 | open |
+| Static IR at the cluster, 1.9% | 6.35% VDD, 6.15% VSS at the bumps of `signoff/igr_cluster.bumps.toml` | SO4 | open |
+| Cluster LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power, mutants | clean; gate-level 24 of 24, mutants 26 of 30 and 15 of 20 | SO4 | met |
+| Cluster DRC | the deck's 777 windows had not all run when this pass closed | SO4 | open |
+| SLVT at most 32% of cells | partition 0.4%, cluster 0.5% | E1, C5 | met |
+| Hold buffers under 10% of cell area | partition 1.9%; cluster 10.03% (3,740 cells, 272.6 um2) | P6, C5 | open at the cluster |
 | Starting utilization 53% | 53.4% | P3 | met |
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
-| Channels between partitions at most 10 um | 9.67 um | C3 | met |
+| Channels between partitions at most 10 um | 9.666 um | C5 | met |
 | SRAM clock pins about 70 ps ahead of their registers | 55 to 81 ps at SS | P4 | met |
-| Shift simulation through every chain, final netlist | the partition's four chains pass (3,202 shift cycles, toggle rate 0.47) | own check | partition met |
-| Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,272 logic cells after synthesis | SO1 (size) | within the bar |
-| Cluster: clock tree, global routing | groups within 10 ps at FF, no overflow | C3, C4 | met |
-| Cluster: detailed routing, GDS, sign-off | 4 spacing markers on M3 left after 16 rounds, stopped | C4 | open |
+| Shift simulation through every chain, final netlists | partition: 4 chains pass; cluster: 34 chains pass | S2 | met |
+| Flat timing across both levels, final netlists and SPEF | setup -73.9 ps at SS; hold -16.7 ps at FF (lane inputs into the partitions) | S2 | open |
+| Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,272 logic cells after synthesis | SO2 (size) | within the bar |
 
 ## What is closed and what is open
 
 Closed in this pass:
-- the last RTL changes and the RTL freeze, with the frozen outline of both levels;
+- the last RTL changes and the RTL freeze, with the frozen outline of both levels; one change
+  since, for a failing gate-level test;
 - coverage of the RTL (99.7% of lines and 99.6% of branches at both levels, four exclusions with
   their reasons), run in CI beside the bench and the partition's mutants;
-- the partition from placement to GDS: its clock tree with the SRAMs on their own early tree,
-  global and detailed routing on M1 to M6 with the M6 bands kept free, fill, extraction, GDS and
-  the hand-off views (LEF abstract with the free M6 bands, Liberty at SS, TT and FF, each written
-  in a session of its own, netlist, SPEF, SDC);
-- the partition's first whole sign-off run (SO1): equivalence, LVS, DRC, routing, crossings,
-  gate-level bench, power and every constraint check pass;
-- the cluster's floorplan with rows only in the north strip, its power grid and bumps, its top
-  clock tree through the nine clock gates with delay lines that match the partitions' insertion
-  delay (every group of registers within 10 ps at FF), and its global routing without overflow;
-- the flow's two-cycle constraint on `scan_en` at the cluster, with the bench check it rests on;
-- the project's own checks, each with a self-test: the four-state reset simulation (passes),
-  the layout figures (the partition passes all seven), flat timing across both levels (run on
-  the placed netlists), the shift simulation (passes on the partition's final netlist) and
-  shift-mode IR (passes on the partition's final grid).
-
-`make signoff` and `make own-checks` are written but have not run end to end from a clean
-checkout. The partition's stages ran one at a time as they were written; the cluster's detailed
-routing has not finished, and the checks that need both final layouts (flat timing, shift-mode
-IR, the cluster's shift simulation) have not run on them.
+- the partition from placement to GDS and views, and its ECO: the routed partition is repaired
+  by threshold swaps alone (89 cells, no wire moved), which took setup from -19.2 to +4.1 ps and
+  hold from -0.17 to +0.7 ps (E1); its sign-off (SO2) passes timing, DRC, LVS, equivalence, the
+  RTL proof, the gate-level bench, power, clocks and every constraint check, and wrote
+  `runs/signoff.csv`;
+- the cluster from synthesis to GDS and views on the final partition (C5): ten rows along the
+  south edge for the buffers of the 2,296 lane and credit pins, the top clock tree through the
+  nine gates balanced against the final partition's insertion delay (every group within 10 ps
+  at FF), routing to 0 markers in 43 minutes, abstract and Liberty at SS, TT and FF each in a
+  session of its own, netlist, SPEF, SDC;
+- the cluster's whole sign-off run (SO4), with its crossings listed by scheme and its constant
+  and unread ports by reason, the bump record taken from the grid's straps and given as
+  `power.sources`, and gate-level runs passing 24 of 24;
+- the project's own checks on the final layouts (S2): layout figures, shift simulation,
+  shift-mode IR at the partition, flat timing; each has a self-test that fails on a bad input.
 
 Open, each in `signoff/pending` with its figure and cause:
-- the partition's setup (-19.2 ps, 10 endpoints) and hold (-0.17 ps, 2 endpoints), and 26 pins
-  over the slew limit. The scripted ECO on the routed database repaired them on extracted wires
-  that matched sign-off's, but its reroute went over the whole die and was stopped for time, so
-  the final database of this pass has no ECO;
-- the partition's static IR, 0.86% against its 0.5% share, at the SRAM clock hub in the middle
-  band, which needs denser M5 and M6 straps there;
-- the cluster's detailed routing, which came down to four spacing markers on M3 and swung
-  between four and six over its last rounds until it was stopped for time, and with it the
-  cluster's GDS, views and whole sign-off run, flat timing, the cluster's shift simulation on
-  its final netlist and the cluster's IR in both modes;
-- the cluster's hold buffers, 14.0% of its cell area after global routing against a limit of
-  10%: the top's clock runs about 580 ps at FF to match the partitions, and 5% OCV on that
-  against inputs timed at the mean arrival costs hold margin at every boundary;
-- the cluster's bump record, which puts each VDD point on the edge of a VSS strap and each VSS
-  point on a VDD strap, so it is not yet given to sign-off as `power.sources`; the shift-mode IR
-  script checks every point against its net's straps and refuses it;
-- the record of sign-off figures (`runs/signoff.csv`), written by a run with `--record` once a
-  level's open items close;
-- the partition's flow constraints still give `scan_en` one cycle (-67 ps on the routed
-  partition in the flow's own mode); sign-off holds it in every mode.
+- the partition's slew: 26 pins over 0.32 ns at SS (worst 0.350 ns), 12 at TT, 27 at FF, on
+  routed wires longer than the global-route estimate; threshold swaps cannot add the buffers
+  they need (SO2);
+- the partition's static IR, 0.86% against its 0.5% share, at the row ends beside the bank
+  SRAMs, 4.7 um past the last M2-to-M5 via stack, where the SRAM clock buffers sit; row-end M5
+  straps were tried up to global routing (P7) and not yet routed;
+- the cluster's timing: setup -102 ps on the `desc_ready` inputs, which the flow's hold repair
+  filled with hold buffers; hold -9.8 ps on test-port inputs at FF and output hold in shift
+  -18.9 ps; port skew 75.8 ps against 48.5 ps and clock slew 179 ps at TT against 60 ps; 13
+  slew pins, worst the test pin of clock gate 7 (SO4);
+- the cluster's static IR, 6.35% against 1.9%, worst at the middle of the partitions'
+  full-width M6 supply pins, where the check adds each partition's power of its own run; not
+  analysed further (SO4);
+- flat timing across the levels: the same input and test-port misses, and hold -16.7 ps at FF
+  on the lane inputs into the partitions through the new port buffers, which the partition's
+  views do not show (S2);
+- the cluster's hold buffers, 10.03% of its cell area against 10% (C5);
+- the cluster's shift-mode IR on its final layout, whose activity simulation had not ended;
+- the cluster's DRC, whose sign-off run had not finished the deck's 777 windows when this pass
+  closed;
+- the cluster's record in `runs/signoff.csv`, and the `levels` check, which waits for a
+  passing partition;
+- the partition's flow constraints still give `scan_en` one cycle; sign-off holds it in every
+  mode.
+
+`make signoff` and `make own-checks` are written but have not run end to end from a clean
+checkout: the stages of this pass ran one at a time, each level's from its own inputs, and the
+cluster of C5 was built in a second checkout on the partition views of E1.
 
 Noticed and left alone: the partition is 2.2 times its planned cells (12,400 flops of storage
 that the plan fixes, with no enable flop in ASAP7); two mutants of the credit allocator survive
-at the partition, which change no output under legal inputs as the previous round found; at the
-cluster four of 30 and five of 20 survive (26 and 15 caught, against bars of 26 and 14), and those were
-not analyzed in this pass; the RTL assertion on packet length fires on a runaway packet of exactly 8,192
-bytes, which the bench therefore avoids; the cluster's figures rest on views of the partition's
-repaired global routes, whose pins and routing blockages equal the final ones.
+at the partition, which change no output under legal inputs as the previous round found; the
+RTL assertion on packet length fires on a runaway packet of exactly 8,192 bytes, which the
+bench therefore avoids; the flow's own mode still shows `scan_en` into the partitions as its worst
+path (-221 ps at the cluster, whose flow constraints give it two cycles), which sign-off,
+holding `scan_en` in every mode, does not time; a detailed route over the routed partition re-routed the whole die on top of its own
+wires (E1), so an ECO that adds cells needs another way to route.
 
 ## Building
 
@@ -128,8 +156,9 @@ and the ASAP7 platform in `$FLOW_HOME`. The protocol models also need `rumur` (D
 | Command | What it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
-| `make port-gds`, `make cluster-gds` | one level through synthesis, floorplan, power grid, scan, placement, clock tree, global and detailed routing, the ECO, the final database and the GDS |
-| `make port-views` | the partition's hand-off views (LEF abstract, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) under `build/igr_port/views/` |
+| `make port-gds`, `make cluster-gds` | one level through synthesis, floorplan, power grid, scan, placement, clock tree, global and detailed routing, the partition's threshold-swap ECO, the final database and the GDS |
+| `make port-views`, `make cluster-views` | a level's hand-off views (LEF abstract, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) under `build/LEVEL/views/` |
+| `make cluster-bumps` | the cluster's bump record from its grid, compared with `signoff/igr_cluster.bumps.toml`, which sign-off reads |
 | `make own-checks` | the project's checks beside sign-off, each miss held against `signoff/pending` |
 | `make flat-timing` | both levels timed flat in `sta`, every mode at SS and FF |
 | `make port-shift-sim`, `make cluster-shift-sim` | a pattern through every scan chain (`SHIFT_ODB_*` names the database) |
