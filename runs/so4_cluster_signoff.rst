@@ -32,5 +32,7 @@ branches.
 The input setup misses carry hold buffers: on ``desc_ready_p0`` the flow's repair put seven
 (five before the first gate), and the path then takes 0.42 ns after its 0.45 ns budget. The IR
 check adds each partition's power of its own run (76.04 mW) at the partition's supply pins,
-full-width M6 straps; the worst points lie at the middle of those straps. The cluster's record
-was not written (no ``--record``).
+full-width M6 straps; the worst points lie at the middle of those straps. The worst clock slew is
+on ``net5879``, a clock leaf to ``u_retime0.regs_cfg_done`` and eleven ``cfg_rdata`` registers,
+which the global-route stage's ``repair_design`` drove through ``max_length5880`` from x = 214 um,
+about 120 um from its registers. The cluster's record was not written (no ``--record``).

@@ -117,8 +117,9 @@ Open, each in `signoff/pending` with its figure and cause:
   straps were tried up to global routing (P7) and not yet routed;
 - the cluster's timing: setup -102 ps on the `desc_ready` inputs, which the flow's hold repair
   filled with hold buffers; hold -9.8 ps on test-port inputs at FF and output hold in shift
-  -18.9 ps; port skew 75.8 ps against 48.5 ps and clock slew 179 ps at TT against 60 ps; 13
-  slew pins, worst the test pin of clock gate 7 (SO4);
+  -18.9 ps; port skew 75.8 ps against 48.5 ps and clock slew 179 ps at TT against 60 ps (a
+  clock leaf that the global-route stage's repair buffered 120 um from its registers); 13 slew
+  pins, worst the test pin of clock gate 7 (SO4);
 - the cluster's static IR, 6.35% against 1.9%, worst at the middle of the partitions'
   full-width M6 supply pins, where the check adds each partition's power of its own run; not
   analysed further (SO4);
