@@ -199,7 +199,7 @@ scan-enable tree, which sign-off holds still in every mode.
      - 
      - -9.8 (104 endpoints, test inputs)
      - 0
-     - LVS clean, DRC not ended
+     - LVS clean, DRC 43,327 (V6 spacing)
      - gatesim 24 of 24, IR 6.35%, port skew 75.8 ps
    * - S2
      - own checks on the final layouts of E1 and C5

@@ -43,7 +43,11 @@ levels (the cluster's stages there are older than the partition's views of E1).
      - PASS, 0.189% worst (VDD 0.181%) at 41.9 mW against 0.5%
    * - Shift-mode IR, cluster, fed at the bump record
      - ``scripts/shift_ir.py igr_cluster``
-     - not read: the activity simulation that it needs was still running when this pass closed
+     - FAIL: VDD 0.686%, VSS 2.873% (18.1 mV at ``clkbuf_1_1_4_clk_core_regs``, (714.0, 340.7), in
+       the north strip) against 1.9%, at 339.4 mW (4.0 mW of the top's cells, 335.4 mW of the
+       eight partitions from the partition's own shift IR), with the partitions' M6 pins taken as
+       ideal; activity from the cluster's final netlist (34 chains, toggle rate 0.468, 110
+       minutes)
    * - Bump record against the grid
      - ``flow/bumps.tcl`` on C5's power grid, compared with ``signoff/igr_cluster.bumps.toml``
      - equal, 735 feed points a net on M9

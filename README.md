@@ -74,7 +74,8 @@ flow committed with its record). Own checks name their runs. The runs are in
 | Slew at most 0.32 ns, `igr_cluster` | 13 pins over at SS, worst 0.520 ns at the test pin of clock gate 7 | SO4 | open |
 | Static IR at the cluster, 1.9% | 6.35% VDD, 6.15% VSS at the bumps of `signoff/igr_cluster.bumps.toml` | SO4 | open |
 | Cluster LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power, mutants | clean; gate-level 24 of 24, mutants 26 of 30 and 15 of 20 | SO4 | met |
-| Cluster DRC | the deck's 777 windows had not all run when this pass closed | SO4 | open |
+| Cluster DRC | 43,327 markers of V6 cut spacing in the top's grid (777 of 3,885 windows) | SO4 | open |
+| Static IR in shift at the cluster, 1.9% | VDD 0.69%, VSS 2.87% at 339.4 mW, fed at the bump record | own check, S2 | open |
 | SLVT at most 32% of cells | partition 0.4%, cluster 0.5% | E1, C5 | met |
 | Hold buffers under 10% of cell area | partition 1.9%; cluster 10.03% (3,740 cells, 272.6 um2) | P6, C5 | open at the cluster |
 | Starting utilization 53% | 53.4% | P3 | met |
@@ -102,8 +103,8 @@ Closed in this pass:
   nine gates balanced against the final partition's insertion delay (every group within 10 ps
   at FF), routing to 0 markers in 43 minutes, abstract and Liberty at SS, TT and FF each in a
   session of its own, netlist, SPEF, SDC;
-- the cluster's whole sign-off run (SO4), with its crossings listed by scheme and its constant
-  and unread ports by reason, the bump record taken from the grid's straps and given as
+- the cluster's whole sign-off run (SO4: 23 checks pass), with its crossings listed by scheme
+  and its constant and unread ports by reason, the bump record taken from the grid's straps and given as
   `power.sources`, and gate-level runs passing 24 of 24;
 - the project's own checks on the final layouts (S2): layout figures, shift simulation,
   shift-mode IR at the partition, flat timing; each has a self-test that fails on a bad input.
@@ -127,9 +128,10 @@ Open, each in `signoff/pending` with its figure and cause:
   on the lane inputs into the partitions through the new port buffers, which the partition's
   views do not show (S2);
 - the cluster's hold buffers, 10.03% of its cell area against 10% (C5);
-- the cluster's shift-mode IR on its final layout, whose activity simulation had not ended;
-- the cluster's DRC, whose sign-off run had not finished the deck's 777 windows when this pass
-  closed;
+- the cluster's DRC: 43,327 markers of V6 cut spacing, from the grid's M2-to-M7 via arrays,
+  which have no `-cut_pitch` (SO4);
+- the cluster's shift-mode IR, 2.87% on VSS against 1.9% at a clock buffer in the north strip
+  (S2);
 - the cluster's record in `runs/signoff.csv`, and the `levels` check, which waits for a
   passing partition;
 - the partition's flow constraints still give `scan_en` one cycle; sign-off holds it in every
