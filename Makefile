@@ -24,9 +24,9 @@ LEFS_igr_cluster := build/igr_port/views/igr_port.lef
 GDS_igr_port :=
 CLOCK_HOOK_igr_port := flow/sram_clock.tcl
 # The partition's final database comes from the threshold-swap ECO on its
-# routes; the cluster's straight from routing
+# routes; the cluster's from the threshold swaps on its routes
 FINAL_SOURCE_igr_port := 7_3_eco
-FINAL_SOURCE_igr_cluster := 7_route
+FINAL_SOURCE_igr_cluster := 7_3_eco
 CLOCK_HOOK_igr_cluster := flow/partition_clock.tcl
 CLOCK_PREPARE_igr_cluster := flow/gate_placement.tcl
 GDS_igr_cluster := build/igr_port/6_final.gds

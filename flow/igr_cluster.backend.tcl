@@ -31,6 +31,20 @@ set ungated_clock_port clk_core
 # Hold margin at the fast corner, for the tree and routing repairs
 set hold_margin_ps 10
 
+# Hold repair takes the buffer with the most delay for its area. With the
+# kit's xp cells kept out that is BUFx2 of RVT (12.8 ps at FF for 0.073
+# um2), and run C8 ended with 5,024 of them, 12.61% of the top's cell area,
+# 3,163 on the read-response data from the partitions into the top's
+# registers (a path there read +30.3 ps of hold at FF behind two of them).
+# The delay cell HB2xp67 of RVT has the same area and 18.2 ps at FF, so the
+# top's repairs may take it, and only it, of the xp cells.
+set index [lsearch -exact $dont_use {*xp*_ASAP7*}]
+set dont_use [lreplace $dont_use $index $index \
+  A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* HB1xp*_ASAP7* HB3xp*_ASAP7* HB4xp*_ASAP7* \
+  HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SRAM I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*]
+unset index
+
 # Global routing keeps a quarter of every layer's tracks for detailed routing
 set route_adjustments {M2-M7 0.25}
 
