@@ -23,9 +23,10 @@ LEFS_igr_port :=
 LEFS_igr_cluster := build/igr_port/views/igr_port.lef
 GDS_igr_port :=
 CLOCK_HOOK_igr_port := flow/sram_clock.tcl
-# The partition's final database comes from the threshold-swap ECO on its
-# routes; the cluster's from the threshold swaps on its routes
-FINAL_SOURCE_igr_port := 7_3_eco
+# The partition's final database comes from the ECO stages on its routes
+# (threshold swaps, then the SRAM clock chains and slew repair); the
+# cluster's from the threshold swaps on its routes
+FINAL_SOURCE_igr_port := 7_4_clock_eco
 FINAL_SOURCE_igr_cluster := 7_3_eco
 CLOCK_HOOK_igr_cluster := flow/partition_clock.tcl
 CLOCK_PREPARE_igr_cluster := flow/gate_placement.tcl
@@ -118,6 +119,8 @@ build/%/stamps/route.sha: FORCE
 	@$(STAMP) $@ flow/route.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/eco.sha: FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/eco_apply.tcl flow/$*.eco.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+build/%/stamps/clock_eco.sha: FORCE
+	@$(STAMP) $@ flow/clock_eco.tcl flow/$*.clock_eco.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/final.sha: FORCE
 	@$(STAMP) $@ flow/final.tcl flow/clock_arrival.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/gds.sha: FORCE
@@ -152,6 +155,8 @@ build/%/7_route.odb: build/%/7_2_repair.odb build/%/stamps/route.sha
 build/%/7_3_eco.odb: build/%/7_route.odb build/%/stamps/eco.sha
 	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
 	$(call run,$(OPENROAD) flow/eco_apply.tcl,7_eco_apply)
+build/%/7_4_clock_eco.odb: build/%/7_3_eco.odb build/%/stamps/clock_eco.sha
+	$(call run,$(OPENROAD) flow/clock_eco.tcl,7_clock_eco)
 build/%/6_final.odb: build/%/$$(FINAL_SOURCE_$$*).odb build/%/stamps/final.sha
 	$(call run,FINAL_SOURCE=$(FINAL_SOURCE_$*) $(OPENROAD) flow/final.tcl,8_final)
 

@@ -1,0 +1,312 @@
+# Routed-database ECO of the SRAM clock pins and the slew misses, after the
+# threshold swaps (flow/eco.tcl, flow/eco_apply.tcl).
+#
+# The SRAM branch leads the registers by about 130 to 150 ps at SS on the
+# routes, where the tree's estimate gave about 80; an SRAM whose inputs miss
+# setup at SS gets a chain of buffers between its leaf buffer and its clock
+# pin, as long as its inputs' hold at FF allows (the chains are the settings'
+# and their reasons are given there). Choosing chains in the session by
+# timing each candidate in turn was tried: after a few inserted and removed
+# chains the timer stopped with a segmentation fault. The slew misses get
+# repair_design. Only the cells that this stage adds or resizes may move;
+# every other cell is locked, and only the nets whose pins changed or whose
+# cells moved lose their wires and are routed again.
+
+source flow/corners.tcl
+source flow/$design.route.tcl
+source flow/$design.clock_eco.tcl
+read_db $build/7_3_eco.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+source $kit_dir/setRC.tcl
+set sdc_mode func
+read_sdc flow/sdc/$design.sdc
+# The threshold swaps keep every wire, so the ECO stage's extraction holds
+foreach scene $scenes {
+  read_spef -corner $scene $build/reports/eco.spef
+}
+set slow [lindex $scenes 0]
+set fast [lindex $scenes end]
+puts "clock_eco: before"
+report_worst_slack -max
+report_worst_slack -min
+
+# Connections of every net, to find afterwards what this stage changed
+proc net_pins {} {
+  global block
+  set pins {}
+  foreach net [$block getNets] {
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+proc inst_state {} {
+  global block
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Worst slack of the paths into a set of pins, in ps, at one scene
+proc worst_into {pins kind scene} {
+  set worst 1e6
+  foreach path_end [find_timing_paths -to $pins -path_delay $kind -scenes $scene -group_path_count 1] {
+    set slack [expr {[get_property $path_end slack] / 1.0}]
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+proc worst_from {pin kind scene} {
+  set worst 1e6
+  foreach path_end [find_timing_paths -from $pin -path_delay $kind -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack] / 1.0)}]
+  }
+  return $worst
+}
+proc sram_inputs {inst_name} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc sram_margins {inst_name} {
+  global slow fast
+  set inputs [sram_inputs $inst_name]
+  set clock [get_pins $inst_name/clk]
+  return [list [worst_into $inputs max $slow] [worst_into $inputs min $fast] [worst_from $clock max $slow] [worst_from $clock min $fast]]
+}
+
+# Place a chain of buffers between an SRAM's leaf buffer and its clock pin,
+# beside the leaf buffer; the legaliser finds the cells their sites
+proc insert_chain {sram masters} {
+  global block
+  set iterm [$sram findITerm clk]
+  set net [$iterm getNet]
+  set leaf_output ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf_output $other
+    }
+  }
+  lassign [[$leaf_output getInst] getLocation] x y
+  # The routing stage kept repair off the clock nets by dont_touch
+  $net setDoNotTouch 0
+  $iterm disconnect
+  set driving $net
+  set index 0
+  foreach master_name $masters {
+    set name "clkdly_[$sram getName]_$index"
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $driving
+    set driving [odb::dbNet_create $block "${name}_net"]
+    $driving setSigType CLOCK
+    [$cell findITerm Y] connect $driving
+    incr index
+  }
+  $iterm connect $driving
+}
+
+# Incremental global routing from the routed database's own state, with the
+# fill taken out so that new cells find free sites
+remove_fillers
+set nets_before [net_pins]
+set insts_before [inst_state]
+set before_names [dict keys $insts_before]
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+
+# Slew misses, on the extracted wires and ahead of any other edit:
+# repair_design reads no extracted wires here (EST-0027, wire-load models,
+# of which the kit has none), so each driver of a net with a pin over the
+# limit takes a cell the settings' number of sizes larger on its ladder
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc net_driver {pin_name} {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+    return [get_cells -of_objects $driver]
+  }
+  return ""
+}
+set upsized {}
+foreach pin [slew_violators] {
+  set cell [net_driver $pin]
+  if {$cell eq ""} {
+    puts "clock_eco: $pin over the slew limit has no driver cell"
+    continue
+  }
+  set name [get_full_name $cell]
+  if {[dict exists $upsized $name]} continue
+  set master [get_property $cell ref_name]
+  if {![regexp {^([A-Z]+)x([0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour] || ![dict exists $slew_ladders $kind]} {
+    puts "clock_eco: $pin over the slew limit, driver $name is $master, which has no ladder: left"
+    continue
+  }
+  set ladder [dict get $slew_ladders $kind]
+  set index [lsearch -exact $ladder $size]
+  if {$index < 0 || $index + $slew_steps >= [llength $ladder]} {
+    puts "clock_eco: $pin over the slew limit, driver $name is $master, off the ladder: left"
+    continue
+  }
+  set target ${kind}x[lindex $ladder [expr {$index + $slew_steps}]]_$flavour
+  replace_cell $cell $target
+  dict set upsized $name [list $master $target]
+  puts "clock_eco: $pin over the slew limit, driver $name from $master to $target"
+}
+set remaining [slew_violators]
+puts "clock_eco: [dict size $upsized] drivers upsized, [llength $remaining] pins still over the slew limit: $remaining"
+
+# The chains that the settings give, one SRAM at a time, with the SRAMs'
+# margins before and after on the extracted wires (the chains' own short nets
+# counted at their pin loads until they are routed)
+set report [open $build/reports/clock_eco_sram.txt w]
+set margins {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} continue
+  set name [$inst getName]
+  dict set margins $name [sram_margins $name]
+}
+dict for {name chain} $sram_delay_chains {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock_eco: no SRAM $name"
+  }
+  insert_chain $inst $chain
+  puts "clock_eco: $name gets $chain"
+}
+dict for {name before} $margins {
+  set after [sram_margins $name]
+  set chain [expr {[dict exists $sram_delay_chains $name] ? [dict get $sram_delay_chains $name] : "none"}]
+  foreach {label values} [list "as routed" $before "with chain" $after] {
+    lassign $values setup_in hold_in setup_out hold_out
+    set line [format "%-32s %-10s setup in %7.1f, hold in %7.1f, setup out %7.1f, hold out %7.1f ps" $name $label $setup_in $hold_in $setup_out $hold_out]
+    puts "clock_eco: $line"
+    puts $report $line
+  }
+  puts $report "  chain: $chain"
+}
+close $report
+
+# Legalise the new and resized cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $insts_before $name]} continue
+  if {[lindex [dict get $insts_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets whose pins changed or whose cells moved lose their wires
+set nets_after [net_pins]
+set insts_after [inst_state]
+set moved {}
+dict for {name state} $insts_after {
+  if {![dict exists $insts_before $name] || [dict get $insts_before $name] ne $state} {
+    dict set moved $name 1
+  }
+}
+set removed 0
+foreach name $before_names {
+  if {![dict exists $insts_after $name]} {
+    incr removed
+  }
+}
+set changed {}
+dict for {net pins} $nets_after {
+  if {![dict exists $nets_before $net] || [dict get $nets_before $net] ne $pins} {
+    dict set changed $net 1
+    continue
+  }
+  foreach pin $pins {
+    if {[dict exists $moved [lindex [split $pin /] 0]]} {
+      dict set changed $net 1
+      break
+    }
+  }
+}
+set rerouted 0
+foreach net_name [dict keys $changed] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "clock_eco: [dict size $moved] cells new, resized or moved, $removed removed, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/clock_eco_congestion.rpt
+
+# Fill the free sites again and route the changed nets
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that this stage did not touch, as it did on P10's database at the SE pin of
+# a flop 140 um from every change; that net then loses its wires too, and the
+# router runs again. The pins are read from this stage's log.
+set log_file $build/logs/7_clock_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/clock_eco_drc.rpt -verbose 1} message]} break
+  if {![string match *DRT-1231* $message] || $attempt >= $route_attempts} {
+    error "clock_eco: detailed routing stopped on attempt $attempt: $message"
+  }
+  set source [open $log_file]
+  set text [read $source]
+  close $source
+  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
+  set freed 0
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+      puts "clock_eco: attempt $attempt stopped at $pin without an access point; net [[$iterm getNet] getName] to route again"
+    }
+  }
+  if {$freed == 0} {
+    error "clock_eco: detailed routing stopped with DRT-1231 and no net left to free: $message"
+  }
+}
+write_db $build/7_4_clock_eco.odb

@@ -1,0 +1,37 @@
+# Port partition clock ECO settings
+
+# SRAM clock ECO (flow/clock_eco.tcl). The SRAMs' clock pins load 25 fF, so
+# the chain goes ahead of a BUFx4 like the leaf buffer, which then drives the
+# pin as before; the leaf buffer drives the chain's first input. Each BUFx2
+# of RVT adds about 24 ps at SS and 13 ps at FF at such a load (24.4 and 12.8
+# ps in the kit's tables), the most setup at SS for the hold it spends at FF
+# (LVT slows by 1.7 times, RVT by 1.9), and the extra BUFx4 about 15 and 8.
+# On run P10's routes (SO6) the SRAMs read, in ps:
+#   link SRAM     setup in -80.8 at SS, hold in 57.7 at FF: three BUFx2
+#   bank 3 high   setup in -53.0, hold in 98.8: three BUFx2
+#   bank 1 high   setup in +3.8, hold in 66.8: one BUFx2
+#   bank 2 low    setup in +4.4, hold in 110.3: one BUFx2
+# The other five SRAMs have at least 8 ps of setup at their inputs.
+set sram_delay_chains {
+  u_vlbm.u_link.u_ram {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+  {u_buf.gen_bank\[3\].u_high.u_ram} {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+  {u_buf.gen_bank\[1\].u_high.u_ram} {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+  {u_buf.gen_bank\[2\].u_low.u_ram} {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+}
+
+# Slew misses: the driver of each net with a pin over the limit goes this
+# many sizes up its ladder. On run P10's routes (SO6) four pins at SS were
+# over the 0.32 ns limit by up to 23% (0.395 ns at wire23394/A, a repair
+# buffer driving 37 fF of wire in the credit unit); a drive of twice the
+# strength about halves a transition of that kind. A scan flop whose output
+# pin is over the limit goes up the SDFH sizes.
+set slew_steps 2
+set slew_ladders {
+  BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+  INV {1 2 3 4 5 6 8 11 13}
+  SDFH {1 2 3 4}
+}
+
+# Detailed routing runs of the ECO, each after a stop at a pin without an
+# access point (flow/clock_eco.tcl)
+set route_attempts 6
