@@ -303,6 +303,42 @@ scan-enable tree, which sign-off holds still in every mode.
      - 0
      - 0
      - 87.7%; hold buffers 12.61% of cell area (5,024 cells); not signed off
+   * - P11
+     - ``igr_port``: ECO on P10's routes, clock chains for four SRAMs, two slew drivers upsized
+     - final
+     - +6.8
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 69,458 cells, 10,636 um2, 58.1%; 5,227 hold buffers (3.58%)
+   * - SO7
+     - ``igr_cluster`` sign-off of C8, with the record
+     - sign-off
+     - -42.9 (``desc_ready_p6``)
+     - -1,908 (278 endpoints)
+     - -1.6
+     -
+     - 0
+     - FAIL: drc (stale row); open: slack, clocks, electrical, levels
+   * - SO8
+     - ``igr_port`` sign-off of P11, with the record
+     - sign-off
+     - +6.8
+     - 0
+     - +0.9
+     -
+     - 0
+     - FAIL: slack (stale row); open: electrical (1 slew pin)
+   * - C9
+     - ``igr_cluster`` on P10's views: HB2xp67 for hold repair, threshold-swap ECO
+     - final
+     - -322.2 (flow mode, ``scan_en``); -30.6 in func mode after the ECO
+     - -3,518
+     - +2.1
+     - 0
+     - 0
+     - 87.6%; hold buffers 8.03% of cell area (3,041 cells)
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -319,5 +355,8 @@ RTL*, *SO5: the partition's sign-off on the rerun, with the record*, *C6: the cl
 grid, pin pieces and clock repairs*, *C7: the cluster with the clock-gate clones kept apart*,
 *M2: directed cases for the surviving mutants*, *P9: the partition with the slew, clock-leaf
 and SRAM-clock fixes*, *P10: the partition on the changed RTL, to GDS*, *SO6: the partition's sign-off on P10, with the
-record*, *CT1: trial trees of the cluster at both corners* and *C8: the cluster on the P10 partition, lines
-matched at both corners*.
+record*, *CT1: trial trees of the cluster at both corners*, *C8: the cluster on the P10 partition, lines
+matched at both corners*, *P11: SRAM clock chains and slew fixes on the routed partition*,
+*SO7: the cluster's sign-off on C8, with the record*, *SO8: the partition's sign-off on P11,
+with the record* and *C9: the cluster with a delay cell for hold and threshold swaps on its
+routes*.

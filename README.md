@@ -13,21 +13,21 @@ staggered shift phases for scan.
 <img src="doc/images/igr_port_routed.png" alt="Routed igr_port partition" width="160">
 
 *The routed `igr_port` partition (121 x 334 um): two rows of SRAM banks in facing pairs with
-their pin streets, the link SRAM between the rows, lane logic in the south band. Run P10.*
+their pin streets, the link SRAM between the rows, lane logic in the south band. Run P11.*
 
 <img src="doc/images/igr_cluster_routed.png" alt="Routed igr_cluster" width="640">
 
 *The routed `igr_cluster` (1,042 x 363 um): eight partitions in a row, the top's logic in the
-north strip, the buffers of the lane and credit pins in the thin south strip. Run C8.*
+north strip, the buffers of the lane and credit pins in the thin south strip. Run C9.*
 
 This is the first full pass. Both levels have been taken from placement through clock trees and
 routing to GDS and hand-off views, and the sign-off command has been run in full on each; the
 RTL is frozen. Neither level signs off yet: what is open is listed below and, item by item, in
-`signoff/pending`. The partition has been rebuilt to GDS and views on the RTL of the last change
-(`1c73aa0`, run P10) and signed off again (SO6). The cluster has been rebuilt on that partition
-to GDS and views with a new clock structure (C8), but no sign-off has run on it yet, so the
-cluster's sign-off figures below still stand on the cluster of C5, on the RTL before that
-change.
+`signoff/pending`. The partition now meets setup and hold in every mode and corner (run P11,
+an ECO stage on the routed partition of P10, signed off as SO8); one slew pin stays open. The
+cluster's last whole sign-off is SO7, on C8 (built on P10's partition); C9, the cluster with a
+delay cell for hold repair and a threshold-swap ECO, is built on P10's views as well, and its
+sign-off is SO9. No cluster has been built on P11's views yet.
 
 ## RTL freeze
 
@@ -61,82 +61,83 @@ one runt and one framing event a subport, and the counters add every source of a
 
 ## Targets and results
 
-Partition figures come from sign-off run SO6 on the partition of run P10 (flow of commit
-`5239ad3`, RTL of `1c73aa0`); cluster figures from run SO4 on run C5 (the flow committed with
-its record, RTL before `1c73aa0`), with C6's checks where it names them. Mutant counts are from
-SO6 and M2. Own checks name their runs. The runs are in [runs/runs.rst](runs/runs.rst).
+Partition figures come from sign-off run SO8 on the partition of run P11 (flow of commit
+`014b36d`, RTL of `1c73aa0`); cluster figures from run SO7 on the cluster of run C8 (flow of
+`651f25f`, on P10's partition views), with C9's (flow of `9f16805`, also on P10's views) where
+the row names it. Mutant and coverage counts are from SO8, SO7 and M2. Own checks name their
+runs. The runs are in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Result | Run | Status |
 |---|---|---|---|
-| Core clock 969.697 ps, `igr_port`, func and capture, SS, 5% OCV | setup -80.8 ps on 22 SRAM inputs (link SRAM address, bank 3 write data) | SO6 | open |
-| Hold 0 ps, `igr_port`, every mode and corner | +1.4 ps at FF (worst) | SO6 | met |
-| Shift clock 4,848.5 ps, `igr_port` | setup +3,678.0 ps | SO6 | met |
-| Slew at most 0.32 ns, `igr_port` | 4 pins over at SS (worst 0.395 ns), 1 at TT, 1 at FF | SO6 | open |
-| Clock slew at most 60 ps at TT, `igr_port` | 34.5 ps | SO6 | met |
-| Static IR, partition share 0.5% | 0.45% VDD, 0.46% VSS at 77.7 mW | SO6 | met |
-| Static IR in shift, partition share 0.5% | 0.18% at 40.5 mW (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check on P10 | met |
-| DRC, LVS, equivalence, RTL proof, gate-level bench, crossings, power, constraints, `igr_port` | clean | SO6 | met |
+| Core clock 969.697 ps, `igr_port`, func and capture, SS, 5% OCV | setup +6.8 ps | SO8 | met |
+| Hold 0 ps, `igr_port`, every mode and corner | +0.9 ps at FF (worst) | SO8 | met |
+| Shift clock 4,848.5 ps, `igr_port` | setup +3,765.6 ps | SO8 | met |
+| Slew at most 0.32 ns, `igr_port` | 1 pin over in every corner, 0.3895 ns at SS (`wire23394/A`) | SO8 | open |
+| Clock slew at most 60 ps at TT, `igr_port` | 34.5 ps | SO8 | met |
+| Static IR, partition share 0.5% | 0.46% on the worst rail at 77.7 mW | SO8 | met |
+| Static IR in shift, partition share 0.5% | 0.18% at 43.1 mW (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check on P11 | met |
+| DRC, LVS, equivalence, RTL proof, gate-level bench, crossings, power, constraints, clocks, `igr_port` | clean | SO8 | met |
 | `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | bench on `1c73aa0` | met |
-| Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.7% and 99.6% | SO6, SO4 | met |
-| Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO6, M2 | met |
-| Core clock, `igr_cluster`, func and capture, SS | setup -102 ps on 42 endpoints (the `desc_ready` inputs, behind hold buffers) | SO4 | open |
-| Hold, `igr_cluster`, every mode and corner | -9.8 ps at FF on 104 endpoints (test-port inputs); output hold in shift -18.9 ps at SS | SO4 | open |
-| Slew at most 0.32 ns, `igr_cluster` | 13 pins over at SS, worst 0.520 ns at the test pin of clock gate 7 | SO4 | open |
-| Static IR at the cluster, 1.9% | passes on C6's grid (bundled mesh, partition pins in pieces); 6.35% VDD, 6.15% VSS on C5 | C6, SO4 | met on C6, not yet on a whole run |
-| Cluster LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power | clean; gate-level 24 of 24 | SO4 | met |
-| Cluster DRC | 43,327 markers of V6 cut spacing in the top's grid (777 of 3,885 windows); the grid has a cut pitch since C6, not yet checked | SO4 | open |
-| Static IR in shift at the cluster, 1.9% | VDD 0.69%, VSS 2.87% at 339.4 mW, fed at the bump record | own check, S2 | open |
-| SLVT at most 32% of cells | partition 6.5%, cluster 1.6% | layout check on P10 and C8 | met |
-| Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 12.61% (5,024 cells, 366.2 um2) on C8, 9.99% on C7 | layout check on P10 and C8, C7 | open at the cluster |
+| Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO8, SO7 | met |
+| Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO8, SO7, M2 | met |
+| Core clock, `igr_cluster`, func and capture, SS | setup -42.9 ps on 278 endpoints (`desc_ready_p6` into `desc_valid_p6`, 5% OCV over two clock branches that part at the root) | SO7 | open |
+| Hold, `igr_cluster`, every mode and corner | -1.6 ps at FF on 7 endpoints (`desc_ready_p3`); shift passes (+4.9 ps at FF) | SO7 | open |
+| Slew at most 0.32 ns, `igr_cluster` | 1 pin over at each corner, 0.380 ns at the test pin of clock gate 7's clone | SO7 | open |
+| Clock slew at most 60 ps at TT, port skew at most 5% of the period, `igr_cluster` | clock slew 166 ps at 78 pins (leaves without a split); port skew 52.4 ps in func and 123.6 ps in shift, both at `scan_phase` | SO7 | open |
+| Static IR at the cluster, 1.9% | 0.70%, fed at the bump record | SO7 | met |
+| Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power | clean; DRC 0 markers of the judged rules (the pending row was stale); gate-level 24 of 24 | SO7 | met |
+| Static IR in shift at the cluster, 1.9% | VDD 0.69%, VSS 2.87% at 339.4 mW, fed at the bump record (on C5) | own check, S2 | open |
+| SLVT at most 32% of cells | partition 6.5%, cluster 4.4% | layout check on P11 and C9 | met |
+| Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 8.03% (3,041 cells, 221.7 um2) on C9, 12.61% on C8 | layout check on P11 and C9 | met |
 | Starting utilization 53% | 53.4% | P3 | met |
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
-| Channels between partitions at most 10 um | 9.666 um | layout check on C8 | met |
-| SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF and 128 to 149 ps at SS on the global routes, more than the SRAM inputs' setup affords at SS | P10 | open |
-| Shift simulation through every chain, final netlists | partition: 4 chains pass (P10); cluster: 34 chains pass (S2, on C5) | own check on P10, S2 | met on the partition; the cluster's is to be run again on C8 |
-| Flat timing across both levels, final netlists and SPEF | setup -73.9 ps at SS; hold -16.7 ps at FF (lane inputs into the partitions) | S2 | open |
-| Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO6 (size) | within the bar |
+| Channels between partitions at most 10 um | 9.666 um | layout check on C9 | met |
+| SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF on P10's global routes, more than four SRAMs' inputs afford at SS; P11's ECO delays those four by 26 to 49 ps at FF, and every SRAM input meets setup and hold at sign-off (SO8) | P10, P11 | the final leads were not measured |
+| Shift simulation through every chain, final netlists | partition: 4 chains pass (P11); cluster: 34 chains pass (S2, on C5) | own check on P11, S2 | met on the partition; the cluster's to be run on C9 |
+| Flat timing across both levels, final netlists and SPEF | setup -73.9 ps at SS; hold -16.7 ps at FF (lane inputs into the partitions), on C5 and E1 | S2 | open |
+| Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO8 (size) | within the bar |
 
 ## What is closed and what is open
 
 Closed:
 - the RTL freeze, with the frozen outline of both levels, and two changes since, each for a
   failing test (gate-level runs, and the runt count of the `scan` run);
-- coverage of the RTL (99.9% of lines and 99.8% of branches at the partition, 99.7% and 99.6%
-  at the cluster, four exclusions with their reasons), run in CI beside the bench and the
-  partition's mutants;
+- coverage of the RTL (99.9% of lines and 99.8% of branches at both levels, four exclusions
+  with their reasons), run in CI beside the bench and the partition's mutants;
 - the bench's directed cases for six of the cluster's nine surviving mutants (M2), and the
   reasons for the five mutants left at both levels;
-- the partition on the changed RTL from placement to GDS and views with a threshold-swap ECO
-  (P10), and its whole sign-off with the record in `runs/signoff.csv` (SO6): hold, shift
-  timing, IR, DRC, LVS, equivalence, the RTL proof, the gate-level bench, power, clock slew and
-  every constraint check pass; its layout figures, shift simulation through its four chains and
-  shift-mode IR pass on the final layout;
-- the cluster from synthesis to GDS and views (C5 and C7 on earlier partitions, C8 on P10's),
-  with ten rows along the south edge for the buffers of the 2,296 lane and credit pins, and routing to 0
-  markers; its whole sign-off run on C5 (SO4: 23 checks pass) and the grid that passes
-  sign-off's IR check (C6);
+- the partition from placement to GDS and views (P10) with two ECO stages on its routes, the
+  threshold swaps and the SRAM clock chains with two slew drivers (P11), and its whole sign-off
+  with the record in `runs/signoff.csv` (SO8): setup and hold in every mode and corner, shift
+  timing, clocks, IR, DRC, LVS, equivalence, the RTL proof, the gate-level bench, power and
+  every constraint check pass; its layout figures, shift simulation through its four chains
+  and shift-mode IR pass on the final layout (P11);
+- the cluster from synthesis to GDS and views (C8, and C9 with the delay cell HB2xp67 for hold
+  repair and threshold swaps on its routes), with ten rows along the south edge for the buffers
+  of the 2,296 lane and credit pins and routing to 0 markers; its whole sign-off on C8 with the
+  record (SO7: 24 checks pass, DRC among them with 0 markers of the judged rules, and IR at
+  0.70%); on C9 every layout figure passes, the hold buffers at 8.03% of cell area;
 - the cluster's clock lines matched to the partitions on the mean of SS and FF, and the gate
-  enable registers on lines of their own beside their gates (CT1, C8): on C8's tree every
-  gate's registers lie within -14 to +27 ps of its partition's, against about +130 ps at SS on
-  C7; C8's final database misses setup in the flow's own mode on `scan_en`, which sign-off
-  holds constant, and by 58.8 ps on the `desc_ready_p6` input;
+  enable registers on lines of their own beside their gates (CT1, C8);
 - the project's own checks on the earlier final layouts (S2), each with a self-test that fails
   on a bad input.
 
 Open, each in `signoff/pending` with its figure and cause:
-- the partition's setup at SS, -80.8 ps on 22 SRAM inputs (SO6): the SRAM branch leads the
-  registers by 128 to 149 ps at SS on the routes, more than the link SRAM's address logic and
-  bank 3's write data afford, while the SRAMs' hold has 57 to 100 ps to spare at FF; a smaller
-  lead (P10, start c) left 3 units of global-routing overflow, so the streets' routing margin
-  comes with it;
-- the partition's slew, 4 pins at SS and 1 at TT and FF (SO6), on wires that the last
-  incremental global route made longer;
-- the sign-off of the C8 cluster, with its `levels` check and record;
-  the cluster figures in the table are from SO4 on C5: setup on the `desc_ready` inputs, hold on
-  test-port inputs and output hold in shift, port skew and clock slew, slew at gate 7's test
-  pin, and DRC on the grid with a cut pitch;
-- the cluster's hold-buffer area, 12.61% on C8 (9.99% on C7); flat timing across the levels
-  and the cluster's shift simulation and shift-mode IR (S2), all to be run again on C8;
+- the partition's slew, one pin at 0.3895 ns at SS (SO8): a repair buffer's long wire in the
+  credit unit, whose resistance sets the edge; it needs a buffer along the wire;
+- the cluster's setup at SS, -42.9 ps on the `desc_ready` inputs (SO7): each port's inputs
+  take their budget from one register nearest the mean arrival, behind another gate, so the
+  5% OCV falls on almost all of the two clock paths, and hold buffers at the inputs take the
+  rest; its hold, -1.6 ps at FF on 7 of those inputs;
+- the cluster's clock slew at TT (166 ps at 78 pins; its tree has no leaf split, which brought
+  the partition's from 95.8 to 34.5 ps) and the port skew of `scan_phase`, the only port
+  register of the shift clock;
+- the cluster's slew at the test pin of clock gate 7's clone (0.380 ns);
+- the cluster's `levels` check, which reads the partition's report: no partition run passes
+  whole;
+- the sign-off of C9 (SO9) and a cluster built on P11's views;
+- flat timing across the levels and the cluster's shift simulation and shift-mode IR, last run
+  on C5 and E1 (S2);
 - `make signoff` from a clean checkout: the stages have run level by level, never as one
   command.
 
@@ -146,11 +147,12 @@ at the partition, which change no output under legal inputs, as M2 read them aga
 survive at the cluster (the capture pulses, the walk order after a reset, and the saturation of a
 16-bit counter), for the reasons in M2; the deskew unit still counts one framing event a cycle
 for all its lanes, which no case tests; the RTL assertion on packet length fires on a runaway
-packet of exactly 8,192 bytes, which the bench therefore avoids; a detailed route over the
-routed partition re-routed the whole die on top of its own wires (E1), so an ECO that adds
-cells needs another way to route; the cluster's bound of one period on `rst_core_n` counts the
-input delay set at the top's mean register arrival, so it tightens as the partitions' insertion
-delay grows (-6.5 ps on C8's global routes in the flow's own mode).
+packet of exactly 8,192 bytes, which the bench therefore avoids; the router's ECO on the
+routed partition can stop at a pin without an access point on an untouched net (P11), which
+the stage handles by freeing that net and routing again; the timer crashed when chains were
+inserted and taken out in one session, and repair_design reads no extracted wires on a routed
+database (P11); the cluster's bound of one period on `rst_core_n` counts the input delay set at
+the top's mean register arrival, so it tightens as the partitions' insertion delay grows.
 
 ## Building
 
@@ -161,7 +163,7 @@ and the ASAP7 platform in `$FLOW_HOME`. The protocol models also need `rumur` (D
 | Command | What it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
-| `make port-gds`, `make cluster-gds` | one level through synthesis, floorplan, power grid, scan, placement, clock tree, global and detailed routing, the partition's threshold-swap ECO, the final database and the GDS |
+| `make port-gds`, `make cluster-gds` | one level through synthesis, floorplan, power grid, scan, placement, clock tree, global and detailed routing, the threshold-swap ECO on the routes, the partition's SRAM clock and slew ECO, the final database and the GDS |
 | `make port-views`, `make cluster-views` | a level's hand-off views (LEF abstract, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) under `build/LEVEL/views/` |
 | `make cluster-bumps` | the cluster's bump record from its grid, compared with `signoff/igr_cluster.bumps.toml`, which sign-off reads |
 | `make own-checks` | the project's checks beside sign-off, each miss held against `signoff/pending` |
