@@ -339,6 +339,24 @@ scan-enable tree, which sign-off holds still in every mode.
      - 0
      - 0
      - 87.6%; hold buffers 8.03% of cell area (3,041 cells)
+   * - SO9
+     - ``igr_cluster`` sign-off of C9, with the record
+     - sign-off
+     - -26.3 (``lane_data_p7``)
+     - -575 (88 endpoints)
+     - met
+     -
+     - not finished
+     - no verdict when recorded; open: slack, clocks, electrical
+   * - S3
+     - own checks on P11 and C9
+     - final
+     - -80.8 flat (P10's partition), -25.4 across pins
+     -
+     - -4.4 flat
+     -
+     -
+     - layout checks pass at both levels; partition shift simulation and shift IR pass
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -358,5 +376,5 @@ and SRAM-clock fixes*, *P10: the partition on the changed RTL, to GDS*, *SO6: th
 record*, *CT1: trial trees of the cluster at both corners*, *C8: the cluster on the P10 partition, lines
 matched at both corners*, *P11: SRAM clock chains and slew fixes on the routed partition*,
 *SO7: the cluster's sign-off on C8, with the record*, *SO8: the partition's sign-off on P11,
-with the record* and *C9: the cluster with a delay cell for hold and threshold swaps on its
-routes*.
+with the record*, *C9: the cluster with a delay cell for hold and threshold swaps on its
+routes*, *SO9: the cluster's sign-off on C9* and *S3: the project's own checks on P11 and C9*.

@@ -27,7 +27,9 @@ RTL is frozen. Neither level signs off yet: what is open is listed below and, it
 an ECO stage on the routed partition of P10, signed off as SO8); one slew pin stays open. The
 cluster's last whole sign-off is SO7, on C8 (built on P10's partition); C9, the cluster with a
 delay cell for hold repair and a threshold-swap ECO, is built on P10's views as well, and its
-sign-off is SO9. No cluster has been built on P11's views yet.
+sign-off SO9 was still in its DRC when this was written: of its finished checks, hold passes
+everywhere and setup misses by 26.3 ps on lane inputs (SO7: 42.9 ps). No cluster has been
+built on P11's views yet.
 
 ## RTL freeze
 
@@ -94,7 +96,7 @@ runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | Channels between partitions at most 10 um | 9.666 um | layout check on C9 | met |
 | SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF on P10's global routes, more than four SRAMs' inputs afford at SS; P11's ECO delays those four by 26 to 49 ps at FF, and every SRAM input meets setup and hold at sign-off (SO8) | P10, P11 | the final leads were not measured |
 | Shift simulation through every chain, final netlists | partition: 4 chains pass (P11); cluster: 34 chains pass (S2, on C5) | own check on P11, S2 | met on the partition; the cluster's to be run on C9 |
-| Flat timing across both levels, final netlists and SPEF | setup -73.9 ps at SS; hold -16.7 ps at FF (lane inputs into the partitions), on C5 and E1 | S2 | open |
+| Flat timing across both levels, final netlists and SPEF | on C9 with P10's partition: setup -80.8 ps at SS inside the partitions (P10's SRAM inputs, mended in P11), -25.4 ps across their pins (lane inputs); hold -4.4 ps at SS, -4.0 ps at FF | S3 | open |
 | Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO8 (size) | within the bar |
 
 ## What is closed and what is open
@@ -119,8 +121,8 @@ Closed:
   0.70%); on C9 every layout figure passes, the hold buffers at 8.03% of cell area;
 - the cluster's clock lines matched to the partitions on the mean of SS and FF, and the gate
   enable registers on lines of their own beside their gates (CT1, C8);
-- the project's own checks on the earlier final layouts (S2), each with a self-test that fails
-  on a bad input.
+- the project's own checks on the final layouts (S2 on E1 and C5, S3 on P11 and C9), each
+  with a self-test that fails on a bad input.
 
 Open, each in `signoff/pending` with its figure and cause:
 - the partition's slew, one pin at 0.3895 ns at SS (SO8): a repair buffer's long wire in the
@@ -135,9 +137,12 @@ Open, each in `signoff/pending` with its figure and cause:
 - the cluster's slew at the test pin of clock gate 7's clone (0.380 ns);
 - the cluster's `levels` check, which reads the partition's report: no partition run passes
   whole;
-- the sign-off of C9 (SO9) and a cluster built on P11's views;
-- flat timing across the levels and the cluster's shift simulation and shift-mode IR, last run
-  on C5 and E1 (S2);
+- the verdict of SO9 on C9 (its DRC and `levels` had not finished), and a cluster built on
+  P11's views; on C9 the lane inputs miss setup by 26.3 ps (88 endpoints), for the same cause
+  as the `desc_ready` inputs on C8;
+- flat timing across the levels, on C9 with P10's partition (S3): setup -25.4 ps across the
+  partitions' pins (the lane inputs), hold -4.4 ps at SS and -4.0 ps at FF; the cluster's shift
+  simulation and shift-mode IR on C9 (S3: still running when this was written, so not yet judged);
 - `make signoff` from a clean checkout: the stages have run level by level, never as one
   command.
 
