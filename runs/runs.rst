@@ -344,10 +344,10 @@ scan-enable tree, which sign-off holds still in every mode.
      - sign-off
      - -26.3 (``lane_data_p7``)
      - -575 (88 endpoints)
-     - met
+     - +2.1
      -
-     - not finished
-     - no verdict when recorded; open: slack, clocks, electrical
+     - 0
+     - FAIL: drc (stale row); open: slack, clocks, electrical, levels
    * - S3
      - own checks on P11 and C9
      - final

@@ -45,8 +45,8 @@ than P11's views, and its targets would have rebuilt the cluster.
        34 chains
      - ``make cluster-shift-ir SHIFT_ODB_igr_cluster=build/igr_cluster/6_final.odb
        SHIFT_ODB_igr_port=build/igr_port/6_final.odb IR_THREADS=2``
-     - not finished when this record was written: at 05:33 the simulation had shifted 2,000 of
-       its 3,653 cycles, so neither the chains nor the IR are judged here
+     - not finished when this record was written: at 06:41, after 2 h 13 min, the simulation
+       had shifted 3,500 of its 3,653 cycles, so neither the chains nor the IR are judged here
 
 The four-state reset simulation reads the RTL, which is unchanged since S2; CI runs it on every
 commit.

@@ -25,11 +25,10 @@ routing to GDS and hand-off views, and the sign-off command has been run in full
 RTL is frozen. Neither level signs off yet: what is open is listed below and, item by item, in
 `signoff/pending`. The partition now meets setup and hold in every mode and corner (run P11,
 an ECO stage on the routed partition of P10, signed off as SO8); one slew pin stays open. The
-cluster's last whole sign-off is SO7, on C8 (built on P10's partition); C9, the cluster with a
-delay cell for hold repair and a threshold-swap ECO, is built on P10's views as well, and its
-sign-off SO9 was still in its DRC when this was written: of its finished checks, hold passes
-everywhere and setup misses by 26.3 ps on lane inputs (SO7: 42.9 ps). No cluster has been
-built on P11's views yet.
+cluster's last whole sign-off is SO9, on C9: the cluster with a delay cell for hold repair and
+a threshold-swap ECO, built like C8 (SO7) on P10's partition views. On C9 hold passes in every
+mode and corner, DRC is clean, and setup misses by 26.3 ps on lane inputs (C8: 42.9 ps on the
+`desc_ready` inputs). No cluster has been built on P11's views yet.
 
 ## RTL freeze
 
@@ -64,9 +63,9 @@ one runt and one framing event a subport, and the counters add every source of a
 ## Targets and results
 
 Partition figures come from sign-off run SO8 on the partition of run P11 (flow of commit
-`014b36d`, RTL of `1c73aa0`); cluster figures from run SO7 on the cluster of run C8 (flow of
-`651f25f`, on P10's partition views), with C9's (flow of `9f16805`, also on P10's views) where
-the row names it. Mutant and coverage counts are from SO8, SO7 and M2. Own checks name their
+`014b36d`, RTL of `1c73aa0`); cluster figures from run SO9 on the cluster of run C9 (flow of
+`9f16805`, on P10's partition views), with SO7's on C8 (flow of `651f25f`) where the row names
+it. Mutant and coverage counts are from SO8, SO9 and M2. Own checks name their
 runs. The runs are in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Result | Run | Status |
@@ -80,14 +79,14 @@ runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | Static IR in shift, partition share 0.5% | 0.18% at 43.1 mW (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check on P11 | met |
 | DRC, LVS, equivalence, RTL proof, gate-level bench, crossings, power, constraints, clocks, `igr_port` | clean | SO8 | met |
 | `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | bench on `1c73aa0` | met |
-| Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO8, SO7 | met |
-| Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO8, SO7, M2 | met |
-| Core clock, `igr_cluster`, func and capture, SS | setup -42.9 ps on 278 endpoints (`desc_ready_p6` into `desc_valid_p6`, 5% OCV over two clock branches that part at the root) | SO7 | open |
-| Hold, `igr_cluster`, every mode and corner | -1.6 ps at FF on 7 endpoints (`desc_ready_p3`); shift passes (+4.9 ps at FF) | SO7 | open |
-| Slew at most 0.32 ns, `igr_cluster` | 1 pin over at each corner, 0.380 ns at the test pin of clock gate 7's clone | SO7 | open |
-| Clock slew at most 60 ps at TT, port skew at most 5% of the period, `igr_cluster` | clock slew 166 ps at 78 pins (leaves without a split); port skew 52.4 ps in func and 123.6 ps in shift, both at `scan_phase` | SO7 | open |
-| Static IR at the cluster, 1.9% | 0.70%, fed at the bump record | SO7 | met |
-| Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power | clean; DRC 0 markers of the judged rules (the pending row was stale); gate-level 24 of 24 | SO7 | met |
+| Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO8, SO9 | met |
+| Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO8, SO9, M2 | met |
+| Core clock, `igr_cluster`, func and capture, SS | setup -26.3 ps on 88 endpoints (`lane_data_p7` into partition 7, 5% OCV over two clock branches that part at the root); C8: -42.9 ps on 278 (`desc_ready`) | SO9, SO7 | open |
+| Hold, `igr_cluster`, every mode and corner | +2.1 ps at FF (worst); C8: -1.6 ps at FF on 7 endpoints | SO9, SO7 | met on C9 |
+| Slew at most 0.32 ns, `igr_cluster` | 1 pin over at each corner, 0.391 ns at the test pin of clock gate 7's clone | SO9 | open |
+| Clock slew at most 60 ps at TT, port skew at most 5% of the period, `igr_cluster` | clock slew 141 ps at 70 pins (leaves without a split); port skew 54.7 ps in func on 83 port registers and 128.2 ps in shift at `scan_phase` | SO9 | open |
+| Static IR at the cluster, 1.9% | 0.49%, fed at the bump record (C8: 0.70%) | SO9, SO7 | met |
+| Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power | clean; DRC 0 markers of the judged rules on C8 and C9 (the pending row was stale); gate-level 24 of 24 | SO9, SO7 | met |
 | Static IR in shift at the cluster, 1.9% | VDD 0.69%, VSS 2.87% at 339.4 mW, fed at the bump record (on C5) | own check, S2 | open |
 | SLVT at most 32% of cells | partition 6.5%, cluster 4.4% | layout check on P11 and C9 | met |
 | Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 8.03% (3,041 cells, 221.7 um2) on C9, 12.61% on C8 | layout check on P11 and C9 | met |
@@ -116,9 +115,10 @@ Closed:
   and shift-mode IR pass on the final layout (P11);
 - the cluster from synthesis to GDS and views (C8, and C9 with the delay cell HB2xp67 for hold
   repair and threshold swaps on its routes), with ten rows along the south edge for the buffers
-  of the 2,296 lane and credit pins and routing to 0 markers; its whole sign-off on C8 with the
-  record (SO7: 24 checks pass, DRC among them with 0 markers of the judged rules, and IR at
-  0.70%); on C9 every layout figure passes, the hold buffers at 8.03% of cell area;
+  of the 2,296 lane and credit pins and routing to 0 markers; its whole sign-off on C8 (SO7) and
+  on C9 with the record (SO9: 24 checks pass, among them DRC with 0 markers of the judged
+  rules, LVS and IR at 0.49%, and hold in every mode and corner); on C9 every layout figure
+  passes, the hold buffers at 8.03% of cell area;
 - the cluster's clock lines matched to the partitions on the mean of SS and FF, and the gate
   enable registers on lines of their own beside their gates (CT1, C8);
 - the project's own checks on the final layouts (S2 on E1 and C5, S3 on P11 and C9), each
@@ -127,22 +127,21 @@ Closed:
 Open, each in `signoff/pending` with its figure and cause:
 - the partition's slew, one pin at 0.3895 ns at SS (SO8): a repair buffer's long wire in the
   credit unit, whose resistance sets the edge; it needs a buffer along the wire;
-- the cluster's setup at SS, -42.9 ps on the `desc_ready` inputs (SO7): each port's inputs
-  take their budget from one register nearest the mean arrival, behind another gate, so the
-  5% OCV falls on almost all of the two clock paths, and hold buffers at the inputs take the
-  rest; its hold, -1.6 ps at FF on 7 of those inputs;
-- the cluster's clock slew at TT (166 ps at 78 pins; its tree has no leaf split, which brought
-  the partition's from 95.8 to 34.5 ps) and the port skew of `scan_phase`, the only port
-  register of the shift clock;
-- the cluster's slew at the test pin of clock gate 7's clone (0.380 ns);
-- the cluster's `levels` check, which reads the partition's report: no partition run passes
-  whole;
-- the verdict of SO9 on C9 (its DRC and `levels` had not finished), and a cluster built on
-  P11's views; on C9 the lane inputs miss setup by 26.3 ps (88 endpoints), for the same cause
-  as the `desc_ready` inputs on C8;
+- the cluster's setup at SS, -26.3 ps on 88 lane inputs on C9 (SO9; -42.9 ps on the
+  `desc_ready` inputs of C8, SO7): each port's inputs take their budget from one register
+  nearest the mean arrival, on a branch that parts at the root from the capture register's or
+  the partition pin's, so the 5% OCV falls on almost all of the two clock paths;
+- the cluster's clock slew at TT (141 ps at 70 pins on C9; its tree has no leaf split, which
+  brought the partition's from 95.8 to 34.5 ps) and its port skew (54.7 ps in func on 83 port
+  registers; in shift at `scan_phase`, the only port register of the shift clock);
+- the cluster's slew at the test pin of clock gate 7's clone (0.391 ns);
+- the cluster's `levels` check: no partition run passes whole, and on C9 the partition's GDS
+  was streamed again in C9's build folder, so no partition report judged it;
+- a cluster built on P11's views, and its sign-off;
 - flat timing across the levels, on C9 with P10's partition (S3): setup -25.4 ps across the
   partitions' pins (the lane inputs), hold -4.4 ps at SS and -4.0 ps at FF; the cluster's shift
-  simulation and shift-mode IR on C9 (S3: still running when this was written, so not yet judged);
+  simulation and shift-mode IR on C9 (S3: the simulation had not finished, 3,500 of 3,653 shift cycles in 2 h 13 min, so neither is
+  judged);
 - `make signoff` from a clean checkout: the stages have run level by level, never as one
   command.
 
