@@ -24,7 +24,7 @@ This is the first full pass. Both levels have been taken from placement through 
 routing to GDS and hand-off views, and the sign-off command has been run in full on each; the
 RTL is frozen. Neither level signs off yet: what is open is listed below and, item by item, in
 `signoff/pending`. The partition now meets setup and hold in every mode and corner (run P11,
-an ECO stage on the routed partition of P10, signed off as SO8); one slew pin stays open. The
+an ECO stage on the routed partition of P10, whose sign-off run is SO8); one slew pin stays open. The
 cluster's last whole sign-off is SO9, on C9: the cluster with a delay cell for hold repair and
 a threshold-swap ECO, built like C8 (SO7) on P10's partition views. On C9 hold passes in every
 mode and corner, DRC is clean, and setup misses by 26.3 ps on lane inputs (C8: 42.9 ps on the
