@@ -356,7 +356,8 @@ scan-enable tree, which sign-off holds still in every mode.
      - -4.4 flat
      -
      -
-     - layout checks pass at both levels; partition shift simulation and shift IR pass
+     - layout checks, shift simulation and shift IR pass at both levels (cluster 0.457%);
+       flat timing fails
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean

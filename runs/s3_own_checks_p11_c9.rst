@@ -45,8 +45,11 @@ than P11's views, and its targets would have rebuilt the cluster.
        34 chains
      - ``make cluster-shift-ir SHIFT_ODB_igr_cluster=build/igr_cluster/6_final.odb
        SHIFT_ODB_igr_port=build/igr_port/6_final.odb IR_THREADS=2``
-     - not finished when this record was written: at 06:41, after 2 h 13 min, the simulation
-       had shifted 3,500 of its 3,653 cycles, so neither the chains nor the IR are judged here
+     - shift simulation PASS, 34 chains of 104 to 3,557 flops, 3,653 shift cycles (8,230 s, with
+       the activity window); shift-mode IR PASS, worst drop 0.457% against 1.9% at 328.0 mW
+       (4.2 mW of the top's cells from the activity, 40.5 mW for each partition from its own
+       report), fed at the bump record, the partitions' M6 pins taken as ideal (1,404 s); S2 read
+       2.87% on C5
 
 The four-state reset simulation reads the RTL, which is unchanged since S2; CI runs it on every
 commit.

@@ -87,14 +87,14 @@ runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | Clock slew at most 60 ps at TT, port skew at most 5% of the period, `igr_cluster` | clock slew 141 ps at 70 pins (leaves without a split); port skew 54.7 ps in func on 83 port registers and 128.2 ps in shift at `scan_phase` | SO9 | open |
 | Static IR at the cluster, 1.9% | 0.49%, fed at the bump record (C8: 0.70%) | SO9, SO7 | met |
 | Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power | clean; DRC 0 markers of the judged rules on C8 and C9 (the pending row was stale); gate-level 24 of 24 | SO9, SO7 | met |
-| Static IR in shift at the cluster, 1.9% | VDD 0.69%, VSS 2.87% at 339.4 mW, fed at the bump record (on C5) | own check, S2 | open |
+| Static IR in shift at the cluster, 1.9% | 0.457% at 328.0 mW, fed at the bump record (C5: 2.87%) | own check on C9, S3 | met |
 | SLVT at most 32% of cells | partition 6.5%, cluster 4.4% | layout check on P11 and C9 | met |
 | Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 8.03% (3,041 cells, 221.7 um2) on C9, 12.61% on C8 | layout check on P11 and C9 | met |
 | Starting utilization 53% | 53.4% | P3 | met |
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
 | Channels between partitions at most 10 um | 9.666 um | layout check on C9 | met |
 | SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF on P10's global routes, more than four SRAMs' inputs afford at SS; P11's ECO delays those four by 26 to 49 ps at FF, and every SRAM input meets setup and hold at sign-off (SO8) | P10, P11 | the final leads were not measured |
-| Shift simulation through every chain, final netlists | partition: 4 chains pass (P11); cluster: 34 chains pass (S2, on C5) | own check on P11, S2 | met on the partition; the cluster's to be run on C9 |
+| Shift simulation through every chain, final netlists | partition: 4 chains pass (P11); cluster: 34 chains pass (C9 with P10's partition) | own checks, S3 | met |
 | Flat timing across both levels, final netlists and SPEF | on C9 with P10's partition: setup -80.8 ps at SS inside the partitions (P10's SRAM inputs, mended in P11), -25.4 ps across their pins (lane inputs); hold -4.4 ps at SS, -4.0 ps at FF | S3 | open |
 | Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO8 (size) | within the bar |
 
@@ -122,7 +122,8 @@ Closed:
 - the cluster's clock lines matched to the partitions on the mean of SS and FF, and the gate
   enable registers on lines of their own beside their gates (CT1, C8);
 - the project's own checks on the final layouts (S2 on E1 and C5, S3 on P11 and C9), each
-  with a self-test that fails on a bad input.
+  with a self-test that fails on a bad input: on P11 and C9 the layout checks, the shift
+  simulation through every chain and shift-mode IR pass at both levels (cluster 0.457%).
 
 Open, each in `signoff/pending` with its figure and cause:
 - the partition's slew, one pin at 0.3895 ns at SS (SO8): a repair buffer's long wire in the
@@ -139,9 +140,7 @@ Open, each in `signoff/pending` with its figure and cause:
   was streamed again in C9's build folder, so no partition report judged it;
 - a cluster built on P11's views, and its sign-off;
 - flat timing across the levels, on C9 with P10's partition (S3): setup -25.4 ps across the
-  partitions' pins (the lane inputs), hold -4.4 ps at SS and -4.0 ps at FF; the cluster's shift
-  simulation and shift-mode IR on C9 (S3: the simulation had not finished, 3,500 of 3,653 shift cycles in 2 h 13 min, so neither is
-  judged);
+  partitions' pins (the lane inputs), hold -4.4 ps at SS and -4.0 ps at FF;
 - `make signoff` from a clean checkout: the stages have run level by level, never as one
   command.
 
