@@ -23,11 +23,10 @@ LEFS_igr_port :=
 LEFS_igr_cluster := build/igr_port/views/igr_port.lef
 GDS_igr_port :=
 CLOCK_HOOK_igr_port := flow/sram_clock.tcl
-# The partition's final database comes from the ECO stages on its routes
-# (threshold swaps, then the SRAM clock chains and slew repair); the
-# cluster's from the threshold swaps on its routes
+# Each level's final database comes from the ECO stages on its routes:
+# threshold swaps, then slew repair (and at the partition the SRAM clock chains)
 FINAL_SOURCE_igr_port := 7_4_clock_eco
-FINAL_SOURCE_igr_cluster := 7_3_eco
+FINAL_SOURCE_igr_cluster := 7_4_clock_eco
 CLOCK_HOOK_igr_cluster := flow/partition_clock.tcl
 CLOCK_PREPARE_igr_cluster := flow/gate_placement.tcl
 GDS_igr_cluster := build/igr_port/6_final.gds

@@ -7,10 +7,14 @@
 # pin, as long as its inputs' hold at FF allows (the chains are the settings'
 # and their reasons are given there). Choosing chains in the session by
 # timing each candidate in turn was tried: after a few inserted and removed
-# chains the timer stopped with a segmentation fault. The slew misses get
-# repair_design. Only the cells that this stage adds or resizes may move;
-# every other cell is locked, and only the nets whose pins changed or whose
-# cells moved lose their wires and are routed again.
+# chains the timer stopped with a segmentation fault. A net with a pin over
+# the slew limit gets a larger driver, and where that is not enough a buffer
+# half way along its wire (repair_design reads no extracted wires on a routed
+# database and stopped the session with a heap corruption, run P11). Only the
+# cells that this stage adds or resizes may move; every other cell is locked,
+# and only the nets whose pins changed or whose cells moved lose their wires
+# and are routed again. The cluster runs the same stage for its slew misses,
+# with no SRAM chains.
 
 source flow/corners.tcl
 source flow/$design.route.tcl
@@ -183,6 +187,73 @@ foreach pin [slew_violators] {
 }
 set remaining [slew_violators]
 puts "clock_eco: [dict size $upsized] drivers upsized, [llength $remaining] pins still over the slew limit: $remaining"
+
+# Where a larger driver does not bring a pin under the limit, the wire's own
+# resistance sets the edge (P11: wire23394/A at 0.389 ns behind a BUFx10, 0.395
+# ns behind the BUFx6f before it). Such load pins of a net move to a buffer
+# half way between the driver and their centre, which halves the wire that
+# each edge crosses and so divides its RC delay by about four.
+set split_nets {}
+foreach pin_name $remaining {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  if {[get_property $pin direction] ne "input"} {
+    puts "clock_eco: $pin_name over the slew limit is not a load pin: left"
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] eq "CLOCK"} {
+    puts "clock_eco: $pin_name over the slew limit is on the clock net [$net getName]: left to the tree"
+    continue
+  }
+  dict lappend split_nets [$net getName] [sta::sta_to_db_pin $pin]
+}
+set slew_splits 0
+dict for {net_name iterms} $split_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq ""} {
+    puts "clock_eco: net $net_name has no driver cell to split from: left"
+    continue
+  }
+  set loads $iterms
+  set box [$driver getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set load_x [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set load_y [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set x [expr {round(($driver_x + $load_x) / 2.0)}]
+  set y [expr {round(($driver_y + $load_y) / 2.0)}]
+  incr slew_splits
+  set name "slew_split_$slew_splits"
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $slew_split_buffer] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  $net setDoNotTouch 0
+  [$cell findITerm A] connect $net
+  set output [odb::dbNet_create $block "${name}_net"]
+  [$cell findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  puts [format "clock_eco: net %s split by %s (%s) at (%.2f, %.2f) um for %s" $net_name $name $slew_split_buffer \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] " "]]
+}
+puts "clock_eco: $slew_splits nets split by a buffer for the slew limit"
 
 # The chains that the settings give, one SRAM at a time, with the SRAMs'
 # margins before and after on the extracted wires (the chains' own short nets

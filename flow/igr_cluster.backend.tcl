@@ -12,6 +12,12 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 40
+# Halve every leaf whose registers spread over more than 50 um
+# (flow/clock_leaves.tcl). Without it C9's clock slew at TT reached 140.6 ps at
+# 70 of 3,886 clock pins against 60 ps (SO9); on C8 the worst leaf buffer, a
+# BUFx8 with 9 registers, drove 47.3 fF. The same split took the partition's
+# from 95.8 to 34.5 ps (P9).
+set cts_leaf_max_span 50
 
 # Each partition's clock pin hangs on its gate by a strong buffer, and each
 # gate's own registers wait behind a delay line for the partition's insertion

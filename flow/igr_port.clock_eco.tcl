@@ -32,6 +32,11 @@ set slew_ladders {
   SDFH {1 2 3 4}
 }
 
+# A pin still over the slew limit behind the larger driver moves, with the
+# net's other such pins, to this buffer half way along the wire (the kind and
+# threshold that global-route repair gave wire23394, the pin of SO8)
+set slew_split_buffer BUFx6f_ASAP7_75t_L
+
 # Detailed routing runs of the ECO, each after a stop at a pin without an
 # access point (flow/clock_eco.tcl)
 set route_attempts 6
