@@ -27,6 +27,17 @@ set clock_prepare flow/gate_placement.tcl
 set clock_hook flow/partition_clock.tcl
 set partition_latency_report build/igr_port/reports/clock_latency.txt
 set partition_balance_corners {SS FF}
+# The top's registers stand this far from their partition's registers on that
+# mean, one line buffer (about 26 ps at SS, 15 ps at FF) earlier. A lane input
+# is timed from the top register nearest the mean clock arrival (the port
+# budget's reference) into the partition's clock pin; sign-off gives no
+# reconvergence credit between the two clock paths, so the 5% OCV falls on
+# both whole: on C10's global routes the lane inputs missed setup by 19.1 ps at
+# SS (reference 916.2 ps late, partition pin 442.2 ps early), with 22.3 ps of
+# hold to spare at FF, and the partitions' outputs into the top had 79.8 ps of
+# setup at SS. Matched on the mean, the top's registers ran 5 to 27 ps behind
+# their partitions' at SS and 10 to 24 ps ahead at FF on the tree's estimate.
+set partition_balance_offset_ps -20.0
 set partition_clock_buffer BUFx12_ASAP7_75t_L
 set partition_repeater_spacing 120.0
 set partition_line_buffer BUFx4_ASAP7_75t_L

@@ -352,21 +352,26 @@ proc remove_line_buffer {gate} {
 }
 
 # Registers of each gate, and the target arrival for each
+if {![info exists partition_balance_offset_ps]} {
+  set partition_balance_offset_ps 0.0
+}
+puts [format "partition_clock: the top's registers %.1f ps from their partitions' on the balance corners' mean" $partition_balance_offset_ps]
 dict for {gate gate_net} $gate_nets {
   if {![dict exists $sinks $gate]} {
     dict set sinks $gate [clock_sinks $gate_net]
   }
 }
 # Target of each gate's registers: its partition pin's arrival plus the
-# partition's insertion delay; gate 8 takes the mean of the partitions'.
+# partition's insertion delay and the settings' offset; gate 8 takes the mean
+# of the partitions'.
 # Loads move off the gates as the lines grow, so this is measured again
 # before every correction.
 proc gate_targets {} {
-  global partition_pins partition_latency gate_nets gate_numbers
+  global partition_pins partition_latency gate_nets gate_numbers partition_balance_offset_ps
   set by_port {}
   set total 0.0
   dict for {port pin} $partition_pins {
-    set arrival [expr {[balanced_arrival $pin] + $partition_latency}]
+    set arrival [expr {[balanced_arrival $pin] + $partition_latency + $partition_balance_offset_ps}]
     dict set by_port $port $arrival
     set total [expr {$total + $arrival}]
   }
