@@ -358,6 +358,25 @@ scan-enable tree, which sign-off holds still in every mode.
      -
      - layout checks, shift simulation and shift IR pass at both levels (cluster 0.457%);
        flat timing fails
+   * - P12
+     - ``igr_port`` from an empty build folder at the thread counts of P9 to P11, a buffer along
+       the slew pin's wire in the clock ECO
+     - final
+     - +6.9
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 58% utilization, 1 net split
+   * - SO10, SO11
+     - ``igr_port`` sign-off of P12, with the record, before and after the stale pending row
+     - sign-off
+     - +6.9
+     - 0
+     - +0.9
+     -
+     - 0
+     - SO11: SIGNOFF PASS, 27 passed
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -378,4 +397,6 @@ record*, *CT1: trial trees of the cluster at both corners*, *C8: the cluster on 
 matched at both corners*, *P11: SRAM clock chains and slew fixes on the routed partition*,
 *SO7: the cluster's sign-off on C8, with the record*, *SO8: the partition's sign-off on P11,
 with the record*, *C9: the cluster with a delay cell for hold and threshold swaps on its
-routes*, *SO9: the cluster's sign-off on C9* and *S3: the project's own checks on P11 and C9*.
+routes*, *SO9: the cluster's sign-off on C9*, *S3: the project's own checks on P11 and C9*, *P12: the
+partition from an empty build folder, with a buffer along the slew pin's wire* and *SO10 and
+SO11: the partition's sign-off on P12*.

@@ -13,7 +13,7 @@ staggered shift phases for scan.
 <img src="doc/images/igr_port_routed.png" alt="Routed igr_port partition" width="160">
 
 *The routed `igr_port` partition (121 x 334 um): two rows of SRAM banks in facing pairs with
-their pin streets, the link SRAM between the rows, lane logic in the south band. Run P11.*
+their pin streets, the link SRAM between the rows, lane logic in the south band. Run P12.*
 
 <img src="doc/images/igr_cluster_routed.png" alt="Routed igr_cluster" width="640">
 
@@ -22,13 +22,13 @@ north strip, the buffers of the lane and credit pins in the thin south strip. Ru
 
 This is the first full pass. Both levels have been taken from placement through clock trees and
 routing to GDS and hand-off views, and the sign-off command has been run in full on each; the
-RTL is frozen. Neither level signs off yet: what is open is listed below and, item by item, in
-`signoff/pending`. The partition now meets setup and hold in every mode and corner (run P11,
-an ECO stage on the routed partition of P10, whose sign-off run is SO8); one slew pin stays open. The
-cluster's last whole sign-off is SO9, on C9: the cluster with a delay cell for hold repair and
+RTL is frozen. The partition signs off: SIGNOFF PASS in run SO11, on the partition of run P12,
+rebuilt from an empty build folder with a buffer along the wire of its last slew pin. The
+cluster does not sign off yet: what is open is listed below and, item by item, in
+`signoff/pending`. The cluster's last whole sign-off is SO9, on C9: the cluster with a delay cell for hold repair and
 a threshold-swap ECO, built like C8 (SO7) on P10's partition views. On C9 hold passes in every
 mode and corner, DRC is clean, and setup misses by 26.3 ps on lane inputs (C8: 42.9 ps on the
-`desc_ready` inputs). No cluster has been built on P11's views yet.
+`desc_ready` inputs). No cluster sign-off has run on P12's views yet.
 
 ## RTL freeze
 
@@ -62,25 +62,26 @@ one runt and one framing event a subport, and the counters add every source of a
 
 ## Targets and results
 
-Partition figures come from sign-off run SO8 on the partition of run P11 (flow of commit
-`014b36d`, RTL of `1c73aa0`); cluster figures from run SO9 on the cluster of run C9 (flow of
+Partition figures come from sign-off run SO11 on the partition of run P12 (flow of commit
+`cae88b3`, RTL of `1c73aa0`); cluster figures from run SO9 on the cluster of run C9 (flow of
 `9f16805`, on P10's partition views), with SO7's on C8 (flow of `651f25f`) where the row names
-it. Mutant and coverage counts are from SO8, SO9 and M2. Own checks name their
+it. Mutant and coverage counts are from SO11, SO9 and M2. Own checks name their
 runs. The runs are in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Result | Run | Status |
 |---|---|---|---|
-| Core clock 969.697 ps, `igr_port`, func and capture, SS, 5% OCV | setup +6.8 ps | SO8 | met |
-| Hold 0 ps, `igr_port`, every mode and corner | +0.9 ps at FF (worst) | SO8 | met |
-| Shift clock 4,848.5 ps, `igr_port` | setup +3,765.6 ps | SO8 | met |
-| Slew at most 0.32 ns, `igr_port` | 1 pin over in every corner, 0.3895 ns at SS (`wire23394/A`) | SO8 | open |
-| Clock slew at most 60 ps at TT, `igr_port` | 34.5 ps | SO8 | met |
-| Static IR, partition share 0.5% | 0.46% on the worst rail at 77.7 mW | SO8 | met |
+| Sign-off of `igr_port` | SIGNOFF PASS, 27 checks | SO11 | met |
+| Core clock 969.697 ps, `igr_port`, func and capture, SS, 5% OCV | setup +6.9 ps | SO11 | met |
+| Hold 0 ps, `igr_port`, every mode and corner | +0.9 ps at FF (worst) | SO11 | met |
+| Shift clock 4,848.5 ps, `igr_port` | setup +3,765.7 ps | SO11 | met |
+| Slew at most 0.32 ns, `igr_port` | 0 pins over, worst 0.2714 ns at SS | SO11 | met |
+| Clock slew at most 60 ps at TT, `igr_port` | 34.5 ps | SO11 | met |
+| Static IR, partition share 0.5% | 0.455% on the worst rail at 77.7 mW | SO11 | met |
 | Static IR in shift, partition share 0.5% | 0.18% at 43.1 mW (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check on P11 | met |
-| DRC, LVS, equivalence, RTL proof, gate-level bench, crossings, power, constraints, clocks, `igr_port` | clean | SO8 | met |
+| DRC, LVS, equivalence, RTL proof, gate-level bench, crossings, power, constraints, clocks, `igr_port` | clean | SO11 | met |
 | `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | bench on `1c73aa0` | met |
-| Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO8, SO9 | met |
-| Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO8, SO9, M2 | met |
+| Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO11, SO9 | met |
+| Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO11, SO9, M2 | met |
 | Core clock, `igr_cluster`, func and capture, SS | setup -26.3 ps on 88 endpoints (`lane_data_p7` into partition 7, 5% OCV over two clock branches that part at the root); C8: -42.9 ps on 278 (`desc_ready`) | SO9, SO7 | open |
 | Hold, `igr_cluster`, every mode and corner | +2.1 ps at FF (worst); C8: -1.6 ps at FF on 7 endpoints | SO9, SO7 | met on C9 |
 | Slew at most 0.32 ns, `igr_cluster` | 1 pin over at each corner, 0.391 ns at the test pin of clock gate 7's clone | SO9 | open |
@@ -93,10 +94,10 @@ runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | Starting utilization 53% | 53.4% | P3 | met |
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
 | Channels between partitions at most 10 um | 9.666 um | layout check on C9 | met |
-| SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF on P10's global routes, more than four SRAMs' inputs afford at SS; P11's ECO delays those four by 26 to 49 ps at FF, and every SRAM input meets setup and hold at sign-off (SO8) | P10, P11 | the final leads were not measured |
+| SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF on P10's global routes, more than four SRAMs' inputs afford at SS; P11's ECO delays those four by 26 to 49 ps at FF, and every SRAM input meets setup and hold at sign-off (SO11, on P12, whose ECO repeats P11's) | P10, P11, P12 | the final leads were not measured |
 | Shift simulation through every chain, final netlists | partition: 4 chains pass (P11); cluster: 34 chains pass (C9 with P10's partition) | own checks, S3 | met |
 | Flat timing across both levels, final netlists and SPEF | on C9 with P10's partition: setup -80.8 ps at SS inside the partitions (P10's SRAM inputs, mended in P11), -25.4 ps across their pins (lane inputs); hold -4.4 ps at SS, -4.0 ps at FF | S3 | open |
-| Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO8 (size) | within the bar |
+| Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO11 (size) | within the bar |
 
 ## What is closed and what is open
 
@@ -107,12 +108,13 @@ Closed:
   with their reasons), run in CI beside the bench and the partition's mutants;
 - the bench's directed cases for six of the cluster's nine surviving mutants (M2), and the
   reasons for the five mutants left at both levels;
-- the partition from placement to GDS and views (P10) with two ECO stages on its routes, the
-  threshold swaps and the SRAM clock chains with two slew drivers (P11), and its whole sign-off
-  with the record in `runs/signoff.csv` (SO8): setup and hold in every mode and corner, shift
-  timing, clocks, IR, DRC, LVS, equivalence, the RTL proof, the gate-level bench, power and
-  every constraint check pass; its layout figures, shift simulation through its four chains
-  and shift-mode IR pass on the final layout (P11);
+- the partition, rebuilt from synthesis in an empty build folder to GDS and views (P12, which
+  repeats P10's stages and P11's ECO exactly at their thread counts), with two ECO stages on
+  its routes: threshold swaps, then the SRAM clock chains, two slew drivers and a buffer half
+  way along the wire of the last slew pin; its sign-off passes whole with the record in
+  `runs/signoff.csv` (SO11: SIGNOFF PASS, 27 checks); its layout figures, shift simulation
+  through its four chains and shift-mode IR passed on P11's final layout, which P12 repeats but
+  for the one buffer, and have not run on P12's;
 - the cluster from synthesis to GDS and views (C8, and C9 with the delay cell HB2xp67 for hold
   repair and threshold swaps on its routes), with ten rows along the south edge for the buffers
   of the 2,296 lane and credit pins and routing to 0 markers; its whole sign-off on C8 (SO7) and
@@ -126,8 +128,6 @@ Closed:
   simulation through every chain and shift-mode IR pass at both levels (cluster 0.457%).
 
 Open, each in `signoff/pending` with its figure and cause:
-- the partition's slew, one pin at 0.3895 ns at SS (SO8): a repair buffer's long wire in the
-  credit unit, whose resistance sets the edge; it needs a buffer along the wire;
 - the cluster's setup at SS, -26.3 ps on 88 lane inputs on C9 (SO9; -42.9 ps on the
   `desc_ready` inputs of C8, SO7): each port's inputs take their budget from one register
   nearest the mean arrival, on a branch that parts at the root from the capture register's or
