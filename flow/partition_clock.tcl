@@ -4,6 +4,18 @@ source flow/clock_arrival.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Split the leaves of the gated subtrees too. The tree builder names them
+# clknet_N_M__leaf_NET, which the tree stage's split (flow/clock_leaves.tcl,
+# leaves named clknet_leaf_*) passes over: on C10 two such leaves below
+# clock gate 7's clone clocked 13 and 9 registers over 175 and 184 um from one
+# BUFx12 each, and their registers read up to 106 ps of clock slew at TT
+# (SO12). The same script runs here with the gated leaves' names.
+set source [open flow/clock_leaves.tcl]
+set leaf_split [string map {clknet_leaf_* clknet_*__leaf_*} [read $source]]
+close $source
+eval $leaf_split
+unset leaf_split
+
 # Balance on the mean of the slow and fast corners. The lines are chains of
 # buffers, whose delay grows more from FF to SS than the partition's tree,
 # where wire delay has a larger share: matched at FF alone, the top's
@@ -317,6 +329,22 @@ proc add_line_buffer {gate} {
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $output
+    }
+    # This buffer stays the line's last and drives the loads: it stands at
+    # their centre, not at the gate's driver. Beside the driver it drove them
+    # over the whole distance: on C10 the ungated register scan_phase hung
+    # 136 um from its line's last buffer and the enable register of gate 4 sat
+    # beside its gate, far from the tree buffer that drives the gate, with
+    # clock slews of 100 and 165 ps at TT (SO12)
+    if {[llength $loads]} {
+      set x 0.0
+      set y 0.0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      $buffer setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
     }
   } else {
     set first [lindex [dict get $lines $gate] end]
