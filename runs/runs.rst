@@ -377,6 +377,51 @@ scan-enable tree, which sign-off holds still in every mode.
      -
      - 0
      - SO11: SIGNOFF PASS, 27 passed
+   * - C10
+     - ``igr_cluster`` on P12's views, leaf split, slew ECO stage
+     - final
+     - -20.9 (lanes, extracted)
+     -
+     - +3.4
+     - 0
+     - 0
+     - hold cells 7.92%
+   * - SO12
+     - ``igr_cluster`` sign-off of C10, without the record
+     - sign-off
+     - -21.6
+     - -339.8
+     - met
+     -
+     - 0
+     - FAIL: stale rows; open: slack, clocks (slew 165 ps at 30 pins)
+   * - C11
+     - ``igr_cluster``, the top's registers one line buffer ahead of their partitions'
+     - final
+     - -0.0 (lanes, extracted)
+     -
+     - +3.5
+     - 0
+     - 0
+     - hold cells 5.14%
+   * - SO13
+     - ``igr_cluster`` on C11, ``--only slack,clocks,electrical``
+     - partial
+     - met
+     -
+     - met
+     -
+     -
+     - clocks open (slew 184 ps at 31 pins)
+   * - C12
+     - ``igr_cluster``, as C11 with the gated leaves split and lines' ends at their loads
+     - final
+     - met
+     -
+     - -0.95
+     - 0
+     - 0
+     - hold cells 5.57%
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -398,5 +443,6 @@ matched at both corners*, *P11: SRAM clock chains and slew fixes on the routed p
 *SO7: the cluster's sign-off on C8, with the record*, *SO8: the partition's sign-off on P11,
 with the record*, *C9: the cluster with a delay cell for hold and threshold swaps on its
 routes*, *SO9: the cluster's sign-off on C9*, *S3: the project's own checks on P11 and C9*, *P12: the
-partition from an empty build folder, with a buffer along the slew pin's wire* and *SO10 and
-SO11: the partition's sign-off on P12*.
+partition from an empty build folder, with a buffer along the slew pin's wire*, *SO10 and
+SO11: the partition's sign-off on P12* and *C10, C11 and C12: the cluster on P12, with SO12
+and SO13*.

@@ -18,17 +18,18 @@ their pin streets, the link SRAM between the rows, lane logic in the south band.
 <img src="doc/images/igr_cluster_routed.png" alt="Routed igr_cluster" width="640">
 
 *The routed `igr_cluster` (1,042 x 363 um): eight partitions in a row, the top's logic in the
-north strip, the buffers of the lane and credit pins in the thin south strip. Run C9.*
+north strip, the buffers of the lane and credit pins in the thin south strip. Run C12.*
 
 This is the first full pass. Both levels have been taken from placement through clock trees and
 routing to GDS and hand-off views, and the sign-off command has been run in full on each; the
 RTL is frozen. The partition signs off: SIGNOFF PASS in run SO11, on the partition of run P12,
 rebuilt from an empty build folder with a buffer along the wire of its last slew pin. The
 cluster does not sign off yet: what is open is listed below and, item by item, in
-`signoff/pending`. The cluster's last whole sign-off is SO9, on C9: the cluster with a delay cell for hold repair and
-a threshold-swap ECO, built like C8 (SO7) on P10's partition views. On C9 hold passes in every
-mode and corner, DRC is clean, and setup misses by 26.3 ps on lane inputs (C8: 42.9 ps on the
-`desc_ready` inputs). No cluster sign-off has run on P12's views yet.
+`signoff/pending`. The cluster was built three times on P12's views (C10 to C12): the clock
+leaves of its gated subtrees split, each delay line's last buffer at its loads, a slew ECO stage
+on its routes, and its registers one line buffer ahead of their partitions', which closed the
+lane inputs' setup. Its sign-off on C12 is SO14: setup and slew pass in every mode and corner;
+hold misses by 0.95 ps at FF on one endpoint, and clock slew (2 pins) and port skew stay open.
 
 ## RTL freeze
 
@@ -65,7 +66,8 @@ one runt and one framing event a subport, and the counters add every source of a
 Partition figures come from sign-off run SO11 on the partition of run P12 (flow of commit
 `cae88b3`, RTL of `1c73aa0`); cluster figures from run SO9 on the cluster of run C9 (flow of
 `9f16805`, on P10's partition views), with SO7's on C8 (flow of `651f25f`) where the row names
-it. Mutant and coverage counts are from SO11, SO9 and M2. Own checks name their
+it, and from SO14 on C12 (flow of `2722910`, on P12's views) where the row names it. Mutant and
+coverage counts are from SO11, SO9 and M2. Own checks name their
 runs. The runs are in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Result | Run | Status |
@@ -77,25 +79,25 @@ runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | Slew at most 0.32 ns, `igr_port` | 0 pins over, worst 0.2714 ns at SS | SO11 | met |
 | Clock slew at most 60 ps at TT, `igr_port` | 34.5 ps | SO11 | met |
 | Static IR, partition share 0.5% | 0.455% on the worst rail at 77.7 mW | SO11 | met |
-| Static IR in shift, partition share 0.5% | 0.18% at 43.1 mW (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check on P11 | met |
+| Static IR in shift, partition share 0.5% | 0.182% (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check on P12 | met |
 | DRC, LVS, equivalence, RTL proof, gate-level bench, crossings, power, constraints, clocks, `igr_port` | clean | SO11 | met |
 | `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | bench on `1c73aa0` | met |
 | Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO11, SO9 | met |
 | Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO11, SO9, M2 | met |
-| Core clock, `igr_cluster`, func and capture, SS | setup -26.3 ps on 88 endpoints (`lane_data_p7` into partition 7, 5% OCV over two clock branches that part at the root); C8: -42.9 ps on 278 (`desc_ready`) | SO9, SO7 | open |
-| Hold, `igr_cluster`, every mode and corner | +2.1 ps at FF (worst); C8: -1.6 ps at FF on 7 endpoints | SO9, SO7 | met on C9 |
-| Slew at most 0.32 ns, `igr_cluster` | 1 pin over at each corner, 0.391 ns at the test pin of clock gate 7's clone | SO9 | open |
-| Clock slew at most 60 ps at TT, port skew at most 5% of the period, `igr_cluster` | clock slew 141 ps at 70 pins (leaves without a split); port skew 54.7 ps in func on 83 port registers and 128.2 ps in shift at `scan_phase` | SO9 | open |
+| Core clock, `igr_cluster`, func and capture, SS | setup met in every mode and corner (C9: -26.3 ps on 88 lane inputs, SO9; C10: -21.6 ps, SO12) | SO14 | met |
+| Hold, `igr_cluster`, every mode and corner | -0.95 ps at FF on one endpoint, `cfg_rdata[151]` into `u_regs.port_rdata[23]` (C9: +2.1 ps) | SO14, SO9 | open |
+| Slew at most 0.32 ns, `igr_cluster` | 0 pins over (C9: 0.391 ns at the test pin of clock gate 7's clone) | SO14 | met |
+| Clock slew at most 60 ps at TT, port skew at most 5% of the period, `igr_cluster` | clock slew 94.1 ps at 2 of 3,886 pins (C10: 165 ps at 30); port skew 52.3 ps in func on 13 port registers, 144.7 ps in shift at `scan_phase` | SO14, SO12 | open |
 | Static IR at the cluster, 1.9% | 0.49%, fed at the bump record (C8: 0.70%) | SO9, SO7 | met |
 | Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power | clean; DRC 0 markers of the judged rules on C8 and C9 (the pending row was stale); gate-level 24 of 24 | SO9, SO7 | met |
 | Static IR in shift at the cluster, 1.9% | 0.457% at 328.0 mW, fed at the bump record (C5: 2.87%) | own check on C9, S3 | met |
-| SLVT at most 32% of cells | partition 6.5%, cluster 4.4% | layout check on P11 and C9 | met |
-| Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 8.03% (3,041 cells, 221.7 um2) on C9, 12.61% on C8 | layout check on P11 and C9 | met |
+| SLVT at most 32% of cells | partition 6.5%, cluster 0.8% | layout check on P12 and C12 | met |
+| Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 5.57% (2,058 cells, 150.0 um2) on C12, 8.03% on C9 | layout check on P12 and C12 | met |
 | Starting utilization 53% | 53.4% | P3 | met |
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
-| Channels between partitions at most 10 um | 9.666 um | layout check on C9 | met |
+| Channels between partitions at most 10 um | 9.666 um | layout check on C12 | met |
 | SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF on P10's global routes, more than four SRAMs' inputs afford at SS; P11's ECO delays those four by 26 to 49 ps at FF, and every SRAM input meets setup and hold at sign-off (SO11, on P12, whose ECO repeats P11's) | P10, P11, P12 | the final leads were not measured |
-| Shift simulation through every chain, final netlists | partition: 4 chains pass (P11); cluster: 34 chains pass (C9 with P10's partition) | own checks, S3 | met |
+| Shift simulation through every chain, final netlists | partition: 4 chains pass (P12); cluster: 34 chains pass (C9 with P10's partition; C12 in progress) | own checks on P12, S3 | met |
 | Flat timing across both levels, final netlists and SPEF | on C9 with P10's partition: setup -80.8 ps at SS inside the partitions (P10's SRAM inputs, mended in P11), -25.4 ps across their pins (lane inputs); hold -4.4 ps at SS, -4.0 ps at FF | S3 | open |
 | Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO11 (size) | within the bar |
 
@@ -112,35 +114,37 @@ Closed:
   repeats P10's stages and P11's ECO exactly at their thread counts), with two ECO stages on
   its routes: threshold swaps, then the SRAM clock chains, two slew drivers and a buffer half
   way along the wire of the last slew pin; its sign-off passes whole with the record in
-  `runs/signoff.csv` (SO11: SIGNOFF PASS, 27 checks); its layout figures, shift simulation
-  through its four chains and shift-mode IR passed on P11's final layout, which P12 repeats but
-  for the one buffer, and have not run on P12's;
+  `runs/signoff.csv` (SO11: SIGNOFF PASS, 27 checks); on P12's final layout the layout check
+  (58.1% utilization, SLVT 6.5%, hold buffers 3.58%), the shift simulation through its four
+  chains and shift-mode IR (0.182%) pass;
 - the cluster from synthesis to GDS and views (C8, and C9 with the delay cell HB2xp67 for hold
   repair and threshold swaps on its routes), with ten rows along the south edge for the buffers
   of the 2,296 lane and credit pins and routing to 0 markers; its whole sign-off on C8 (SO7) and
   on C9 with the record (SO9: 24 checks pass, among them DRC with 0 markers of the judged
   rules, LVS and IR at 0.49%, and hold in every mode and corner); on C9 every layout figure
   passes, the hold buffers at 8.03% of cell area;
-- the cluster's clock lines matched to the partitions on the mean of SS and FF, and the gate
-  enable registers on lines of their own beside their gates (CT1, C8);
+- the cluster on P12's views to GDS and views, three times (C10 to C12): the clock leaves of the
+  gated subtrees split, each delay line's last buffer at its loads, a slew ECO stage on its
+  routes, and its registers one line buffer ahead of their partitions' on the mean of SS and FF;
+  on C12 setup and slew pass in every mode and corner at sign-off (SO14), the `levels` check
+  passes against the partition's SO11, and every layout figure passes (hold buffers 5.57%);
+- the cluster's clock lines matched to the partitions, and the gate enable registers on lines
+  of their own beside their gates (CT1, C8);
 - the project's own checks on the final layouts (S2 on E1 and C5, S3 on P11 and C9), each
   with a self-test that fails on a bad input: on P11 and C9 the layout checks, the shift
   simulation through every chain and shift-mode IR pass at both levels (cluster 0.457%).
 
 Open, each in `signoff/pending` with its figure and cause:
-- the cluster's setup at SS, -26.3 ps on 88 lane inputs on C9 (SO9; -42.9 ps on the
-  `desc_ready` inputs of C8, SO7): each port's inputs take their budget from one register
-  nearest the mean arrival, on a branch that parts at the root from the capture register's or
-  the partition pin's, so the 5% OCV falls on almost all of the two clock paths;
-- the cluster's clock slew at TT (141 ps at 70 pins on C9; its tree has no leaf split, which
-  brought the partition's from 95.8 to 34.5 ps) and its port skew (54.7 ps in func on 83 port
-  registers; in shift at `scan_phase`, the only port register of the shift clock);
-- the cluster's slew at the test pin of clock gate 7's clone (0.391 ns);
-- the cluster's `levels` check: no partition run passes whole, and on C9 the partition's GDS
-  was streamed again in C9's build folder, so no partition report judged it;
-- a cluster built on P11's views, and its sign-off;
-- flat timing across the levels, on C9 with P10's partition (S3): setup -25.4 ps across the
-  partitions' pins (the lane inputs), hold -4.4 ps at SS and -4.0 ps at FF;
+- the cluster's hold at FF, -0.95 ps on one endpoint of the north strip on C12 (SO14), which
+  the threshold-swap ECO could not reach; it needs a delay cell at the endpoint on the routed
+  database, in a stage that the partition's sign-off does not depend on;
+- the cluster's clock slew at TT, 94.1 ps at 2 pins on C12 (165 ps at 30 on C10), and its port
+  skew: 52.3 ps in func on 13 port registers, and in shift 144.7 ps at `scan_phase`, whose
+  shift-mode mean (the gate enable and ungated registers) lies about 170 ps before the func
+  mean, so no one arrival meets both;
+- flat timing across the levels: not run on C12 with P12; on C9 with P10's partition (S3)
+  setup -25.4 ps across the partitions' pins and hold -4.4 ps at SS and -4.0 ps at FF;
+- the cluster's shift simulation and shift-mode IR on C12 (the last pass is S3's on C9);
 - `make signoff` from a clean checkout: the stages have run level by level, never as one
   command.
 
