@@ -422,6 +422,15 @@ scan-enable tree, which sign-off holds still in every mode.
      - 0
      - 0
      - hold cells 5.57%
+   * - SO14
+     - ``igr_cluster`` sign-off of C12, with the record
+     - sign-off
+     - +1.8
+     - 0
+     - -0.95
+     -
+     - 0
+     - OPEN: slack (hold, 1 endpoint), clocks; 26 passed, levels among them
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -445,4 +454,4 @@ with the record*, *C9: the cluster with a delay cell for hold and threshold swap
 routes*, *SO9: the cluster's sign-off on C9*, *S3: the project's own checks on P11 and C9*, *P12: the
 partition from an empty build folder, with a buffer along the slew pin's wire*, *SO10 and
 SO11: the partition's sign-off on P12* and *C10, C11 and C12: the cluster on P12, with SO12
-and SO13*.
+and SO13* and *SO14: the cluster's sign-off on C12*.

@@ -28,8 +28,9 @@ cluster does not sign off yet: what is open is listed below and, item by item, i
 `signoff/pending`. The cluster was built three times on P12's views (C10 to C12): the clock
 leaves of its gated subtrees split, each delay line's last buffer at its loads, a slew ECO stage
 on its routes, and its registers one line buffer ahead of their partitions', which closed the
-lane inputs' setup. Its sign-off on C12 is SO14: setup and slew pass in every mode and corner;
-hold misses by 0.95 ps at FF on one endpoint, and clock slew (2 pins) and port skew stay open.
+lane inputs' setup. Its sign-off on C12 is SO14 (SIGNOFF OPEN, 26 checks pass): setup (worst
++1.8 ps), slew, DRC, LVS, IR and `levels` pass; hold misses by 0.95 ps at FF on one endpoint,
+and clock slew (2 pins) and port skew stay open.
 
 ## RTL freeze
 
@@ -88,8 +89,8 @@ runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | Hold, `igr_cluster`, every mode and corner | -0.95 ps at FF on one endpoint, `cfg_rdata[151]` into `u_regs.port_rdata[23]` (C9: +2.1 ps) | SO14, SO9 | open |
 | Slew at most 0.32 ns, `igr_cluster` | 0 pins over (C9: 0.391 ns at the test pin of clock gate 7's clone) | SO14 | met |
 | Clock slew at most 60 ps at TT, port skew at most 5% of the period, `igr_cluster` | clock slew 94.1 ps at 2 of 3,886 pins (C10: 165 ps at 30); port skew 52.3 ps in func on 13 port registers, 144.7 ps in shift at `scan_phase` | SO14, SO12 | open |
-| Static IR at the cluster, 1.9% | 0.49%, fed at the bump record (C8: 0.70%) | SO9, SO7 | met |
-| Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power | clean; DRC 0 markers of the judged rules on C8 and C9 (the pending row was stale); gate-level 24 of 24 | SO9, SO7 | met |
+| Static IR at the cluster, 1.9% | 0.70%, fed at the bump record (C9: 0.49%) | SO14, SO9 | met |
+| Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power, levels | clean; DRC 0 markers of the judged rules on 777 sampled windows; gate-level 24 of 24 | SO14 | met |
 | Static IR in shift at the cluster, 1.9% | 0.457% at 328.0 mW, fed at the bump record (C5: 2.87%) | own check on C9, S3 | met |
 | SLVT at most 32% of cells | partition 6.5%, cluster 0.8% | layout check on P12 and C12 | met |
 | Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 5.57% (2,058 cells, 150.0 um2) on C12, 8.03% on C9 | layout check on P12 and C12 | met |
@@ -97,7 +98,7 @@ runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
 | Channels between partitions at most 10 um | 9.666 um | layout check on C12 | met |
 | SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF on P10's global routes, more than four SRAMs' inputs afford at SS; P11's ECO delays those four by 26 to 49 ps at FF, and every SRAM input meets setup and hold at sign-off (SO11, on P12, whose ECO repeats P11's) | P10, P11, P12 | the final leads were not measured |
-| Shift simulation through every chain, final netlists | partition: 4 chains pass (P12); cluster: 34 chains pass (C9 with P10's partition; C12 in progress) | own checks on P12, S3 | met |
+| Shift simulation through every chain, final netlists | partition: 4 chains pass (P12); cluster: 34 chains pass (C12 with P12's partition) | own checks on P12 and C12 | met |
 | Flat timing across both levels, final netlists and SPEF | on C9 with P10's partition: setup -80.8 ps at SS inside the partitions (P10's SRAM inputs, mended in P11), -25.4 ps across their pins (lane inputs); hold -4.4 ps at SS, -4.0 ps at FF | S3 | open |
 | Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO11 (size) | within the bar |
 
@@ -144,7 +145,7 @@ Open, each in `signoff/pending` with its figure and cause:
   mean, so no one arrival meets both;
 - flat timing across the levels: not run on C12 with P12; on C9 with P10's partition (S3)
   setup -25.4 ps across the partitions' pins and hold -4.4 ps at SS and -4.0 ps at FF;
-- the cluster's shift simulation and shift-mode IR on C12 (the last pass is S3's on C9);
+- the cluster's shift-mode IR on C12 (the last pass is S3's, 0.457% on C9);
 - `make signoff` from a clean checkout: the stages have run level by level, never as one
   command.
 
