@@ -12,24 +12,16 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SESSION := flow/kit.tcl flow/load.tcl
 BACKEND := flow/kit.tcl flow/corners.tcl
 
-# Views and layouts that the GDS merge takes
-KLAYOUT := klayout
 PYTHON_EXE ?= python3
 KIT := $(FLOW_HOME)/platforms/asap7
-KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_256x32.lef
-KIT_GDS := $(foreach flavour,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
-LEFS_igr_port :=
-LEFS_igr_cluster := build/igr_port/views/igr_port.lef
-GDS_igr_port :=
 CLOCK_HOOK_igr_port := flow/sram_clock.tcl
 # Each level's final database comes from the ECO stages on its routes:
-# threshold swaps, then slew repair (and at the partition the SRAM clock chains)
+# threshold swaps, then slew repair (and at the partition the SRAM clock
+# chains); at the cluster then delay cells at the last hold misses
 FINAL_SOURCE_igr_port := 7_4_clock_eco
-FINAL_SOURCE_igr_cluster := 7_4_clock_eco
+FINAL_SOURCE_igr_cluster := 7_5_hold_eco
 CLOCK_HOOK_igr_cluster := flow/partition_clock.tcl
 CLOCK_PREPARE_igr_cluster := flow/gate_placement.tcl
-GDS_igr_cluster := build/igr_port/6_final.gds
 
 # Views of the placed partition that the cluster takes as a trial abstract
 VIEWS_igr_port :=
@@ -120,10 +112,12 @@ build/%/stamps/eco.sha: FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/eco_apply.tcl flow/$*.eco.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/clock_eco.sha: FORCE
 	@$(STAMP) $@ flow/clock_eco.tcl flow/$*.clock_eco.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+build/%/stamps/hold_eco.sha: FORCE
+	@$(STAMP) $@ flow/hold_eco.tcl flow/$*.hold_eco.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/final.sha: FORCE
 	@$(STAMP) $@ flow/final.tcl flow/clock_arrival.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/gds.sha: FORCE
-	@$(STAMP) $@ Makefile
+	@$(STAMP) $@ flow/gds.mk
 build/%/stamps/report.sha: FORCE
 	@$(STAMP) $@ flow/report_floorplan.tcl flow/$*.cfg.tcl $(SESSION) $(wildcard flow/sdc/$*.*)
 build/%/stamps/image.sha: FORCE
@@ -156,21 +150,13 @@ build/%/7_3_eco.odb: build/%/7_route.odb build/%/stamps/eco.sha
 	$(call run,$(OPENROAD) flow/eco_apply.tcl,7_eco_apply)
 build/%/7_4_clock_eco.odb: build/%/7_3_eco.odb build/%/stamps/clock_eco.sha
 	$(call run,$(OPENROAD) flow/clock_eco.tcl,7_clock_eco)
+build/%/7_5_hold_eco.odb: build/%/7_4_clock_eco.odb build/%/stamps/hold_eco.sha
+	$(call run,$(OPENROAD) flow/hold_eco.tcl,7_hold_eco)
 build/%/6_final.odb: build/%/$$(FINAL_SOURCE_$$*).odb build/%/stamps/final.sha
 	$(call run,FINAL_SOURCE=$(FINAL_SOURCE_$*) $(OPENROAD) flow/final.tcl,8_final)
 
-# Stream the routed DEF with the cells' layouts; the kit's SRAMs have no
-# layout and stay empty
-build/%/6_final.gds: build/%/6_final.odb build/%/stamps/gds.sha $$(GDS_$$*) $$(LEFS_$$*)
-	@echo "== 9_gds $*"
-	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
-	  --output build/$*/klayout.lyt --reference-dir build/$* --lef-files $(KIT_LEFS) $(LEFS_$*)
-	@GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$* -rd in_def=build/$*/6_final.def \
-	  -rd in_files="$(KIT_GDS) $(GDS_$*)" -rd seal_file= -rd out_file=build/$*/6_final.partial.gds \
-	  -rd tech_file=build/$*/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
-	  > build/$*/logs/9_gds.log 2>&1 || { tail -20 build/$*/logs/9_gds.log; exit 1; }
-	@mv build/$*/6_final.partial.gds $@
-	@grep -E 'ERROR|WARNING' build/$*/logs/9_gds.log | head -20 || true
+# The GDS stage, in a file of its own so that its stamp covers its recipe only
+include flow/gds.mk
 
 # Floorplan and scan figures of the placed design, for scripts/check_floorplan.py
 build/%/reports/floorplan.json: build/%/5_place.odb build/%/stamps/report.sha

@@ -1,0 +1,229 @@
+# Routed-database ECO of the last hold misses: a delay cell ahead of each
+# endpoint that misses hold at the fast corner on this stage's own extraction,
+# after the threshold swaps and the slew ECO (flow/eco.tcl, flow/clock_eco.tcl).
+#
+# The threshold-swap ECO can only slow a cell that is already on the path, and
+# the slew ECO's reroute moves a few picoseconds of hold: on C12 one endpoint
+# of the top, u_regs.port_rdata[23] from cfg_rdata[151], read -0.95 ps at FF in
+# every mode after it (SO14), with no cell on the path left to slow. Each such
+# endpoint gets delay cells between its net and its pin, one at a time while
+# it stays under the margin, as long as its setup at the slow corner keeps the
+# settings' margin; a cell that would break setup is taken out again and the
+# endpoint is reported. Only the new cells may move; every other cell is
+# locked, and only the nets whose pins changed lose their wires and are routed
+# again.
+
+source flow/corners.tcl
+source flow/$design.route.tcl
+source flow/$design.hold_eco.tcl
+read_db $build/7_4_clock_eco.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+source $kit_dir/setRC.tcl
+set sdc_mode func
+read_sdc flow/sdc/$design.sdc
+
+# Extract the routed wires, as sign-off does
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/reports/hold_eco.spef
+foreach scene $scenes {
+  read_spef -corner $scene $build/reports/hold_eco.spef
+}
+set slow [lindex $scenes 0]
+set fast [lindex $scenes end]
+puts "hold_eco: before"
+report_worst_slack -max
+report_worst_slack -min
+
+# Connections of every net and the state of every cell, to find afterwards
+# what this stage changed
+proc net_pins {} {
+  global block
+  set pins {}
+  foreach net [$block getNets] {
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+proc inst_state {} {
+  global block
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+# Worst slack into one pin, in ps, at one scene
+proc pin_slack {pin kind scene} {
+  set worst 1e6
+  foreach path_end [find_timing_paths -to $pin -path_delay $kind -scenes $scene -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack] / 1.0)}]
+  }
+  return $worst
+}
+
+# Endpoints under the hold margin at the fast corner
+proc hold_endpoints {} {
+  global fast hold_eco_margin_ps hold_eco_max_endpoints
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $fast -slack_max $hold_eco_margin_ps \
+                      -group_path_count $hold_eco_max_endpoints -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      puts "hold_eco: [get_full_name $pin] is a port: left"
+      continue
+    }
+    lappend pins [get_full_name $pin]
+  }
+  return [lsort -unique $pins]
+}
+
+remove_fillers
+set nets_before [net_pins]
+set insts_before [inst_state]
+set_dont_use $dont_use
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+global_route -start_incremental
+
+# One delay cell at a time ahead of each endpoint, beside it
+set report [open $build/reports/hold_eco.txt w]
+set serial 0
+set added 0
+set left {}
+foreach pin_name [hold_endpoints] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set hold [pin_slack $pin min $fast]
+  set setup [pin_slack $pin max $slow]
+  set line [format "%s: hold %.2f ps at %s, setup %.1f ps at %s as routed" $pin_name $hold [string toupper $fast] $setup [string toupper $slow]]
+  puts "hold_eco: $line"
+  puts $report $line
+  set cells 0
+  while {$hold < $hold_eco_margin_ps && $cells < $hold_eco_max_cells} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    incr serial
+    set name "hold_eco_$serial"
+    [$iterm getNet] setDoNotTouch 0
+    insert_buffer -buffer_cell $hold_eco_cell -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    # The new cell drives the endpoint's net now (the command may append a
+    # number to the names it is given)
+    set cell ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set cell [$other getInst]
+      }
+    }
+    if {$cell eq "" || [[$cell getMaster] getName] ne $hold_eco_cell} {
+      error "hold_eco: no $hold_eco_cell drives $pin_name after the insertion"
+    }
+    set name [$cell getName]
+    set new_hold [pin_slack $pin min $fast]
+    set new_setup [pin_slack $pin max $slow]
+    if {$new_setup < $hold_eco_setup_margin_ps} {
+      # Take the cell out again: its input net drives the pin once more
+      set input [[$cell findITerm A] getNet]
+      set output [[$cell findITerm Y] getNet]
+      $iterm disconnect
+      [$cell findITerm A] disconnect
+      [$cell findITerm Y] disconnect
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+      $iterm connect $input
+      set line [format "  %s would leave setup %.1f ps, under the margin of %.1f ps: taken out, hold stays %.2f ps" \
+        $hold_eco_cell $new_setup $hold_eco_setup_margin_ps $hold]
+      puts "hold_eco: $line"
+      puts $report $line
+      break
+    }
+    incr cells
+    incr added
+    set line [format "  %s %s: hold %.2f ps, setup %.1f ps" $name $hold_eco_cell $new_hold $new_setup]
+    puts "hold_eco: $line"
+    puts $report $line
+    set hold $new_hold
+  }
+  if {$hold < 0} {
+    lappend left $pin_name
+  }
+}
+close $report
+puts "hold_eco: $added delay cells added, [llength $left] endpoints still under 0 ps: $left"
+
+# Legalise the new cells with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $insts_before [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets whose pins changed lose their wires
+set nets_after [net_pins]
+set rerouted 0
+dict for {net_name pins} $nets_after {
+  if {[dict exists $nets_before $net_name] && [dict get $nets_before $net_name] eq $pins} continue
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "hold_eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/hold_eco_congestion.rpt
+
+# Fill the free sites again and route the changed nets; a stop at a pin
+# without an access point frees that pin's net and runs the router again, as
+# in the slew ECO (flow/clock_eco.tcl)
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+set log_file $build/logs/7_hold_eco.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $build/reports/hold_eco_drc.rpt -verbose 1} message]} break
+  if {![string match *DRT-1231* $message] || $attempt >= $route_attempts} {
+    error "hold_eco: detailed routing stopped on attempt $attempt: $message"
+  }
+  set source [open $log_file]
+  set text [read $source]
+  close $source
+  set freed 0
+  foreach {match pin} [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+      puts "hold_eco: attempt $attempt stopped at $pin without an access point; net [[$iterm getNet] getName] to route again"
+    }
+  }
+  if {$freed == 0} {
+    error "hold_eco: detailed routing stopped with DRT-1231 and no net left to free: $message"
+  }
+}
+write_db $build/7_5_hold_eco.odb
