@@ -10,9 +10,18 @@ set dbu [$block getDbUnitsPerMicron]
 # clock gate 7's clone clocked 13 and 9 registers over 175 and 184 um from one
 # BUFx12 each, and their registers read up to 106 ps of clock slew at TT
 # (SO12). The same script runs here with the gated leaves' names.
+#
+# Here a leaf of two or three registers is split too, where the tree stage
+# leaves a leaf of fewer than four: on C12 one leaf below the clone of gate 7
+# clocked two registers 216 um apart from a BUFx12 between them, and
+# u_retime7.port_cfg_valid read 94.1 ps of clock slew at TT against 60 ps
+# (SO14).
 set source [open flow/clock_leaves.tcl]
-set leaf_split [string map {clknet_leaf_* clknet_*__leaf_*} [read $source]]
+set leaf_split [string map {clknet_leaf_* clknet_*__leaf_* {[llength $sinks] < 4} {[llength $sinks] < 2}} [read $source]]
 close $source
+if {[string first {[llength $sinks] < 2} $leaf_split] < 0} {
+  error "partition_clock: the leaf split's size test was not found in flow/clock_leaves.tcl"
+}
 eval $leaf_split
 unset leaf_split
 
@@ -449,6 +458,74 @@ dict for {gate gate_net} $gate_nets {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Trim each gate's early leaves to its registers' mean. The lines set a
+# gate's mean; below the gate the tree builder's subtree and the wire buffers
+# that repair put into it leave leaves a level apart: on C12 gate 0's leaves
+# spread from 791 to 881 ps at SS and gate 6's from 796 to 911 ps on the
+# extracted wires, and 13 port registers on gate 0's earliest leaves ran up to
+# 52.3 ps ahead of the core clock's mean against the 48.5 ps limit (SO14). A
+# leaf more than half a step early gets line buffers ahead of its own buffer,
+# beside it, one for each step it is early; the corrections below then move
+# each gate's line by the mean that this raises.
+proc leaf_groups {pins} {
+  set groups {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne ""} {
+      dict lappend groups [$driver getName] $pin
+    }
+  }
+  return $groups
+}
+set trim_serial 0
+set trim_report {}
+dict for {gate gate_net} $gate_nets {
+  if {[dict get $gate_numbers $gate] < 0} continue
+  set registers [dict get $sinks $gate]
+  set gate_mean [lindex [balanced_mean $registers] 0]
+  set step [dict get $steps $gate]
+  set trimmed 0
+  set early_before 0
+  dict for {leaf pins} [leaf_groups $registers] {
+    set leaf_mean [lindex [balanced_mean $pins] 0]
+    set count [expr {int(round(($gate_mean - $leaf_mean) / $step))}]
+    if {$count <= 0} continue
+    incr early_before
+    set driver [$block findInst $leaf]
+    set input [[$driver findITerm A] getNet]
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [odb::dbInst_create $block $line_master "clkbuf_trim_[incr trim_serial]"]
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "clk_trim_$trim_serial"]
+      $net setSigType CLOCK
+      [$driver findITerm A] disconnect
+      [$driver findITerm A] connect $net
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      set input $net
+      incr trimmed
+    }
+  }
+  dict set trim_report $gate [list $early_before $trimmed]
+}
+detailed_placement
+estimate_parasitics -placement
+dict for {gate counts} $trim_report {
+  lassign $counts leaves buffers
+  set registers [dict get $sinks $gate]
+  set means [lmap {leaf pins} [leaf_groups $registers] {lindex [balanced_mean $pins] 0}]
+  puts [format "partition_clock: gate %d trim, %d early leaves, %d buffers; leaves now %.1f to %.1f ps, registers %.1f ps" \
+    [dict get $gate_numbers $gate] $leaves $buffers [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [lindex [balanced_mean $registers] 0]]
+}
 
 # Correct each line three times by its remaining error
 foreach pass {1 2 3} {
