@@ -16,6 +16,25 @@
 source flow/corners.tcl
 source flow/$design.route.tcl
 source flow/$design.hold_eco.tcl
+
+# Extract the routed wires, as sign-off does, in a session of its own: the
+# extraction drops the router's patches from the database it reads (as
+# flow/final.tcl notes), and the detailed routing below then found 386,032
+# violations on the untouched wires of C12 (stopped). This script runs itself
+# for it.
+if {[info exists ::env(HOLD_ECO_EXTRACT)]} {
+  read_db $build/7_4_clock_eco.odb
+  source $kit_dir/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+  write_spef $build/reports/hold_eco.spef
+  puts "hold_eco: extracted $build/reports/hold_eco.spef"
+  exit
+}
+set ::env(HOLD_ECO_EXTRACT) 1
+exec openroad -no_init -no_splash -exit -threads $::env(THREADS) flow/hold_eco.tcl >@ stdout 2>@ stderr
+unset ::env(HOLD_ECO_EXTRACT)
+
 read_db $build/7_4_clock_eco.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,11 +42,6 @@ set ::clock_tree_built 1
 source $kit_dir/setRC.tcl
 set sdc_mode func
 read_sdc flow/sdc/$design.sdc
-
-# Extract the routed wires, as sign-off does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/reports/hold_eco.spef
 foreach scene $scenes {
   read_spef -corner $scene $build/reports/hold_eco.spef
 }
