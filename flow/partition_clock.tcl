@@ -468,10 +468,24 @@ estimate_parasitics -placement
 # leaf more than half a step early gets line buffers ahead of its own buffer,
 # beside it, one for each step it is early; the corrections below then move
 # each gate's line by the mean that this raises.
+proc flop_pins {pins} {
+  set flops {}
+  foreach pin $pins {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend flops $pin
+    }
+  }
+  return $flops
+}
 proc leaf_groups {pins} {
   set groups {}
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
+    # A partition's clock pin is among a gate's sinks, but its branch is
+    # matched apart (equalize_partition_pins): trimmed as an early leaf, each
+    # partition pin took 15 buffers and every line 15 more to follow it
+    # (C13, stopped)
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
     set driver ""
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
@@ -488,7 +502,7 @@ set trim_serial 0
 set trim_report {}
 dict for {gate gate_net} $gate_nets {
   if {[dict get $gate_numbers $gate] < 0} continue
-  set registers [dict get $sinks $gate]
+  set registers [flop_pins [dict get $sinks $gate]]
   set gate_mean [lindex [balanced_mean $registers] 0]
   set step [dict get $steps $gate]
   set trimmed 0
@@ -520,7 +534,7 @@ detailed_placement
 estimate_parasitics -placement
 dict for {gate counts} $trim_report {
   lassign $counts leaves buffers
-  set registers [dict get $sinks $gate]
+  set registers [flop_pins [dict get $sinks $gate]]
   set means [lmap {leaf pins} [leaf_groups $registers] {lindex [balanced_mean $pins] 0}]
   puts [format "partition_clock: gate %d trim, %d early leaves, %d buffers; leaves now %.1f to %.1f ps, registers %.1f ps" \
     [dict get $gate_numbers $gate] $leaves $buffers [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
