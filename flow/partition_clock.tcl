@@ -468,6 +468,38 @@ estimate_parasitics -placement
 # leaf more than half a step early gets line buffers ahead of its own buffer,
 # beside it, one for each step it is early; the corrections below then move
 # each gate's line by the mean that this raises.
+# Arrivals of a set of pins, each the mean of the balance corners, read one
+# corner at a time over the whole set. Read leaf by leaf, switching corners
+# between small sets, the timer gave means that did not add up to the gate's
+# (gate 0: leaves averaging 669.6 ps against 713.0 ps for the same 448
+# registers read at once), and the trim put buffers on gate 0's late leaves
+# (C13, stopped); read this way each leaf's mean agrees with a fresh session's
+# order of the leaves.
+proc pin_arrivals {pins} {
+  global setup_scene balance_scenes
+  set saved $setup_scene
+  set table {}
+  foreach scene $balance_scenes {
+    set setup_scene [list -scene $scene]
+    foreach pin $pins {
+      set arrival [max_rise_arrival $pin]
+      if {$arrival eq ""} continue
+      dict set table $pin [expr {([dict exists $table $pin] ? [dict get $table $pin] : 0.0) + $arrival / [llength $balance_scenes]}]
+    }
+  }
+  set setup_scene $saved
+  return $table
+}
+proc table_mean {table pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    if {![dict exists $table $pin]} continue
+    set total [expr {$total + [dict get $table $pin]}]
+    incr count
+  }
+  return [expr {$total / max(1, $count)}]
+}
 proc flop_pins {pins} {
   set flops {}
   foreach pin $pins {
@@ -503,12 +535,13 @@ set trim_report {}
 dict for {gate gate_net} $gate_nets {
   if {[dict get $gate_numbers $gate] < 0} continue
   set registers [flop_pins [dict get $sinks $gate]]
-  set gate_mean [lindex [balanced_mean $registers] 0]
+  set table [pin_arrivals $registers]
+  set gate_mean [table_mean $table $registers]
   set step [dict get $steps $gate]
   set trimmed 0
   set early_before 0
   dict for {leaf pins} [leaf_groups $registers] {
-    set leaf_mean [lindex [balanced_mean $pins] 0]
+    set leaf_mean [table_mean $table $pins]
     set count [expr {int(round(($gate_mean - $leaf_mean) / $step))}]
     if {$count <= 0} continue
     incr early_before
@@ -535,10 +568,11 @@ estimate_parasitics -placement
 dict for {gate counts} $trim_report {
   lassign $counts leaves buffers
   set registers [flop_pins [dict get $sinks $gate]]
-  set means [lmap {leaf pins} [leaf_groups $registers] {lindex [balanced_mean $pins] 0}]
+  set table [pin_arrivals $registers]
+  set means [lmap {leaf pins} [leaf_groups $registers] {table_mean $table $pins}]
   puts [format "partition_clock: gate %d trim, %d early leaves, %d buffers; leaves now %.1f to %.1f ps, registers %.1f ps" \
     [dict get $gate_numbers $gate] $leaves $buffers [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
-    [lindex [balanced_mean $registers] 0]]
+    [table_mean $table $registers]]
 }
 
 # Correct each line three times by its remaining error
