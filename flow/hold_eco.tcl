@@ -99,6 +99,17 @@ proc hold_endpoints {} {
   return [lsort -unique $pins]
 }
 
+# With no endpoint under the margin the routed database stands as it is
+set endpoints [hold_endpoints]
+if {![llength $endpoints]} {
+  set report [open $build/reports/hold_eco.txt w]
+  puts $report "no endpoint under $hold_eco_margin_ps ps of hold at [string toupper $fast]"
+  close $report
+  puts "hold_eco: no endpoint under $hold_eco_margin_ps ps of hold at [string toupper $fast]; the database is written unchanged"
+  write_db $build/7_5_hold_eco.odb
+  exit
+}
+
 remove_fillers
 set nets_before [net_pins]
 set insts_before [inst_state]
@@ -114,7 +125,7 @@ set report [open $build/reports/hold_eco.txt w]
 set serial 0
 set added 0
 set left {}
-foreach pin_name [hold_endpoints] {
+foreach pin_name $endpoints {
   set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
   set hold [pin_slack $pin min $fast]
   set setup [pin_slack $pin max $slow]
