@@ -83,18 +83,34 @@ proc pin_slack {pin kind scene} {
   return $worst
 }
 
-# Endpoints under the hold margin at the fast corner
+# Endpoints under the hold margin at the fast corner; an endpoint with a
+# path from an input port has the inputs' margin, since an input delay
+# counts from the register nearest the mean clock arrival, which sign-off may
+# choose apart from this stage (on C14 this stage timed rdreq_words_p2[6] into
+# port_rdreq_words[22] from desc_block_p1[0] at +12.7 ps, sign-off from
+# rdrsp_data_p6[203] at -0.49 ps, SO16)
 proc hold_endpoints {} {
-  global fast hold_eco_margin_ps hold_eco_max_endpoints
+  global fast hold_eco_margin_ps hold_eco_input_margin_ps hold_eco_max_endpoints endpoint_margins
+  set endpoint_margins {}
   set pins {}
-  foreach path_end [find_timing_paths -path_delay min -scenes $fast -slack_max $hold_eco_margin_ps \
-                      -group_path_count $hold_eco_max_endpoints -endpoint_path_count 1] {
-    set pin [$path_end pin]
-    if {[$pin is_top_level_port]} {
-      puts "hold_eco: [get_full_name $pin] is a port: left"
-      continue
+  foreach {margin from} [list $hold_eco_margin_ps {} $hold_eco_input_margin_ps [list -from [all_inputs -no_clocks]]] {
+    foreach path_end [find_timing_paths -path_delay min -scenes $fast -slack_max $margin {*}$from \
+                        -group_path_count $hold_eco_max_endpoints -endpoint_path_count 1] {
+      set pin [$path_end pin]
+      if {[$pin is_top_level_port]} {
+        puts "hold_eco: [get_full_name $pin] is a port: left"
+        continue
+      }
+      # The inputs' margin is for the top's registers; a partition's pin
+      # keeps the common one (its input delay and its clock both count from
+      # the same tree, which the choice of reference moves alike)
+      if {$from ne "" && [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      set name [get_full_name $pin]
+      if {![dict exists $endpoint_margins $name] || [dict get $endpoint_margins $name] < $margin} {
+        dict set endpoint_margins $name $margin
+      }
+      lappend pins $name
     }
-    lappend pins [get_full_name $pin]
   }
   return [lsort -unique $pins]
 }
@@ -129,11 +145,12 @@ foreach pin_name $endpoints {
   set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
   set hold [pin_slack $pin min $fast]
   set setup [pin_slack $pin max $slow]
-  set line [format "%s: hold %.2f ps at %s, setup %.1f ps at %s as routed" $pin_name $hold [string toupper $fast] $setup [string toupper $slow]]
+  set line [format "%s: hold %.2f ps at %s, setup %.1f ps at %s as routed, margin %.1f ps" $pin_name $hold [string toupper $fast] $setup [string toupper $slow] [dict get $endpoint_margins $pin_name]]
   puts "hold_eco: $line"
   puts $report $line
+  set margin [dict get $endpoint_margins $pin_name]
   set cells 0
-  while {$hold < $hold_eco_margin_ps && $cells < $hold_eco_max_cells} {
+  while {$hold < $margin && $cells < $hold_eco_max_cells} {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y

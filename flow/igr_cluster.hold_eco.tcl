@@ -8,6 +8,9 @@
 # no endpoint under 3 ps, and sign-off read -0.49 ps at FF on
 # rdreq_words_p2[6] into port_rdreq_words[22] (SO16).
 set hold_eco_margin_ps 6
+# Inputs timed from the register nearest the mean clock arrival: the two
+# references above stood 13.6 ps apart at FF
+set hold_eco_input_margin_ps 16
 # The delay cell that the top's hold repair may take (flow/igr_cluster.backend.tcl):
 # HB2xp67 of RVT, 18.2 ps at FF for 0.073 um2
 set hold_eco_cell HB2xp67_ASAP7_75t_R
