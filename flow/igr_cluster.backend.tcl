@@ -37,7 +37,13 @@ set partition_balance_corners {SS FF}
 # hold to spare at FF, and the partitions' outputs into the top had 79.8 ps of
 # setup at SS. Matched on the mean, the top's registers ran 5 to 27 ps behind
 # their partitions' at SS and 10 to 24 ps ahead at FF on the tree's estimate.
-set partition_balance_offset_ps -20.0
+# One line buffer (-20 ps) left the lane inputs +1.8 ps at SS on C12 (SO14);
+# with the leaves trimmed (C14) the gates' registers stood 1 to 10 ps behind
+# their targets (the lines correct only a half step), the core clock's mean
+# 14 ps later at SS, and the lanes of port 4 read -12.2 ps on the routes,
+# while the top's scan inputs into the partitions kept 13.2 ps of hold at FF
+# and the partitions' credit outputs 68.5 ps of setup at SS.
+set partition_balance_offset_ps -35.0
 set partition_clock_buffer BUFx12_ASAP7_75t_L
 set partition_repeater_spacing 120.0
 set partition_line_buffer BUFx4_ASAP7_75t_L
