@@ -104,7 +104,7 @@ proc hold_endpoints {} {
       # The inputs' margin is for the top's registers; a partition's pin
       # keeps the common one (its input delay and its clock both count from
       # the same tree, which the choice of reference moves alike)
-      if {$from ne "" && [[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      if {$from ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
       set name [get_full_name $pin]
       if {![dict exists $endpoint_margins $name] || [dict get $endpoint_margins $name] < $margin} {
         dict set endpoint_margins $name $margin
