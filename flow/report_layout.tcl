@@ -154,8 +154,12 @@ if {[llength $partitions] > 0} {
   # south of the row, on a net of that port, belongs to the pin and not to the
   # top's logic, and so does a tie cell that drives only such a buffer (a
   # constant output): they are counted apart.
+  # A buffer on a pin's net, or a hold delay cell there: on C15 hold repair
+  # put three HB2xp67 between lane pins and their input buffers, in the row of
+  # the south pins' buffers
   proc port_buffer {inst} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
       return 0
     }
     foreach iterm [$inst getITerms] {

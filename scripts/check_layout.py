@@ -120,7 +120,7 @@ def strip_check(layout, targets):
         if outside:
             detail += f", for example {', '.join(field(layout, 'north_strip', 'outside_examples')[:5])}"
         if buffers:
-            detail += f"; {buffers} buffers of the south pins (and ties of constant ones) south of the row, which belong to the pins"
+            detail += f"; {buffers} buffers and hold delay cells of the south pins (and ties of constant ones) south of the row, which belong to the pins"
         return outside == 0 and inside > 0, detail
     return check
 
