@@ -102,6 +102,12 @@ Pins                                  Input, ps  Output, ps Clock
 ``ahb_*``                             900        900        ``clk_fabric``
 ===================================== ========== ========== ==============
 
+Each budget counts from the mean clock arrival at the cluster's own registers, those of its
+top level: about 0.80 ns after ``clk_core`` at SS in func (run SO17). The partitions' registers
+stand 35 ps behind them, so a budget read against the mean of every register of the flat
+netlist comes out that much tighter: timed flat, the lane inputs then miss setup at SS by
+27.6 ps and the read-response outputs hold at FF in shift by 16.3 ps (run S4).
+
 The cluster routes signals on M1 to M7 and its power mesh on M8 and M9 over its whole area, so
 the chip routes nothing over it.
 

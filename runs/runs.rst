@@ -431,6 +431,71 @@ scan-enable tree, which sign-off holds still in every mode.
      -
      - 0
      - OPEN: slack (hold, 1 endpoint), clocks; 26 passed, levels among them
+   * - SO15
+     - ``igr_port`` sign-off on P12's restreamed GDS, with the record
+     - sign-off
+     - +6.9
+     - 0
+     - +0.9
+     -
+     - 0
+     - PASS: 27 checks, every figure as SO11's
+   * - C13
+     - ``igr_cluster``, leaf trim and split to two registers (stopped twice: the trim took the
+       partition pins, then read the leaves' arrivals wrongly)
+     - tree
+     -
+     -
+     -
+     -
+     -
+     - stopped
+   * - C14
+     - ``igr_cluster``, as C12 with the leaf trim, the split to two registers and the hold ECO
+     - final
+     - -12.2 (lanes, routes)
+     -
+     - +4.2
+     - 0
+     - 0
+     - hold ECO 0 cells
+   * - SO16
+     - ``igr_cluster`` on C14, ``--only slack,clocks,electrical``
+     - partial
+     - +2.5
+     -
+     - -0.49
+     -
+     -
+     - func port skew 39.1 ps and clock slew 42.3 ps pass; hold open (2 inputs)
+   * - C15
+     - ``igr_cluster``, as C14 with the top's registers 35 ps ahead and the hold ECO's margins
+       6 ps and 16 ps
+     - final
+     - -9.2 (routes), +22.2 (sign-off)
+     -
+     - -2.0
+     - 0
+     - 0
+     - hold cells 2.71%, hold ECO 20 cells
+   * - SO17
+     - ``igr_cluster`` sign-off of C15, with the record
+     - sign-off
+     - +20.6
+     - 0
+     - -2.0
+     -
+     - 0
+     - OPEN: slack (hold, 7 lane inputs), clocks (shift port skew, clock slew 63.5 ps at 1 pin); 27 passed
+   * - S4
+     - own checks on C15 with P12: layout, shift simulation, flat timing, shift-mode IR
+     - own checks
+     - -27.6 (flat)
+     -
+     - -16.3 (flat)
+     -
+     -
+     - layout and shift simulation pass; flat timing fails on the ports' budgets; shift IR 0.457%
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -454,4 +519,7 @@ with the record*, *C9: the cluster with a delay cell for hold and threshold swap
 routes*, *SO9: the cluster's sign-off on C9*, *S3: the project's own checks on P11 and C9*, *P12: the
 partition from an empty build folder, with a buffer along the slew pin's wire*, *SO10 and
 SO11: the partition's sign-off on P12* and *C10, C11 and C12: the cluster on P12, with SO12
-and SO13* and *SO14: the cluster's sign-off on C12*.
+and SO13*, *SO14: the cluster's sign-off on C12*, *SO15: the partition's sign-off on P12's
+restreamed GDS*, *C13, C14 and C15: leaf trim, leaf split to two registers, the hold ECO stage,
+with SO16*, *SO17: the cluster's sign-off on C15* and *S4: the project's own checks on P12 and
+C15*.

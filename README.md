@@ -18,19 +18,19 @@ their pin streets, the link SRAM between the rows, lane logic in the south band.
 <img src="doc/images/igr_cluster_routed.png" alt="Routed igr_cluster" width="640">
 
 *The routed `igr_cluster` (1,042 x 363 um): eight partitions in a row, the top's logic in the
-north strip, the buffers of the lane and credit pins in the thin south strip. Run C12.*
+north strip, the buffers of the lane and credit pins in the thin south strip. Run C15.*
 
 This is the first full pass. Both levels have been taken from placement through clock trees and
 routing to GDS and hand-off views, and the sign-off command has been run in full on each; the
-RTL is frozen. The partition signs off: SIGNOFF PASS in run SO11, on the partition of run P12,
-rebuilt from an empty build folder with a buffer along the wire of its last slew pin. The
-cluster does not sign off yet: what is open is listed below and, item by item, in
-`signoff/pending`. The cluster was built three times on P12's views (C10 to C12): the clock
-leaves of its gated subtrees split, each delay line's last buffer at its loads, a slew ECO stage
-on its routes, and its registers one line buffer ahead of their partitions', which closed the
-lane inputs' setup. Its sign-off on C12 is SO14 (SIGNOFF OPEN, 26 checks pass): setup (worst
-+1.8 ps), slew, DRC, LVS, IR and `levels` pass; hold misses by 0.95 ps at FF on one endpoint,
-and clock slew (2 pins) and port skew stay open.
+RTL is frozen. The partition signs off: SIGNOFF PASS in run SO11 on the partition of run P12,
+rebuilt from an empty build folder, and again in SO15 on its restreamed GDS. The cluster does
+not sign off yet: what is open is listed below and, item by item, in `signoff/pending`. Its
+last build, C15, adds to C12 a trim of each gate's early clock leaves, the split of two- and
+three-register leaves, a hold ECO stage on its routes and its registers 35 ps ahead of their
+partitions'. Its sign-off is SO17 (SIGNOFF OPEN, 27 checks pass): setup (+20.6 ps), slew, func port skew, DRC,
+LVS, IR and `levels` pass; hold misses by 2.0 ps at FF on seven lane inputs of port 3, clock
+slew at TT by 3.5 ps at one pin, and in shift mode the port skew at `scan_phase` stays open,
+which needs a change of structure.
 
 ## RTL freeze
 
@@ -65,11 +65,10 @@ one runt and one framing event a subport, and the counters add every source of a
 ## Targets and results
 
 Partition figures come from sign-off run SO11 on the partition of run P12 (flow of commit
-`cae88b3`, RTL of `1c73aa0`); cluster figures from run SO9 on the cluster of run C9 (flow of
-`9f16805`, on P10's partition views), with SO7's on C8 (flow of `651f25f`) where the row names
-it, and from SO14 on C12 (flow of `2722910`, on P12's views) where the row names it. Mutant and
-coverage counts are from SO11, SO9 and M2. Own checks name their
-runs. The runs are in [runs/runs.rst](runs/runs.rst).
+`cae88b3`, RTL of `1c73aa0`), which SO15 repeats on the restreamed GDS; cluster figures from
+run SO17 on the cluster of run C15 (flow of `01a6fe4`, on P12's views), with SO9's on C9 and
+SO14's on C12 where the row names them. Mutant and coverage counts are from SO11, SO17 and M2.
+Own checks name their runs. The runs are in [runs/runs.rst](runs/runs.rst).
 
 | Target (specification) | Result | Run | Status |
 |---|---|---|---|
@@ -83,23 +82,24 @@ runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | Static IR in shift, partition share 0.5% | 0.182% (OpenROAD's analysis, activity of the final netlist's shift simulation) | own check on P12 | met |
 | DRC, LVS, equivalence, RTL proof, gate-level bench, crossings, power, constraints, clocks, `igr_port` | clean | SO11 | met |
 | `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | bench on `1c73aa0` | met |
-| Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO11, SO9 | met |
-| Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO11, SO9, M2 | met |
-| Core clock, `igr_cluster`, func and capture, SS | setup met in every mode and corner (C9: -26.3 ps on 88 lane inputs, SO9; C10: -21.6 ps, SO12) | SO14 | met |
-| Hold, `igr_cluster`, every mode and corner | -0.95 ps at FF on one endpoint, `cfg_rdata[151]` into `u_regs.port_rdata[23]` (C9: +2.1 ps) | SO14, SO9 | open |
-| Slew at most 0.32 ns, `igr_cluster` | 0 pins over (C9: 0.391 ns at the test pin of clock gate 7's clone) | SO14 | met |
-| Clock slew at most 60 ps at TT, port skew at most 5% of the period, `igr_cluster` | clock slew 94.1 ps at 2 of 3,886 pins (C10: 165 ps at 30); port skew 52.3 ps in func on 13 port registers, 144.7 ps in shift at `scan_phase` | SO14, SO12 | open |
-| Static IR at the cluster, 1.9% | 0.70%, fed at the bump record (C9: 0.49%) | SO14, SO9 | met |
-| Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power, levels | clean; DRC 0 markers of the judged rules on 777 sampled windows; gate-level 24 of 24 | SO14 | met |
-| Static IR in shift at the cluster, 1.9% | 0.457% at 328.0 mW, fed at the bump record (C5: 2.87%) | own check on C9, S3 | met |
-| SLVT at most 32% of cells | partition 6.5%, cluster 0.8% | layout check on P12 and C12 | met |
-| Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 5.57% (2,058 cells, 150.0 um2) on C12, 8.03% on C9 | layout check on P12 and C12 | met |
+| Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO11, SO17 | met |
+| Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO11, SO17, M2 | met |
+| Core clock, `igr_cluster`, func and capture, SS | setup +20.6 ps (lane inputs of port 4; C12: +1.8 ps, SO14; C9: -26.3 ps, SO9) | SO17 | met |
+| Hold, `igr_cluster`, every mode and corner | -2.0 ps at FF in func and capture on 7 lane inputs of port 3 (C12: -0.95 ps on one endpoint, SO14) | SO17 | open |
+| Slew at most 0.32 ns, `igr_cluster` | 0 pins over, worst 0.2831 ns at FF | SO17 | met |
+| Clock slew at most 60 ps at TT, `igr_cluster` | 63.5 ps at 1 of 3,886 pins (C14: 42.3 ps, SO16; C12: 94.1 ps at 2 pins, SO14) | SO17 | open |
+| Port skew at most 5% of the period, `igr_cluster` | func and capture 38.8 ps (C12: 52.3 ps on 13 registers); shift 140.3 ps at `scan_phase` | SO17 | open (shift) |
+| Static IR at the cluster, 1.9% | 0.70%, fed at the bump record | SO17 | met |
+| Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power, levels | clean; DRC 0 markers of the judged rules on 777 sampled windows; gate-level 24 of 24 | SO17 | met |
+| Static IR in shift at the cluster, 1.9% | 0.457% at 349.4 mW, fed at the bump record | own check on C15, S4 | met |
+| SLVT at most 32% of cells | partition 6.5%, cluster 0.9% | layout check on P12 and C15 | met |
+| Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 2.71% (975 cells, 71.1 um2) on C15, 8.03% on C9 | layout check on P12 and C15 | met |
 | Starting utilization 53% | 53.4% | P3 | met |
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
-| Channels between partitions at most 10 um | 9.666 um | layout check on C12 | met |
+| Channels between partitions at most 10 um | 9.666 um | layout check on C15 | met |
 | SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF on P10's global routes, more than four SRAMs' inputs afford at SS; P11's ECO delays those four by 26 to 49 ps at FF, and every SRAM input meets setup and hold at sign-off (SO11, on P12, whose ECO repeats P11's) | P10, P11, P12 | the final leads were not measured |
-| Shift simulation through every chain, final netlists | partition: 4 chains pass (P12); cluster: 34 chains pass (C12 with P12's partition) | own checks on P12 and C12 | met |
-| Flat timing across both levels, final netlists and SPEF | on C9 with P10's partition: setup -80.8 ps at SS inside the partitions (P10's SRAM inputs, mended in P11), -25.4 ps across their pins (lane inputs); hold -4.4 ps at SS, -4.0 ps at FF | S3 | open |
+| Shift simulation through every chain, final netlists | partition: 4 chains pass (P12); cluster: 34 chains pass (C15 with P12's partition) | own checks on P12, S4 | met |
+| Flat timing across both levels, final netlists and SPEF | on C15 with P12: the ports' budgets read against the flat mean, setup -27.6 ps at SS on 116 lane inputs and hold -16.3 ps at FF in shift on 420 read-response outputs; register to register across the partitions' pins setup +109.2 ps and hold +11.5 ps at worst | S4 | open |
 | Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO11 (size) | within the bar |
 
 ## What is closed and what is open
@@ -115,37 +115,39 @@ Closed:
   repeats P10's stages and P11's ECO exactly at their thread counts), with two ECO stages on
   its routes: threshold swaps, then the SRAM clock chains, two slew drivers and a buffer half
   way along the wire of the last slew pin; its sign-off passes whole with the record in
-  `runs/signoff.csv` (SO11: SIGNOFF PASS, 27 checks); on P12's final layout the layout check
-  (58.1% utilization, SLVT 6.5%, hold buffers 3.58%), the shift simulation through its four
-  chains and shift-mode IR (0.182%) pass;
-- the cluster from synthesis to GDS and views (C8, and C9 with the delay cell HB2xp67 for hold
-  repair and threshold swaps on its routes), with ten rows along the south edge for the buffers
-  of the 2,296 lane and credit pins and routing to 0 markers; its whole sign-off on C8 (SO7) and
-  on C9 with the record (SO9: 24 checks pass, among them DRC with 0 markers of the judged
-  rules, LVS and IR at 0.49%, and hold in every mode and corner); on C9 every layout figure
-  passes, the hold buffers at 8.03% of cell area;
-- the cluster on P12's views to GDS and views, three times (C10 to C12): the clock leaves of the
-  gated subtrees split, each delay line's last buffer at its loads, a slew ECO stage on its
-  routes, and its registers one line buffer ahead of their partitions' on the mean of SS and FF;
-  on C12 setup and slew pass in every mode and corner at sign-off (SO14), the `levels` check
-  passes against the partition's SO11, and every layout figure passes (hold buffers 5.57%);
-- the cluster's clock lines matched to the partitions, and the gate enable registers on lines
-  of their own beside their gates (CT1, C8);
-- the project's own checks on the final layouts (S2 on E1 and C5, S3 on P11 and C9), each
-  with a self-test that fails on a bad input: on P11 and C9 the layout checks, the shift
-  simulation through every chain and shift-mode IR pass at both levels (cluster 0.457%).
+  `runs/signoff.csv` (SO11, and SO15 on the GDS restreamed when the GDS stage moved to a file of
+  its own: SIGNOFF PASS, 27 checks); on P12's final layout the layout check (58.1% utilization,
+  SLVT 6.5%, hold buffers 3.58%), the shift simulation through its four chains and shift-mode
+  IR (0.182%) pass;
+- the cluster from synthesis to GDS and views (C8, C9), with ten rows along the south edge for
+  the buffers of the 2,296 lane and credit pins and routing to 0 markers, and on P12's views
+  (C10 to C12, then C14 and C15 from C12's placement): the clock leaves of the gated subtrees
+  split, down to two registers since C14, each delay line's last buffer at its loads, each
+  gate's early leaves trimmed to its registers' mean (C14), a slew ECO stage and a hold ECO
+  stage on its routes, and its registers 35 ps ahead of their partitions' (C15);
+- on C15 at sign-off (SO17): setup in every mode and corner (+20.6 ps at SS), slew, the
+  port skew in func and capture (open on C12), DRC, LVS, IR and `levels` against the
+  partition's SO15; clock slew at TT passed on C14 (SO16); the layout check (hold buffers 2.71%), shift-mode IR
+  (0.457%) and the shift simulation through all 34 chains on C15's and P12's final netlists (S4);
+- the cluster's hold misses on the routes, by the hold ECO stage: C12's -0.95 ps endpoint
+  (SO14) and C15's 20 endpoints under their margins (one at -10.5 ps);
+- the project's own checks, each with a self-test that fails on a bad input.
 
 Open, each in `signoff/pending` with its figure and cause:
-- the cluster's hold at FF, -0.95 ps on one endpoint of the north strip on C12 (SO14), which
-  the threshold-swap ECO could not reach; it needs a delay cell at the endpoint on the routed
-  database, in a stage that the partition's sign-off does not depend on;
-- the cluster's clock slew at TT, 94.1 ps at 2 pins on C12 (165 ps at 30 on C10), and its port
-  skew: 52.3 ps in func on 13 port registers, and in shift 144.7 ps at `scan_phase`, whose
-  shift-mode mean (the gate enable and ungated registers) lies about 170 ps before the func
-  mean, so no one arrival meets both;
-- flat timing across the levels: not run on C12 with P12; on C9 with P10's partition (S3)
-  setup -25.4 ps across the partitions' pins and hold -4.4 ps at SS and -4.0 ps at FF;
-- the cluster's shift-mode IR on C12 (the last pass is S3's, 0.457% on C9);
+- the cluster's hold at FF, -2.0 ps on seven lane inputs of port 3 (SO17): the lanes' input
+  delay counts from the register nearest the core clock's mean, which the flow's stages choose
+  apart from sign-off, so the stages read these endpoints above their margins; a delay cell
+  would cost more setup than the flow reads on the lanes, and a slower flavour of their input
+  buffers is the next step, not tried;
+- the cluster's clock slew at TT on C15, 63.5 ps at one pin of gate 0's tree (42.3 ps on C14),
+  not read further;
+- the cluster's port skew in shift mode at `scan_phase` (SO17), whose shift-mode mean is that
+  of the gate enable registers and the test controller's other ungated registers, about 160 ps
+  before the func mean, so no one arrival meets both; it needs a change of structure;
+- flat timing across the levels (S4): the ports' budgets read against the flat mean, which the
+  partitions' registers move 35 ps later, miss (setup -27.6 ps on lane inputs at SS, hold -16.3
+  ps at FF in shift on read-response outputs), while every register-to-register path across
+  the partitions' pins meets setup and hold;
 - `make signoff` from a clean checkout: the stages have run level by level, never as one
   command.
 
@@ -160,7 +162,14 @@ routed partition can stop at a pin without an access point on an untouched net (
 the stage handles by freeing that net and routing again; the timer crashed when chains were
 inserted and taken out in one session, and repair_design reads no extracted wires on a routed
 database (P11); the cluster's bound of one period on `rst_core_n` counts the input delay set at
-the top's mean register arrival, so it tightens as the partitions' insertion delay grows.
+the top's mean register arrival, so it tightens as the partitions' insertion delay grows; read
+leaf by leaf with the corner switched between small sets of pins, the timer's clock arrivals did
+not add up to the same pins read at once (C13), so the clock stage reads a corner at a time over
+a whole set; extracting on a routed database drops the router's patches, so each ECO stage that
+routes extracts in a session of its own; the clone of clock gate 7 shares gate 7's tie cell, so
+the slew ECO buffers a constant net across the north strip; the lanes' setup (+20.6 ps) and
+hold (-2.0 ps) at sign-off both hang on which register the budgets' reference picks, which can
+move by more than 13 ps between tools (C14).
 
 ## Building
 
@@ -171,7 +180,7 @@ and the ASAP7 platform in `$FLOW_HOME`. The protocol models also need `rumur` (D
 | Command | What it does |
 |---|---|
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
-| `make port-gds`, `make cluster-gds` | one level through synthesis, floorplan, power grid, scan, placement, clock tree, global and detailed routing, the threshold-swap ECO on the routes, the partition's SRAM clock and slew ECO, the final database and the GDS |
+| `make port-gds`, `make cluster-gds` | one level through synthesis, floorplan, power grid, scan, placement, clock tree, global and detailed routing, the threshold-swap ECO on the routes, the SRAM clock and slew ECO, at the cluster the hold ECO, the final database and the GDS |
 | `make port-views`, `make cluster-views` | a level's hand-off views (LEF abstract, Liberty at SS, TT and FF each from a session of its own, netlist, SPEF, SDC, GDS) under `build/LEVEL/views/` |
 | `make cluster-bumps` | the cluster's bump record from its grid, compared with `signoff/igr_cluster.bumps.toml`, which sign-off reads |
 | `make own-checks` | the project's checks beside sign-off, each miss held against `signoff/pending` |
