@@ -27,7 +27,7 @@ rebuilt from an empty build folder, and again in SO15 on its restreamed GDS. The
 not sign off yet: what is open is listed below and, item by item, in `signoff/pending`. Its
 last build, C15, adds to C12 a trim of each gate's early clock leaves, the split of two- and
 three-register leaves, a hold ECO stage on its routes and its registers 35 ps ahead of their
-partitions'. Its sign-off is SO17 (SIGNOFF OPEN, 27 checks pass): setup (+20.6 ps), slew, func port skew, DRC,
+partitions'. Its sign-off is SO17 (SIGNOFF OPEN, 27 checks pass): setup (+22.2 ps on the lane inputs, +20.6 ps on the credit outputs), slew, func port skew, DRC,
 LVS, IR and `levels` pass; hold misses by 2.0 ps at FF on seven lane inputs of port 3, clock
 slew at TT by 3.5 ps at one pin, and in shift mode the port skew at `scan_phase` stays open,
 which needs a change of structure.
@@ -84,7 +84,7 @@ Own checks name their runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | bench on `1c73aa0` | met |
 | Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO11, SO17 | met |
 | Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO11, SO17, M2 | met |
-| Core clock, `igr_cluster`, func and capture, SS | setup +20.6 ps (lane inputs of port 4; C12: +1.8 ps, SO14; C9: -26.3 ps, SO9) | SO17 | met |
+| Core clock, `igr_cluster`, func and capture, SS | setup +22.2 ps on the lane inputs of port 4, +20.6 ps on the credit outputs of port 3 (C12: +1.8 ps, SO14; C9: -26.3 ps, SO9) | SO17 | met |
 | Hold, `igr_cluster`, every mode and corner | -2.0 ps at FF in func and capture on 7 lane inputs of port 3 (C12: -0.95 ps on one endpoint, SO14) | SO17 | open |
 | Slew at most 0.32 ns, `igr_cluster` | 0 pins over, worst 0.2831 ns at FF | SO17 | met |
 | Clock slew at most 60 ps at TT, `igr_cluster` | 63.5 ps at 1 of 3,886 pins (C14: 42.3 ps, SO16; C12: 94.1 ps at 2 pins, SO14) | SO17 | open |
@@ -125,7 +125,7 @@ Closed:
   split, down to two registers since C14, each delay line's last buffer at its loads, each
   gate's early leaves trimmed to its registers' mean (C14), a slew ECO stage and a hold ECO
   stage on its routes, and its registers 35 ps ahead of their partitions' (C15);
-- on C15 at sign-off (SO17): setup in every mode and corner (+20.6 ps at SS), slew, the
+- on C15 at sign-off (SO17): setup in every mode and corner (+20.6 ps at SS, the credit outputs of port 3), slew, the
   port skew in func and capture (open on C12), DRC, LVS, IR and `levels` against the
   partition's SO15; clock slew at TT passed on C14 (SO16); the layout check (hold buffers 2.71%), shift-mode IR
   (0.457%) and the shift simulation through all 34 chains on C15's and P12's final netlists (S4);
@@ -167,7 +167,7 @@ leaf by leaf with the corner switched between small sets of pins, the timer's cl
 not add up to the same pins read at once (C13), so the clock stage reads a corner at a time over
 a whole set; extracting on a routed database drops the router's patches, so each ECO stage that
 routes extracts in a session of its own; the clone of clock gate 7 shares gate 7's tie cell, so
-the slew ECO buffers a constant net across the north strip; the lanes' setup (+20.6 ps) and
+the slew ECO buffers a constant net across the north strip; the lanes' setup (+22.2 ps) and
 hold (-2.0 ps) at sign-off both hang on which register the budgets' reference picks, which can
 move by more than 13 ps between tools (C14).
 
