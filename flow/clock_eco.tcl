@@ -255,6 +255,137 @@ dict for {net_name iterms} $split_nets {
 }
 puts "clock_eco: $slew_splits nets split by a buffer for the slew limit"
 
+# Clock pins over the settings' clock slew at the slow corner (sign-off's
+# clock slew limit is at TT, where a clock edge is faster; the settings give
+# the reason for their figure). The loads of such a pin's net are halved
+# along the longer side of their spread until each part spreads no further
+# than the settings' span; the part nearest the net's buffer stays on it, and
+# each other part moves to a copy of that buffer at its middle, fed from the
+# buffer's own input, so that its clock arrives through the same stages. A net
+# whose loads already lie within the span has its buffer two sizes up its
+# ladder instead.
+proc load_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc load_span {iterms} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [load_point $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+proc load_groups {iterms span} {
+  if {[llength $iterms] < 2 || [load_span $iterms] <= $span} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms {list $iterm {*}[load_point $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) ? 2 : 1}]
+  set points [lsort -real -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [load_groups $first $span] [load_groups $second $span]]
+}
+set clock_slew_splits 0
+set clock_slew_upsized 0
+if {[info exists clock_slew_limit_ss_ps]} {
+  set over {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock==1"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_limit_ss_ps} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend over [[$iterm getNet] getName] $iterm
+      puts [format "clock_eco: clock pin %s at %.1f ps of slew at %s" [get_full_name $pin] $slew [string toupper $slow]]
+    }
+  }
+  dict for {net_name iterms} $over {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "clock_eco: clock net $net_name has no buffer driving it: left"
+      continue
+    }
+    set groups [load_groups $loads $clock_slew_group_span]
+    if {[llength $groups] == 1} {
+      set master [[$driver getMaster] getName]
+      set ladder [dict get $slew_ladders BUF]
+      if {![regexp {^BUFx([0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour] ||
+          [set index [lsearch -exact $ladder $size]] < 0 || $index + $slew_steps >= [llength $ladder]} {
+        puts "clock_eco: clock net $net_name's loads lie within [format %.1f [load_span $loads]] um and its buffer $master is off the ladder: left"
+        continue
+      }
+      set target BUFx[lindex $ladder [expr {$index + $slew_steps}]]_$flavour
+      replace_cell [get_cells [$driver getName]] $target
+      incr clock_slew_upsized
+      puts [format "clock_eco: clock net %s's loads lie within %.1f um: its buffer %s from %s to %s" \
+        $net_name [load_span $loads] [$driver getName] $master $target]
+      continue
+    }
+    # The part nearest the buffer stays on it
+    lassign [$driver getLocation] driver_x driver_y
+    set kept 0
+    set kept_distance 1e18
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      foreach iterm [lindex $groups $i] {
+        lassign [load_point $iterm] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance < $kept_distance} {
+          set kept_distance $distance
+          set kept $i
+        }
+      }
+    }
+    set input [[$driver findITerm A] getNet]
+    $input setDoNotTouch 0
+    $net setDoNotTouch 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {$i == $kept} continue
+      set group [lindex $groups $i]
+      set xs {}
+      set ys {}
+      foreach iterm $group {
+        lassign [load_point $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set x [expr {round([::tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {round([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      incr clock_slew_splits
+      set name "[$driver getName]_slew$clock_slew_splits"
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input
+      set output [odb::dbNet_create $block "${net_name}_slew$clock_slew_splits"]
+      $output setSigType CLOCK
+      [$copy findITerm Y] connect $output
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      puts [format "clock_eco: clock net %s: %d of its %d loads move to %s (%s) at (%.2f, %.2f) um, spread %.1f um" $net_name \
+        [llength $group] [llength $loads] $name [[$driver getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+        [load_span $group]]
+    }
+  }
+}
+puts "clock_eco: $clock_slew_splits leaf buffer copies and $clock_slew_upsized larger leaf buffers for the clock slew"
+
 # The chains that the settings give, one SRAM at a time, with the SRAMs'
 # margins before and after on the extracted wires (the chains' own short nets
 # counted at their pin loads until they are routed)

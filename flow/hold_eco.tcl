@@ -83,17 +83,62 @@ proc pin_slack {pin kind scene} {
   return $worst
 }
 
-# Endpoints under the hold margin at the fast corner; an endpoint with a
-# path from an input port has the inputs' margin, since an input delay
-# counts from the register nearest the mean clock arrival, which sign-off may
-# choose apart from this stage (on C14 this stage timed rdreq_words_p2[6] into
+# How much later at the fast corner this session's reference register for a
+# clock's port budgets stands than sign-off's, in ps. An input delay counts
+# from the register nearest the mean clock arrival (at_mean_arrival). This
+# session has both corners loaded and takes the register nearest the mean at
+# both; sign-off reads one corner a session and takes the register nearest
+# that corner's mean. On C15 this session took desc_block_p1[0], 12.7 ps
+# after the mean at FF, and sign-off desc_bytes_p5[10], at the mean: the
+# lanes into u_port3 read +9.6 ps of hold here and -2.0 ps at sign-off (SO17).
+proc reference_shift {clock scene} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $scene]} {
+    error "hold_eco: no mean clock arrival of $clock at $scene"
+  }
+  set chosen ""
+  foreach key [array names ::clock_arrival::chosen "$name,*"] {
+    set chosen $::clock_arrival::chosen($key)
+  }
+  if {$chosen eq "" || ![dict exists $pins $chosen $scene]} {
+    error "hold_eco: the constraints took no reference register for $name"
+  }
+  set mean [dict get $means $scene]
+  set nearest ""
+  set nearest_off 1e9
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $scene]} continue
+    set off [expr {abs([dict get $corners $scene] - $mean)}]
+    if {$off < $nearest_off} {
+      set nearest_off $off
+      set nearest $pin
+    }
+  }
+  set shift [expr {([dict get $pins $chosen $scene] - [dict get $pins $nearest $scene]) * 1e12}]
+  puts [format "hold_eco: %s's reference here %s, at %s %.1f ps from sign-off's (%s)" \
+    $name [sta::get_full_name $chosen] [string toupper $scene] $shift [sta::get_full_name $nearest]]
+  return $shift
+}
+
+# Endpoints under the hold margin at the fast corner. An endpoint with a
+# path from an input port, a partition's pin too, has the inputs' margin:
+# the common margin plus the reference's shift above, and at least the
+# settings' input margin (on C14 this stage timed rdreq_words_p2[6] into
 # port_rdreq_words[22] from desc_block_p1[0] at +12.7 ps, sign-off from
-# rdrsp_data_p6[203] at -0.49 ps, SO16)
+# rdrsp_data_p6[203] at -0.49 ps, SO16). Each endpoint's setup at the slow
+# corner still bounds its delay cells.
 proc hold_endpoints {} {
-  global fast hold_eco_margin_ps hold_eco_input_margin_ps hold_eco_max_endpoints endpoint_margins
+  global fast hold_eco_margin_ps hold_eco_input_margin_ps hold_eco_max_endpoints endpoint_margins endpoint_pins
+  set shift 0.0
+  foreach clock {clk_core clk_fabric} {
+    set shift [expr {max($shift, [reference_shift $clock $fast])}]
+  }
+  set input_margin [expr {max($hold_eco_input_margin_ps, $hold_eco_margin_ps + $shift)}]
+  puts [format "hold_eco: inputs' margin %.1f ps" $input_margin]
   set endpoint_margins {}
+  set endpoint_pins {}
   set pins {}
-  foreach {margin from} [list $hold_eco_margin_ps {} $hold_eco_input_margin_ps [list -from [all_inputs -no_clocks]]] {
+  foreach {margin from} [list $hold_eco_margin_ps {} $input_margin [list -from [all_inputs -no_clocks]]] {
     foreach path_end [find_timing_paths -path_delay min -scenes $fast -slack_max $margin {*}$from \
                         -group_path_count $hold_eco_max_endpoints -endpoint_path_count 1] {
       set pin [$path_end pin]
@@ -101,13 +146,14 @@ proc hold_endpoints {} {
         puts "hold_eco: [get_full_name $pin] is a port: left"
         continue
       }
-      # The inputs' margin is for the top's registers; a partition's pin
-      # keeps the common one (its input delay and its clock both count from
-      # the same tree, which the choice of reference moves alike)
-      if {$from ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
       set name [get_full_name $pin]
       if {![dict exists $endpoint_margins $name] || [dict get $endpoint_margins $name] < $margin} {
         dict set endpoint_margins $name $margin
+      }
+      # The timer's own pin: a partition's bus pin is not found again by its
+      # name with the brackets escaped (C16a)
+      if {![dict exists $endpoint_pins $name]} {
+        dict set endpoint_pins $name $pin
       }
       lappend pins $name
     }
@@ -142,7 +188,7 @@ set serial 0
 set added 0
 set left {}
 foreach pin_name $endpoints {
-  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  set pin [dict get $endpoint_pins $pin_name]
   set hold [pin_slack $pin min $fast]
   set setup [pin_slack $pin max $slow]
   set line [format "%s: hold %.2f ps at %s, setup %.1f ps at %s as routed, margin %.1f ps" $pin_name $hold [string toupper $fast] $setup [string toupper $slow] [dict get $endpoint_margins $pin_name]]
@@ -154,6 +200,15 @@ foreach pin_name $endpoints {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
+    # A partition's origin is its corner: a cell for its pin starts beside
+    # the pin's driver, the top's port buffer
+    if {[[$inst getMaster] isBlock]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          lassign [[$other getInst] getLocation] x y
+        }
+      }
+    }
     incr serial
     set name "hold_eco_$serial"
     [$iterm getNet] setDoNotTouch 0
