@@ -9,6 +9,14 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 STAMP := python3 scripts/stamp.py
 
 RTL := $(sort $(wildcard rtl/*.sv))
+# Synthesis reads every RTL file and elaborates the level's own hierarchy. The
+# partition's stamp leaves out the files of the cluster's top alone, so that
+# an edit there does not rebuild the partition; the synth stamp fails if a
+# partition file names one of their modules.
+CLUSTER_ONLY_RTL := rtl/igr_cluster.sv rtl/igr_test_ctrl.sv rtl/igr_clock_gate.sv rtl/igr_ahb.sv rtl/igr_top_regs.sv rtl/igr_xbar_retime.sv
+CLUSTER_ONLY_MODULES := $(basename $(notdir $(CLUSTER_ONLY_RTL)))
+RTL_igr_port := $(filter-out $(CLUSTER_ONLY_RTL),$(RTL))
+RTL_igr_cluster := $(RTL)
 SESSION := flow/kit.tcl flow/load.tcl
 BACKEND := flow/kit.tcl flow/corners.tcl
 
@@ -92,8 +100,27 @@ define run
 endef
 
 # Stage inputs, stamped by content
+RTL_SPLIT_CHECK = if grep -nwE '$(subst $(eval) ,|,$(CLUSTER_ONLY_MODULES))' $(RTL_igr_port); then \
+	  echo "rtl split: a partition file names a module of the cluster's top; list its file for the partition too"; exit 1; \
+	fi
 build/%/stamps/synth.sha: FORCE
-	@$(STAMP) $@ flow/synth.tcl flow/kit.tcl flow/$*.cfg.tcl $(RTL)
+	@$(RTL_SPLIT_CHECK)
+	@$(STAMP) $@ flow/synth.tcl flow/kit.tcl flow/$*.cfg.tcl $(RTL_$*)
+
+# The partition's RTL list, and its check on a file that names a module of the
+# cluster's top, which must fail
+.PHONY: rtl-split-check rtl-split-selftest
+rtl-split-check:
+	@$(RTL_SPLIT_CHECK)
+	@echo "rtl split: no partition file names a module of the cluster's top ($(words $(RTL_igr_port)) files)"
+rtl-split-selftest:
+	@mkdir -p build/checks
+	@printf 'module rtl_split_bad;\n  igr_test_ctrl u_test ();\nendmodule\n' > build/checks/rtl_split_bad.sv
+	@if $(MAKE) --no-print-directory rtl-split-check RTL_igr_port=build/checks/rtl_split_bad.sv; then \
+	  echo "rtl-split-selftest: the check passed a partition file that names igr_test_ctrl"; exit 1; \
+	else \
+	  echo "rtl-split-selftest: the check failed the bad file, as it must"; \
+	fi
 build/%/stamps/floorplan.sha: FORCE
 	@$(STAMP) $@ flow/floorplan.tcl flow/$*.floorplan.tcl flow/$*.cfg.tcl $(SESSION) $(wildcard flow/sdc/$*.*)
 build/%/stamps/pdn.sha: FORCE

@@ -80,6 +80,15 @@ first edge that samples ``test_mode`` at 1. The output ``scan_phase`` is 1 in ev
 while ``test_mode`` is 1, and 0 otherwise. A gate that passes the pulse of a slot is enabled during
 that slot and passes the rising edge that ends it.
 
+``scan_phase`` comes from one of two flops that always hold the same value, picked by ``scan_en``.
+In shift the core clock reaches only the controller's flops, most of them the gates' enable flops,
+which are clocked early so that each gate's enable setup holds; in func and capture it reaches every
+register. The flop that drives the pin in shift is clocked with the controller's flops, the other
+with the registers, so that in every mode the pin is launched near the core clock's mean arrival, to
+which its budget refers. The select never changes the pin's value, and ``scan_en`` changes only in
+slot 4, in which both flops hold 0; a simulation asserts from the second core edge on that the two
+flops agree.
+
 In shift, gate n passes the pulse of slot n mod 4, and gate 8 that of slot 0. Slot 4 is idle.
 Partitions n and n+4 therefore share a phase, and neighbouring partitions never do.
 

@@ -50,6 +50,9 @@ set partition_line_buffer BUFx4_ASAP7_75t_L
 set partition_line_step 20.0
 set partition_pin_step 22.0
 set ungated_clock_port clk_core
+# The phase marker's flop that drives scan_phase in shift (igr_test_ctrl),
+# lined to the test controller's flops' mean, not to the partitions'
+set shift_marker_register {u_test.phase_shift$_DFF_P_}
 
 # Hold margin at the fast corner, for the tree and routing repairs
 set hold_margin_ps 10

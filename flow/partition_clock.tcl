@@ -15,7 +15,11 @@ set dbu [$block getDbUnitsPerMicron]
 # leaves a leaf of fewer than four: on C12 one leaf below the clone of gate 7
 # clocked two registers 216 um apart from a BUFx12 between them, and
 # u_retime7.port_cfg_valid read 94.1 ps of clock slew at TT against 60 ps
-# (SO14).
+# (SO14). The tree stage's own leaves (clknet_leaf_*) are left as that stage
+# split them: split again here, their copies stretched the nets that feed
+# them, and repair_design stopped on one of those, which the tree keeps from
+# repair (RSZ-3006 on a BUFx16f's net over 143 um, C16a); a slow leaf of
+# theirs is the slew ECO's (flow/clock_eco.tcl).
 set source [open flow/clock_leaves.tcl]
 set leaf_split [string map {clknet_leaf_* clknet_*__leaf_* {[llength $sinks] < 4} {[llength $sinks] < 2}} [read $source]]
 close $source
@@ -205,6 +209,7 @@ while {[llength $nets]} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] || [lsearch -exact $enable_registers [$inst getName]] >= 0} continue
+    if {[$inst getName] eq $shift_marker_register} continue
     if {[string match BUF* $master] || [string match clkbuf* [$inst getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -235,6 +240,23 @@ foreach name $enable_registers {
   dict set enable_gate_pins $group [dict get $enable_gates $name]
   incr group
 }
+
+# The phase marker's shift flop drives the scan_phase pin in shift, when the
+# core clock reaches only the test controller's flops, most of them the
+# enable registers above; its twin drives the pin in func and capture. On C15
+# the one marker flop stood with the ungated registers at the partitions'
+# mean, 140.3 ps at SS after the shift-mode mean that the enable registers
+# pull early, against the port skew limit of 48.5 ps (SO17). The shift flop
+# gets a line of its own, under key 400, to the mean of the test controller's
+# other flops' targets.
+set register [$block findInst $shift_marker_register]
+if {$register eq "NULL"} {
+  error "partition_clock: the phase marker's shift flop $shift_marker_register was not found"
+}
+dict set gate_nets 400 [[$register findITerm CLK] getNet]
+dict set gate_numbers 400 -3
+dict set gate_names 400 "shift marker register $shift_marker_register"
+dict set sinks 400 [list [get_pins "$shift_marker_register/CLK"]]
 
 # Hang each partition on its gate through strong buffers, one beside the
 # gate, one beside the pin and one every repeater spacing between
@@ -420,7 +442,30 @@ proc gate_targets {} {
       dict set result $gate [expr {([balanced_arrival [dict get $::enable_gate_pins $gate]] + $mean) / 2.0}]
       continue
     }
+    if {$number == -3} continue
     dict set result $gate [expr {[dict exists $by_port $number] ? [dict get $by_port $number] : $mean}]
+  }
+  # The shift marker: the mean of the other ungated flops' targets, each
+  # enable register once and each ungated group once a register
+  dict for {gate gate_net} $gate_nets {
+    if {[dict get $gate_numbers $gate] != -3} continue
+    set total 0.0
+    set count 0
+    dict for {other target} $result {
+      set number [dict get $gate_numbers $other]
+      if {$number == -2} {
+        set total [expr {$total + $target}]
+        incr count
+      } elseif {$number == -1} {
+        set flops [llength [dict get $::sinks $other]]
+        set total [expr {$total + $target * $flops}]
+        incr count $flops
+      }
+    }
+    if {$count == 0} {
+      error "partition_clock: no ungated register to set the shift marker's target by"
+    }
+    dict set result $gate [expr {$total / $count}]
   }
   return $result
 }

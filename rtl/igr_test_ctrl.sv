@@ -57,10 +57,40 @@ module igr_test_ctrl (
     end
   end
 
-  // Drive every gate enable and the phase marker straight from a flop.
+  // Drive every gate enable straight from a flop, and the phase marker from a flop through one select.
   // The tester inputs are sampled only here, so a scan_en change in the idle slot takes effect at the next slot 0.
+  //
+  // The marker has two flops with one value. In shift the core clock reaches only this
+  // controller's flops, most of them the enable flops, which stand early in the tree so that
+  // their gates' enable setup holds; in func and capture it reaches every register. The flop
+  // that drives the pin in shift stands with the enable flops, the other with the registers,
+  // so that the pin's flop is near the clock's mean arrival in every mode. scan_en picks it. Both
+  // flops always hold the same value, so the select never changes the pin's value; scan_en
+  // changes only in the idle slot 4, in which both hold 0.
+  logic phase_shift;
+  logic phase_func;
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    scan_phase <= test_mode && slot_next == 3'd0;
+    phase_shift <= test_mode && slot_next == 3'd0;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    phase_func <= test_mode && slot_next == 3'd0;
+  end
+
+  assign scan_phase = scan_en ? phase_shift : phase_func;
+
+  // The select rests on the two flops' equality, which a simulation checks here from the
+  // second edge on (synthesis leaves assertions out)
+  logic phase_checked = 1'b0;
+  always_ff @(posedge clk) begin
+    phase_checked <= 1'b1;
+    if (phase_checked) begin
+      assert (phase_shift === phase_func)
+        else $error("the phase marker's two flops differ");
+    end
   end
 
   for (genvar n = 0; n < GATES; n++) begin : gen_gate

@@ -161,7 +161,10 @@ set_false_path -hold -from $core_clocks -to [get_clocks clk_fabric]
 # slot, in which no gate is enabled, so a gated register first sees the new
 # value two core edges later. The bench asserts that no gate is enabled in the
 # cycle in which scan_en changes. The test controller's own registers run on
-# the ungated clock and keep one cycle. Sign-off holds scan_en by case analysis.
+# the ungated clock and keep one cycle. scan_en also selects which of the
+# phase marker's two flops drives scan_phase; the two always hold the same
+# value, so that select moves no value to the pin. Sign-off holds scan_en by
+# case analysis.
 if {$sdc_mode eq "flow"} {
   set_multicycle_path 2 -setup -from [get_ports scan_en]
   set_multicycle_path 1 -hold -from [get_ports scan_en]

@@ -194,7 +194,10 @@ and the ASAP7 platform in `$FLOW_HOME`. The protocol models also need `rumur` (D
 
 Each check of the project's own has a self-test that must fail on a bad input
 (`check-selftest`, `layout-check-selftest`, `four-state-selftest`, `flat-timing-selftest`,
-`shift-ir-selftest`, `port-shift-sim-broken`). The thread count is pinned (`THREADS=8` by
+`shift-ir-selftest`, `port-shift-sim-broken`, `rtl-split-selftest`). The partition's synthesis
+stamp hashes only the RTL files of its own hierarchy, so that an edit to the cluster's top alone
+does not rebuild the partition; `make rtl-split-check` (run by CI and by every synthesis stamp)
+fails if a partition file names a module of the files left out. The thread count is pinned (`THREADS=8` by
 default) because placement and routing repeat exactly only at a fixed count. `build/` is not
 committed; point it at a cache folder if you like (`ln -s /var/cache/... build`). Stages are
 redone when their inputs' content changes, not their dates.
