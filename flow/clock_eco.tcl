@@ -321,7 +321,24 @@ if {[info exists clock_slew_limit_ss_ps]} {
       continue
     }
     set groups [load_groups $loads $clock_slew_group_span]
-    if {[llength $groups] == 1} {
+    # A part whose middle lies further from the buffer than half the span
+    # gets a copy even when it is the only part: on C16b a BUFx16f clocked
+    # eight registers 11 um apart from 68 um away, and read 75.9 ps at TT
+    # after the step up (SO18)
+    lassign [$driver getLocation] driver_x driver_y
+    set near {}
+    foreach group $groups {
+      set xs {}
+      set ys {}
+      foreach iterm $group {
+        lassign [load_point $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set distance [expr {(abs([::tcl::mathop::+ {*}$xs] / [llength $xs] - $driver_x) + abs([::tcl::mathop::+ {*}$ys] / [llength $ys] - $driver_y)) / double($dbu)}]
+      lappend near [expr {$distance <= $clock_slew_group_span / 2.0}]
+    }
+    if {[llength $groups] == 1 && [lindex $near 0]} {
       set master [[$driver getMaster] getName]
       set ladder [dict get $slew_ladders BUF]
       if {![regexp {^BUFx([0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavour] ||
@@ -336,11 +353,12 @@ if {[info exists clock_slew_limit_ss_ps]} {
         $net_name [load_span $loads] [$driver getName] $master $target]
       continue
     }
-    # The part nearest the buffer stays on it
-    lassign [$driver getLocation] driver_x driver_y
-    set kept 0
+    # The part nearest the buffer stays on it if it lies near; with none
+    # near, every part gets a copy and the buffer goes
+    set kept -1
     set kept_distance 1e18
     for {set i 0} {$i < [llength $groups]} {incr i} {
+      if {![lindex $near $i]} continue
       foreach iterm [lindex $groups $i] {
         lassign [load_point $iterm] x y
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
@@ -381,6 +399,14 @@ if {[info exists clock_slew_limit_ss_ps]} {
       puts [format "clock_eco: clock net %s: %d of its %d loads move to %s (%s) at (%.2f, %.2f) um, spread %.1f um" $net_name \
         [llength $group] [llength $loads] $name [[$driver getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
         [load_span $group]]
+    }
+    if {$kept < 0} {
+      set driver_name [$driver getName]
+      [$driver findITerm A] disconnect
+      [$driver findITerm Y] disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      puts "clock_eco: clock net $net_name: no part lies near its buffer $driver_name, which goes with the net"
     }
   }
 }
@@ -492,9 +518,14 @@ for {set attempt 1} {1} {incr attempt} {
   set source [open $log_file]
   set text [read $source]
   close $source
-  set pins [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]]
+  # The pins alone, then sorted: sorted with their matches, the pairs fell
+  # apart and only one of two pins was freed (C16c)
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
   set freed 0
-  foreach {match pin} $pins {
+  foreach pin [lsort -unique $pins] {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} continue

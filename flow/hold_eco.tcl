@@ -306,7 +306,13 @@ for {set attempt 1} {1} {incr attempt} {
   set text [read $source]
   close $source
   set freed 0
-  foreach {match pin} [lsort -unique [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]] {
+  # The pins alone, then sorted: sorted with their matches, the pairs fell
+  # apart and only one of two pins was freed (the slew ECO on C16c)
+  set pins {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  foreach pin [lsort -unique $pins] {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     if {$inst eq "NULL"} continue

@@ -620,8 +620,14 @@ dict for {gate counts} $trim_report {
     [table_mean $table $registers]]
 }
 
-# Correct each line three times by its remaining error
+# Correct each line three times by its remaining error, the partition pins
+# lined up again first: matched once ahead of the lines, on C16b they ended
+# 40 ps apart (partition 0's pin 387.2 ps, partition 7's 427.3 ps on the
+# balance corners' mean), each gate's registers followed its pin, and the
+# func port skew read 62.5 ps at 187 registers with the lanes of port 0 at
+# -4.6 ps of setup (SO18)
 foreach pass {1 2 3} {
+  equalize_partition_pins
   set targets [gate_targets]
   dict for {gate gate_net} $gate_nets {
     set error [expr {[lindex [balanced_mean [dict get $sinks $gate]] 0] - [dict get $targets $gate]}]

@@ -496,6 +496,43 @@ scan-enable tree, which sign-off holds still in every mode.
      -
      -
      - layout and shift simulation pass; flat timing fails on the ports' budgets; shift IR 0.457%
+   * - C16a
+     - ``igr_cluster``, C15's routes with the hold ECO against sign-off's reference and the
+       slew ECO's leaf copies; ``--only slack,clocks,electrical``
+     - final
+     - +22.2 (sign-off)
+     -
+     - +6.4
+     -
+     - 0
+     - hold ECO 117 cells; clock slew 39.3 ps; shift port skew open (old RTL)
+   * - C16b
+     - ``igr_cluster`` from synthesis with the phase marker's two flops
+     - final
+     - -4.6 (sign-off)
+     -
+     - +5.9
+     - 0
+     - 0
+     - hold cells 3.60%; partition pins 40 ps apart
+   * - SO18
+     - ``igr_cluster`` sign-off of C16b, with the record
+     - sign-off
+     - -4.6
+     -
+     - +5.9
+     -
+     - 0
+     - FAIL: levels (stale partition report); open: slack, clocks (func port skew 62.5 ps, clock slew 76.4 ps at 9 pins); shift port skew 13.8 ps passes
+   * - SO19
+     - ``igr_port`` sign-off on the changed RTL, with the record
+     - sign-off
+     - +6.9
+     - 0
+     - +0.9
+     -
+     - 0
+     - PASS, 27 checks
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -521,5 +558,6 @@ partition from an empty build folder, with a buffer along the slew pin's wire*, 
 SO11: the partition's sign-off on P12* and *C10, C11 and C12: the cluster on P12, with SO12
 and SO13*, *SO14: the cluster's sign-off on C12*, *SO15: the partition's sign-off on P12's
 restreamed GDS*, *C13, C14 and C15: leaf trim, leaf split to two registers, the hold ECO stage,
-with SO16*, *SO17: the cluster's sign-off on C15* and *S4: the project's own checks on P12 and
-C15*.
+with SO16*, *SO17: the cluster's sign-off on C15*, *S4: the project's own checks on P12 and
+C15*, *C16a and C16b: the ECO stages read as sign-off reads, and the phase marker's shift flop*,
+*SO18: the cluster's sign-off on C16b* and *SO19: the partition's sign-off on the changed RTL*.

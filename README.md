@@ -18,7 +18,7 @@ their pin streets, the link SRAM between the rows, lane logic in the south band.
 <img src="doc/images/igr_cluster_routed.png" alt="Routed igr_cluster" width="640">
 
 *The routed `igr_cluster` (1,042 x 363 um): eight partitions in a row, the top's logic in the
-north strip, the buffers of the lane and credit pins in the thin south strip. Run C15.*
+north strip, the buffers of the lane and credit pins in the thin south strip. Run C16b.*
 
 This is the first full pass. Both levels have been taken from placement through clock trees and
 routing to GDS and hand-off views, and the sign-off command has been run in full on each; the
@@ -31,6 +31,16 @@ partitions'. Its sign-off is SO17 (SIGNOFF OPEN, 27 checks pass): setup (+22.2 p
 LVS, IR and `levels` pass; hold misses by 2.0 ps at FF on seven lane inputs of port 3, clock
 slew at TT by 3.5 ps at one pin, and in shift mode the port skew at `scan_phase` stays open,
 which needs a change of structure.
+
+Since SO17 (runs C16a, C16b, SO18 and SO19, flow and RTL of `e168aa9`): the hold ECO reads its
+inputs' margin against sign-off's reference register, and the slew ECO splits a slow clock net
+among copies of its leaf buffer; on C15's routes (C16a, a partial sign-off of slack, clocks and
+electrical) hold passes at +6.4 ps and clock slew at 39.3 ps. The phase marker's change (below)
+closes the shift-mode port skew at `scan_phase` (13.8 ps at SS on C16b, SO18). C16b, rebuilt
+from synthesis on a new placement, left its partitions' clock pins 40 ps apart, and SO18 reads
+setup -4.6 ps on two lanes of port 0, func port skew 62.5 ps and clock slew 76.4 ps at nine
+pins; `levels` failed there until the partition was signed off again on the changed RTL (SO19,
+SIGNOFF PASS). The tables below still give SO17's cluster figures where no later run is named.
 
 ## RTL freeze
 
@@ -61,6 +71,17 @@ A second change since the freeze, commit `1c73aa0`, for a failing test: the benc
 ended four runts in one cycle on port 0, and `CNT_MALFORMED` added 1 where the interface
 specification's *Registers* section counts every event of a cycle. The reassembly unit now gives
 one runt and one framing event a subport, and the counters add every source of a cycle (run M2).
+
+A third change since the freeze, commit `e168aa9`, for a failing sign-off check: the cluster's
+port skew in shift mode at `scan_phase` (140.3 ps at SS against 48.5 ps, SO17). In shift the core
+clock reaches only the test controller's flops, most of them the gate enable registers, which
+stand early so that their gates' enable setup holds, so one marker flop could not lie near the
+clock's mean in both shift and func. The marker now comes from two flops with one value, picked
+by `scan_en`, and the one for shift is clocked with the controller's flops (specification,
+section *Test controller and shift phases*). The pin's behaviour is unchanged; an RTL assertion
+checks that the two flops agree, and fires on a mutated copy. Only the cluster was rebuilt: the
+partition's netlist comes out the same, and its sign-off was run again because its bench reads
+the test controller (SO19).
 
 ## Targets and results
 
