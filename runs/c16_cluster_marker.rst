@@ -122,3 +122,57 @@ figures:
 
 Its sign-off is SO18, in a record of its own. Its shift simulations were started beside SO18
 and stopped unfinished when C16c was started.
+
+C16c: C16b's placement, the partition pins lined up again, far parts of slow clock nets copied
+---------------------------------------------------------------------------------------------
+
+``make cluster-views cluster-image THREADS=8`` from the tree on C16b's placement (05:03 to 07:30
+on the run's day; the slew ECO stopped once on a pin without an access point whose net the
+stage had not freed, was mended to free every such pin, and ran again from 06:12, stopping
+twice more at such pins and routing on after freeing them).
+
+* Tree: the partition pins lined up again before each correction stand 432.6 to 450.8 ps on
+  the balance corners' mean (C16b: 387.2 to 427.3 ps); the gates' registers 897.0 to 920.8 ps
+  at SS. The whole tree is about 40 ps later than C16b's.
+* Slew ECO: 11 leaf buffer copies, 3 buffers removed whose parts all lay far from them
+  (among them the BUFx16f 68 um from its eight registers).
+* Hold ECO: this stage's reference stood 16.5 ps before sign-off's at FF, so the inputs' margin
+  took its floor of 16 ps; 121 delay cells, 227 nets routed again to 0 violations.
+* Layout check: PASS on all nine figures (utilization 87.6%, SLVT 0.7%, hold buffers 1,733
+  cells, 126.3 um2, 4.73% of cell area, channels 9.666 um).
+
+``signoff run signoff/igr_cluster.toml -j 6 --only slack,clocks,electrical,routing,lvs`` on
+C16c, run SO20 (07:30 to 07:46; not recorded; the whole sign-off was not run on C16c for want
+of time)::
+
+    FAIL slack setup/func/SS -0.006873 ns, lane_data_p3[244] to u_port3/lane_data[244]; 41 of 10364 endpoints miss, by 0.1025 ns in all
+    FAIL slack hold/func/FF -0.000892 ns, cfg_rdata[229]$_SDFF_PN0_/QN to cfg_rdata[224]$_SDFF_PN0_/SI; 1 endpoint
+    PASS clocks port_skew/func/SS/clk_core 0.037939 ns (at most 0.048485), u_regs.port_ready_status[2]$_DFF_P_/CLK at 0.8628, mean 0.8249; 0 of 2631 port registers over
+    PASS clocks port_skew/shift/SS/clk_core 0.0081533 ns, u_test.phase_shift$_DFF_P_/CLK at 0.6619, mean 0.6537 (TT 12.2 ps, FF 14.6 ps)
+    FAIL clocks slew/func/TT 63.823 ps (at most 60), cfg_rdata[254]$_SDFF_PN0_/CLK; 1 of 3887 pins over
+    PASS slack output_setup/func/SS 0.029615 ns ; setup/shift/SS 0.001117 ns, gate 7's enable register to its clone's ENA
+    PASS electrical 19 of 19 ; PASS routing 6 of 6 ; PASS lvs 7 of 7
+
+The lanes' setup: the hold ECO's setup bound (20 ps at SS) is read in the stage's own session,
+whose reference register here stood before sign-off's, so sign-off read less setup on the lanes
+that took delay cells than the stage did; the bound needs the same correction at SS that the
+inputs' margin takes at FF, and a negative shift should lower the inputs' margin, not leave it
+at its floor. Neither was done. The one clock pin over the slew limit, ``cfg_rdata[254]``, sits
+in a part of 46.3 um that the slew ECO gave one copy; a span nearer 25 um would have split it.
+The shift-mode setup from gate 7's enable register to its clone's enable (+1.1 ps at SS) is
+the thinnest margin left, since the whole tree stands about 40 ps later than C16b's.
+
+So C16c keeps what C16b gained (the shift port skew at ``scan_phase``) and closes the func port
+skew again (37.9 ps), while the lanes of port 3 miss setup by 6.9 ps, one scan path into
+``cfg_rdata[224]`` misses hold by 0.9 ps and one clock pin reads 63.8 ps at TT.
+
+``signoff run signoff/igr_cluster.toml -j 8 --only lock,design,bench,coverage,gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,power,ir,corners,parasitics,sdc,constrained,exceptions,levels,goals``
+on C16c, run SO21 (07:47 to 07:56, into a folder of its own; not recorded)::
+
+    SIGNOFF PARTIAL igr_cluster (not signed off): 22 passed; not run: mutants, frozen, routing,
+    antenna, drc, lvs, slack, clocks, electrical, rebuilt, faults, record
+
+Among them: bench 16 of 16, gate-level runs 24 of 24, coverage, equivalence and the RTL proof,
+IR 0.70476% on VDD against 1.9%, and ``levels`` against the partition's SO19. DRC and mutants
+were not run on C16c.
+

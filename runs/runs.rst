@@ -533,6 +533,34 @@ scan-enable tree, which sign-off holds still in every mode.
      -
      - 0
      - PASS, 27 checks
+   * - C16c
+     - ``igr_cluster`` on C16b's placement: partition pins lined up before each line correction,
+       far parts of slow clock nets on leaf copies
+     - final
+     - -6.9 (sign-off)
+     -
+     - -0.9
+     - 0
+     - 0
+     - hold cells 4.73%, hold ECO 121 cells; port skew passes in every mode
+   * - SO20
+     - ``igr_cluster`` on C16c, ``--only slack,clocks,electrical,routing,lvs``
+     - partial
+     - -6.9
+     - -102.5
+     - -0.9
+     -
+     -
+     - open: setup on 41 lanes of port 3, hold on 1 scan path, clock slew 63.8 ps at 1 pin; port skew func 37.9 ps, shift 8.2 ps
+   * - SO21
+     - ``igr_cluster`` on C16c, every check but DRC, mutants and SO20's
+     - partial
+     -
+     -
+     -
+     -
+     -
+     - 22 pass: bench, gate-level 24 of 24, coverage, equivalence, IR 0.70%, levels against SO19
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -560,4 +588,5 @@ and SO13*, *SO14: the cluster's sign-off on C12*, *SO15: the partition's sign-of
 restreamed GDS*, *C13, C14 and C15: leaf trim, leaf split to two registers, the hold ECO stage,
 with SO16*, *SO17: the cluster's sign-off on C15*, *S4: the project's own checks on P12 and
 C15*, *C16a and C16b: the ECO stages read as sign-off reads, and the phase marker's shift flop*,
-*SO18: the cluster's sign-off on C16b* and *SO19: the partition's sign-off on the changed RTL*.
+*SO18: the cluster's sign-off on C16b* and *SO19: the partition's sign-off on the changed RTL*;
+C16c, SO20 and SO21 are in the record of C16a and C16b.

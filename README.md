@@ -18,7 +18,7 @@ their pin streets, the link SRAM between the rows, lane logic in the south band.
 <img src="doc/images/igr_cluster_routed.png" alt="Routed igr_cluster" width="640">
 
 *The routed `igr_cluster` (1,042 x 363 um): eight partitions in a row, the top's logic in the
-north strip, the buffers of the lane and credit pins in the thin south strip. Run C16b.*
+north strip, the buffers of the lane and credit pins in the thin south strip. Run C16c.*
 
 This is the first full pass. Both levels have been taken from placement through clock trees and
 routing to GDS and hand-off views, and the sign-off command has been run in full on each; the
@@ -32,15 +32,22 @@ LVS, IR and `levels` pass; hold misses by 2.0 ps at FF on seven lane inputs of p
 slew at TT by 3.5 ps at one pin, and in shift mode the port skew at `scan_phase` stays open,
 which needs a change of structure.
 
-Since SO17 (runs C16a, C16b, SO18 and SO19, flow and RTL of `e168aa9`): the hold ECO reads its
-inputs' margin against sign-off's reference register, and the slew ECO splits a slow clock net
-among copies of its leaf buffer; on C15's routes (C16a, a partial sign-off of slack, clocks and
-electrical) hold passes at +6.4 ps and clock slew at 39.3 ps. The phase marker's change (below)
-closes the shift-mode port skew at `scan_phase` (13.8 ps at SS on C16b, SO18). C16b, rebuilt
-from synthesis on a new placement, left its partitions' clock pins 40 ps apart, and SO18 reads
-setup -4.6 ps on two lanes of port 0, func port skew 62.5 ps and clock slew 76.4 ps at nine
-pins; `levels` failed there until the partition was signed off again on the changed RTL (SO19,
-SIGNOFF PASS). The tables below still give SO17's cluster figures where no later run is named.
+Since SO17 (runs C16a, C16b, C16c, SO18, SO19 and SO20; RTL of `e168aa9`, flow of the commit
+that adds this paragraph): the hold ECO reads its inputs' margin against sign-off's reference
+register, and the slew ECO splits a slow clock net among copies of its leaf buffer; on C15's
+routes (C16a, a partial sign-off of slack, clocks and electrical) hold passes at +6.4 ps and
+clock slew at 39.3 ps. The phase marker's change (below) closes the shift-mode port skew at
+`scan_phase` (13.8 ps at SS on C16b, SO18; 8.2 ps on C16c, SO20). C16b, rebuilt from synthesis
+on a new placement, left its partitions' clock pins 40 ps apart (SO18: setup -4.6 ps on two
+lanes of port 0, func port skew 62.5 ps, clock slew 76.4 ps at nine pins; `levels` failed until
+the partition was signed off again on the changed RTL, SO19, SIGNOFF PASS). C16c, the last
+build, lines the pins up again and passes port skew in every mode; its partial sign-off SO20
+reads setup -6.9 ps at SS on 41 lane inputs of port 3 (delay cells of the hold ECO, whose setup
+bound is read against the flow's own reference), hold -0.9 ps on one scan path and clock slew
+63.8 ps at one pin. A second partial run on C16c (SO21, every check but DRC, mutants and those
+of SO20) passes 22 checks, among them the bench, gate-level runs, coverage, equivalence, IR
+(0.70%) and `levels` against SO19. DRC and mutants were not run on C16c (on C16b, SO18, both
+passed). The tables below give SO17's cluster figures where no later run is named.
 
 ## RTL freeze
 
@@ -105,16 +112,16 @@ Own checks name their runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | `read_words_per_kcycle`, every port 1x at line rate, a read every cycle | 1000 | bench on `1c73aa0` | met |
 | Coverage at least 90% of lines and branches | partition 99.9% and 99.8%; cluster 99.9% and 99.8% | SO11, SO17 | met |
 | Mutants 26 of 30 and 14 of 20 | partition 28 and 20; cluster 28 and 19, with the directed cases for the survivors | SO11, SO17, M2 | met |
-| Core clock, `igr_cluster`, func and capture, SS | setup +22.2 ps on the lane inputs of port 4, +20.6 ps on the credit outputs of port 3 (C12: +1.8 ps, SO14; C9: -26.3 ps, SO9) | SO17 | met |
-| Hold, `igr_cluster`, every mode and corner | -2.0 ps at FF in func and capture on 7 lane inputs of port 3 (C12: -0.95 ps on one endpoint, SO14) | SO17 | open |
+| Core clock, `igr_cluster`, func and capture, SS | -6.9 ps on 41 lane inputs of port 3 (C16c); -4.6 ps on 2 lanes of port 0 (C16b, SO18); SO17 on C15: +22.2 ps on the lane inputs, +20.6 ps on the credit outputs | SO20 (partial) | open |
+| Hold, `igr_cluster`, every mode and corner | -0.9 ps at FF on one scan path into `cfg_rdata[224]` (C16c); +6.4 ps on C15's routes with the new hold ECO (C16a); SO17: -2.0 ps on 7 lane inputs of port 3 | SO20 (partial) | open |
 | Slew at most 0.32 ns, `igr_cluster` | 0 pins over, worst 0.2831 ns at FF | SO17 | met |
-| Clock slew at most 60 ps at TT, `igr_cluster` | 63.5 ps at 1 of 3,886 pins (C14: 42.3 ps, SO16; C12: 94.1 ps at 2 pins, SO14) | SO17 | open |
-| Port skew at most 5% of the period, `igr_cluster` | func and capture 38.8 ps (C12: 52.3 ps on 13 registers); shift 140.3 ps at `scan_phase` | SO17 | open (shift) |
+| Clock slew at most 60 ps at TT, `igr_cluster` | 63.8 ps at 1 of 3,887 pins on C16c; 39.3 ps on C16a; 76.4 ps at 9 pins on C16b (SO18); SO17: 63.5 ps at 1 pin | SO20 (partial) | open |
+| Port skew at most 5% of the period, `igr_cluster` | func and capture 37.9 ps, shift 8.2 ps at `scan_phase` (C16c); SO17: shift 140.3 ps at `scan_phase`; SO18 on C16b: func 62.5 ps | SO20 (partial) | met on C16c |
 | Static IR at the cluster, 1.9% | 0.70%, fed at the bump record | SO17 | met |
 | Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power, levels | clean; DRC 0 markers of the judged rules on 777 sampled windows; gate-level 24 of 24 | SO17 | met |
 | Static IR in shift at the cluster, 1.9% | 0.457% at 349.4 mW, fed at the bump record | own check on C15, S4 | met |
-| SLVT at most 32% of cells | partition 6.5%, cluster 0.9% | layout check on P12 and C15 | met |
-| Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 2.71% (975 cells, 71.1 um2) on C15, 8.03% on C9 | layout check on P12 and C15 | met |
+| SLVT at most 32% of cells | partition 6.5%, cluster 0.7% (C16c) | layout check on P12 and C16c | met |
+| Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 4.73% (1,733 cells, 126.3 um2) on C16c, 2.71% on C15, 8.03% on C9 | layout check on P12 and C16c | met |
 | Starting utilization 53% | 53.4% | P3 | met |
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
 | Channels between partitions at most 10 um | 9.666 um | layout check on C15 | met |
@@ -152,23 +159,31 @@ Closed:
   (0.457%) and the shift simulation through all 34 chains on C15's and P12's final netlists (S4);
 - the cluster's hold misses on the routes, by the hold ECO stage: C12's -0.95 ps endpoint
   (SO14) and C15's 20 endpoints under their margins (one at -10.5 ps);
-- the project's own checks, each with a self-test that fails on a bad input.
+- the cluster's port skew in shift mode at `scan_phase`, by the phase marker's shift flop (RTL
+  change `e168aa9`): 13.8 ps on C16b (SO18) and 8.2 ps on C16c (SO20) at SS, was 140.3 ps; port
+  skew in func and capture on C16c 37.9 ps (SO20);
+- the partition's sign-off on the changed RTL (SO19, SIGNOFF PASS, 27 checks);
+- the project's own checks, each with a self-test that fails on a bad input, and the
+  partition's RTL list for its synthesis stamp with its check and self-test.
 
 Open, each in `signoff/pending` with its figure and cause:
-- the cluster's hold at FF, -2.0 ps on seven lane inputs of port 3 (SO17): the lanes' input
-  delay counts from the register nearest the core clock's mean, which the flow's stages choose
-  apart from sign-off, so the stages read these endpoints above their margins; a delay cell
-  would cost more setup than the flow reads on the lanes, and a slower flavour of their input
-  buffers is the next step, not tried;
-- the cluster's clock slew at TT on C15, 63.5 ps at one pin of gate 0's tree (42.3 ps on C14),
-  not read further;
-- the cluster's port skew in shift mode at `scan_phase` (SO17), whose shift-mode mean is that
-  of the gate enable registers and the test controller's other ungated registers, about 160 ps
-  before the func mean, so no one arrival meets both; it needs a change of structure;
-- flat timing across the levels (S4): the ports' budgets read against the flat mean, which the
-  partitions' registers move 35 ps later, miss (setup -27.6 ps on lane inputs at SS, hold -16.3
-  ps at FF in shift on read-response outputs), while every register-to-register path across
-  the partitions' pins meets setup and hold;
+- the cluster's timing on its last build, C16c (SO20, partial): setup -6.9 ps at SS on 41 lane
+  inputs of port 3, from delay cells that the hold ECO added where its own session read 20 ps of
+  setup, against a reference register that stood before sign-off's; the ECO's setup bound needs
+  the same reference correction at SS that its inputs' margin takes at FF (not done); hold -0.9
+  ps at FF on one scan path into `cfg_rdata[224]`;
+- the cluster's clock slew at TT on C16c, 63.8 ps at `cfg_rdata[254]`, in a part of 46.3 um that
+  the slew ECO gave one leaf copy;
+- DRC and mutants on C16c, and its shift-mode IR: not run for want of time (DRC and mutants
+  passed on C16b, SO18; shift-mode IR last on C15, S4); the shift simulation and flat timing on
+  C16c are in the record of S5;
+- flat timing across the levels (S4, on C15): the ports' budgets read against the flat mean,
+  which the partitions' registers move 35 ps later, miss (setup -27.6 ps on lane inputs at SS,
+  hold -16.3 ps at FF in shift on read-response outputs), while every register-to-register path
+  across the partitions' pins meets setup and hold; on the lanes, the 5% OCV on clock paths of
+  about 800 ps that share only the root takes about 80 ps of the window at SS, and the
+  partition's lanes carry eight hold buffers each, which flat hold (+10.8 ps) does not leave
+  to remove;
 - `make signoff` from a clean checkout: the stages have run level by level, never as one
   command.
 
@@ -190,7 +205,15 @@ a whole set; extracting on a routed database drops the router's patches, so each
 routes extracts in a session of its own; the clone of clock gate 7 shares gate 7's tie cell, so
 the slew ECO buffers a constant net across the north strip; the lanes' setup (+22.2 ps) and
 hold (-2.0 ps) at sign-off both hang on which register the budgets' reference picks, which can
-move by more than 13 ps between tools (C14).
+move by more than 13 ps between tools (C14), and by 12 to 17 ps between a session with both
+corners and one with FF alone (C16a to C16c); a new placement of the cluster, from one added flop
+and select, gave a different tree (C16b: 27 clock pins over 60 ps at SS before the slew ECO,
+against one on C15); the router's own DRC report on the cluster's ECO stages often ends above 0
+violations while sign-off's routing and DRC checks read none (C15), which was not looked into;
+the partition's synthesis stamp and the shared slew ECO script's stamp were set by hand in the
+build cache this session, each where the stage's output could not change (records C16a and
+C16b); in the flow's own mode, with `scan_en` free, the final report reads hold -18.2 ps from
+the phase marker's shift flop to `scan_phase`, a path that only shift mode times.
 
 ## Building
 
