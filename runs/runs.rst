@@ -561,6 +561,15 @@ scan-enable tree, which sign-off holds still in every mode.
      -
      -
      - 22 pass: bench, gate-level 24 of 24, coverage, equivalence, IR 0.70%, levels against SO19
+   * - S5
+     - own checks on C16c with P12: layout, shift simulation, flat timing
+     - own checks
+     - -58.4 (flat)
+     - -12364.1 (flat)
+     - -14.9 (flat)
+     -
+     -
+     - layout and shift simulation (34 chains) pass; flat timing fails on the ports' budgets; shift IR not run
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -589,4 +598,5 @@ restreamed GDS*, *C13, C14 and C15: leaf trim, leaf split to two registers, the 
 with SO16*, *SO17: the cluster's sign-off on C15*, *S4: the project's own checks on P12 and
 C15*, *C16a and C16b: the ECO stages read as sign-off reads, and the phase marker's shift flop*,
 *SO18: the cluster's sign-off on C16b* and *SO19: the partition's sign-off on the changed RTL*;
-C16c, SO20 and SO21 are in the record of C16a and C16b.
+C16c, SO20 and SO21 are in the record of C16a and C16b, and S5 in *S5: the project's own
+checks on C16c with P12*.

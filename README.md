@@ -119,15 +119,15 @@ Own checks name their runs. The runs are in [runs/runs.rst](runs/runs.rst).
 | Port skew at most 5% of the period, `igr_cluster` | func and capture 37.9 ps, shift 8.2 ps at `scan_phase` (C16c); SO17: shift 140.3 ps at `scan_phase`; SO18 on C16b: func 62.5 ps | SO20 (partial) | met on C16c |
 | Static IR at the cluster, 1.9% | 0.70%, fed at the bump record | SO17 | met |
 | Cluster DRC, LVS, routing, equivalence, RTL proof, gate-level bench, crossings, power, levels | clean; DRC 0 markers of the judged rules on 777 sampled windows; gate-level 24 of 24 | SO17 | met |
-| Static IR in shift at the cluster, 1.9% | 0.457% at 349.4 mW, fed at the bump record | own check on C15, S4 | met |
+| Static IR in shift at the cluster, 1.9% | 0.457% at 349.4 mW, fed at the bump record, on C15; not run on C16c | own check on C15, S4 | met on C15 |
 | SLVT at most 32% of cells | partition 6.5%, cluster 0.7% (C16c) | layout check on P12 and C16c | met |
 | Hold buffers under 10% of cell area | partition 3.58% (5,227 cells); cluster 4.73% (1,733 cells, 126.3 um2) on C16c, 2.71% on C15, 8.03% on C9 | layout check on P12 and C16c | met |
 | Starting utilization 53% | 53.4% | P3 | met |
 | A third of M6 free for the top | 6 um bands every 16.2 um (37%), kept by blockages through routing | P6 | met |
 | Channels between partitions at most 10 um | 9.666 um | layout check on C15 | met |
 | SRAM clock pins about 70 ps ahead of their registers | 78 ps at FF and 116 ps at SS on the tree's estimate; 88 to 107 ps at FF on P10's global routes, more than four SRAMs' inputs afford at SS; P11's ECO delays those four by 26 to 49 ps at FF, and every SRAM input meets setup and hold at sign-off (SO11, on P12, whose ECO repeats P11's) | P10, P11, P12 | the final leads were not measured |
-| Shift simulation through every chain, final netlists | partition: 4 chains pass (P12); cluster: 34 chains pass (C15 with P12's partition) | own checks on P12, S4 | met |
-| Flat timing across both levels, final netlists and SPEF | on C15 with P12: the ports' budgets read against the flat mean, setup -27.6 ps at SS on 116 lane inputs and hold -16.3 ps at FF in shift on 420 read-response outputs; register to register across the partitions' pins setup +109.2 ps and hold +11.5 ps at worst | S4 | open |
+| Shift simulation through every chain, final netlists | partition: 4 chains pass (P12); cluster: 34 chains pass (C16c with P12's partition) | own checks on P12, S5 | met |
+| Flat timing across both levels, final netlists and SPEF | on C16c with P12: the ports' budgets read against the flat mean, setup -58.4 ps at SS on 590 lane inputs, hold -0.9 ps at FF on one scan path and -14.9 ps in shift on 402 read-response outputs; register to register across the partitions' pins setup +20.2 ps and hold +4.7 ps at worst (S4 on C15: -27.6 ps and -16.3 ps) | S5 | open |
 | Cells, partition (locked ceiling 48,000, bar 1.5 times) | 53,125 logic cells after synthesis | SO11 (size) | within the bar |
 
 ## What is closed and what is open
@@ -175,12 +175,13 @@ Open, each in `signoff/pending` with its figure and cause:
 - the cluster's clock slew at TT on C16c, 63.8 ps at `cfg_rdata[254]`, in a part of 46.3 um that
   the slew ECO gave one leaf copy;
 - DRC and mutants on C16c, and its shift-mode IR: not run for want of time (DRC and mutants
-  passed on C16b, SO18; shift-mode IR last on C15, S4); the shift simulation and flat timing on
-  C16c are in the record of S5;
-- flat timing across the levels (S4, on C15): the ports' budgets read against the flat mean,
-  which the partitions' registers move 35 ps later, miss (setup -27.6 ps on lane inputs at SS,
-  hold -16.3 ps at FF in shift on read-response outputs), while every register-to-register path
-  across the partitions' pins meets setup and hold; on the lanes, the 5% OCV on clock paths of
+  passed on C16b, SO18; shift-mode IR last on C15, S4: 0.457%); on C16c the shift simulation
+  through all 34 chains passes (S5);
+- flat timing across the levels (S5, on C16c): the ports' budgets read against the flat mean,
+  which the partitions' registers move 35 ps later, miss (setup -58.4 ps on 590 lane inputs at
+  SS, hold -14.9 ps at FF in shift on read-response outputs, and the one scan path that sign-off
+  also reads), while every register-to-register path across the partitions' pins meets setup
+  (+20.2 ps) and hold (+4.7 ps); S4 on C15 read -27.6 ps and -16.3 ps; on the lanes, the 5% OCV on clock paths of
   about 800 ps that share only the root takes about 80 ps of the window at SS, and the
   partition's lanes carry eight hold buffers each, which flat hold (+10.8 ps) does not leave
   to remove;
