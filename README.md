@@ -23,9 +23,10 @@ north strip, the buffers of the lane and credit pins in the thin south strip. Ru
 This is the first full pass. Both levels have been taken from placement through clock trees and
 routing to GDS and hand-off views, and the sign-off command has been run in full on each; the
 RTL is frozen. The partition signs off: SIGNOFF PASS in run SO11 on the partition of run P12,
-rebuilt from an empty build folder, and again in SO15 on its restreamed GDS. The cluster does
+rebuilt from an empty build folder, again in SO15 on its restreamed GDS, and in SO19 on the
+changed RTL. The cluster does
 not sign off yet: what is open is listed below and, item by item, in `signoff/pending`. Its
-last build, C15, adds to C12 a trim of each gate's early clock leaves, the split of two- and
+build C15 adds to C12 a trim of each gate's early clock leaves, the split of two- and
 three-register leaves, a hold ECO stage on its routes and its registers 35 ps ahead of their
 partitions'. Its sign-off is SO17 (SIGNOFF OPEN, 27 checks pass): setup (+22.2 ps on the lane inputs, +20.6 ps on the credit outputs), slew, func port skew, DRC,
 LVS, IR and `levels` pass; hold misses by 2.0 ps at FF on seven lane inputs of port 3, clock
