@@ -11,14 +11,24 @@ read_db $build/7_route.odb
 set ::clock_tree_built 1
 source $kit_dir/setRC.tcl
 
-# The functional constraints, which sign-off reads
-set sdc_mode func
-read_sdc flow/sdc/$design.sdc
-
 # Extract the routed wires, as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/reports/eco.spef
+
+# Sign-off reads the extracted wires first and the constraints after them, so
+# that the budgets' reference register (at_mean_arrival) is chosen on the
+# extracted clock; read before the wires, it was chosen on unloaded ones
+# (C18 in shift at SS: gate 8's enable register, 108 ps from the mean, against
+# the phase marker's shift flop with the wires). The wires are read once more
+# after the constraints, since a load set after them is timed wrongly until
+# they are read again.
+foreach scene $scenes {
+  read_spef -corner $scene $build/reports/eco.spef
+}
+# The functional constraints, which sign-off reads
+set sdc_mode func
+read_sdc flow/sdc/$design.sdc
 foreach scene $scenes {
   read_spef -corner $scene $build/reports/eco.spef
 }

@@ -3,22 +3,30 @@
 source flow/corners.tcl
 read_db $build/$::env(FINAL_SOURCE).odb
 set ::clock_tree_built 1
-read_sdc flow/sdc/$design.flow.sdc
 source $kit_dir/setRC.tcl
 
 # Write the database and DEF first: extraction drops the router's patches
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $physical_cells $build/6_final.v
-write_sdc -no_timestamp $build/6_final.sdc
 
 # Extract with the platform's rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
+
+# Sign-off reads the extracted wires first and the constraints after them, so
+# that the budgets' reference register (at_mean_arrival) is chosen on the
+# extracted clock; the wires are read once more, since a load set after them
+# is timed wrongly until they are read again
 foreach scene $scenes {
   read_spef -corner $scene $build/6_final.spef
 }
+read_sdc flow/sdc/$design.flow.sdc
+foreach scene $scenes {
+  read_spef -corner $scene $build/6_final.spef
+}
+write_sdc -no_timestamp $build/6_final.sdc
 
 # Mean clock arrival at the registers, the insertion delay that a level
 # above balances its own registers against

@@ -152,6 +152,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source $kit_dir/setRC.tcl
+# Sign-off reads the extracted wires first and the constraints after them, so
+# that the budgets' reference register (at_mean_arrival) is chosen on the
+# extracted clock; read before the wires, it was chosen on unloaded ones
+# (C18 in shift at SS: gate 8's enable register, 108 ps from the mean, against
+# the phase marker's shift flop with the wires). The wires are read once more
+# after the constraints, since a load set after them is timed wrongly until
+# they are read again.
+read_spef -corner $fast $build/reports/hold_eco.spef
 set sdc_mode func
 read_sdc flow/sdc/$design.sdc
 read_spef -corner $fast $build/reports/hold_eco.spef

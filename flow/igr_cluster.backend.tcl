@@ -59,6 +59,12 @@ set ungated_clock_port clk_core
 # The phase marker's flop that drives scan_phase in shift (igr_test_ctrl),
 # lined to the test controller's flops' mean, not to the partitions'
 set shift_marker_register {u_test.phase_shift$_DFF_P_}
+# The test controller's flops that run with the enable registers: the phase
+# marker's shift flop, the slot count that the enables decode (three flops)
+# and the capture count (two); the slot count's func copy stays with the
+# registers
+set shift_side_pattern {^u_test\.(phase_shift|slot\\?\[[0-9]+\\?\]|capture_pulses\\?\[[0-9]+\\?\])\$}
+set shift_side_count 6
 
 # Hold margin at the fast corner, for the tree and routing repairs
 set hold_margin_ps 10

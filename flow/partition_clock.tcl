@@ -230,7 +230,7 @@ while {[llength $nets]} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master] || [lsearch -exact $enable_registers [$inst getName]] >= 0} continue
-    if {[$inst getName] eq $shift_marker_register} continue
+    if {[regexp $shift_side_pattern [$inst getName]]} continue
     if {[string match BUF* $master] || [string match clkbuf* [$inst getName]]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -267,17 +267,36 @@ foreach name $enable_registers {
 # enable registers above; its twin drives the pin in func and capture. On C15
 # the one marker flop stood with the ungated registers at the partitions'
 # mean, 140.3 ps at SS after the shift-mode mean that the enable registers
-# pull early, against the port skew limit of 48.5 ps (SO17). The shift flop
-# gets a line of its own, under key 400, to the mean of the test controller's
-# other flops' targets.
+# pull early, against the port skew limit of 48.5 ps (SO17). The slot and
+# capture counts that the enable registers decode join it: at the partitions'
+# mean they launched about 400 ps after the enable register of gate 7 took
+# the clock, 400 um away, and that path missed setup in shift by 53.1 ps at
+# SS (run C18). These shift-side flops share one line, under key 400, to the
+# mean of the test controller's other flops' targets; the func flop of the
+# phase marker takes a late copy of the slot count of its own (igr_test_ctrl).
 set register [$block findInst $shift_marker_register]
 if {$register eq "NULL"} {
   error "partition_clock: the phase marker's shift flop $shift_marker_register was not found"
 }
-dict set gate_nets 400 [[$register findITerm CLK] getNet]
+set shift_net [[$register findITerm CLK] getNet]
+set shift_pins {}
+foreach inst [$block getInsts] {
+  if {![regexp $shift_side_pattern [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {[$iterm getNet] ne $shift_net} {
+    $iterm disconnect
+    $iterm connect $shift_net
+  }
+  lappend shift_pins [get_pins "[$inst getName]/CLK"]
+}
+if {[llength $shift_pins] != $shift_side_count} {
+  error "partition_clock: [llength $shift_pins] shift-side flops of the test controller found, not $shift_side_count"
+}
+dict set gate_nets 400 $shift_net
 dict set gate_numbers 400 -3
-dict set gate_names 400 "shift marker register $shift_marker_register"
-dict set sinks 400 [list [get_pins "$shift_marker_register/CLK"]]
+dict set gate_names 400 "[llength $shift_pins] shift-side registers of the test controller"
+dict set sinks 400 $shift_pins
+puts "partition_clock: [llength $shift_pins] shift-side registers of the test controller on one line"
 
 # Hang each partition on its gate through strong buffers, one beside the
 # gate, one beside the pin and one every repeater spacing between

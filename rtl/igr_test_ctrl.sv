@@ -14,6 +14,8 @@ module igr_test_ctrl (
 
   logic [2:0]       slot;
   logic [2:0]       slot_next;
+  logic [2:0]       slot_func;
+  logic [2:0]       slot_func_next;
   logic [1:0]       capture_pulses;
   logic [GATES-1:0] enable;
   logic [GATES-1:0] enable_next;
@@ -29,8 +31,31 @@ module igr_test_ctrl (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     slot <= slot_next;
+  end
+
+  // The slot count has two copies with one value, like the phase marker below. The enable
+  // flops stand at their gates, up to 400 um away, early in the tree so that their gates'
+  // enable setup holds; the count that they decode stands with them, early. The phase
+  // marker's func flop stands late, with the registers, and takes its own copy of the count:
+  // from the early copy, its hold would want about 190 ps of delay at SS. Both copies
+  // leave any state for the idle slot after one edge with test_mode low, and then step
+  // together.
+  always_comb begin
+    if (!test_mode) begin
+      slot_func_next = IDLE_SLOT;
+    end else if (slot_func >= IDLE_SLOT) begin
+      slot_func_next = 3'd0;
+    end else begin
+      slot_func_next = slot_func + 3'd1;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    slot_func <= slot_func_next;
   end
 
   // Arm two capture pulses while shifting
@@ -77,7 +102,7 @@ module igr_test_ctrl (
 
   (* keep *)
   always_ff @(posedge clk) begin
-    phase_func <= test_mode && slot_next == 3'd0;
+    phase_func <= test_mode && slot_func_next == 3'd0;
   end
 
   assign scan_phase = scan_en ? phase_shift : phase_func;
@@ -90,6 +115,8 @@ module igr_test_ctrl (
     if (phase_checked) begin
       assert (phase_shift === phase_func)
         else $error("the phase marker's two flops differ");
+      assert (slot === slot_func)
+        else $error("the slot count's two copies differ");
     end
   end
 
