@@ -65,6 +65,9 @@ set shift_marker_register {u_test.phase_shift$_DFF_P_}
 # registers
 set shift_side_pattern {^u_test\.(phase_shift|slot\\?\[[0-9]+\\?\]|capture_pulses\\?\[[0-9]+\\?\])\$}
 set shift_side_count 6
+# A clock net with a load farther than this from its driver is left to the
+# tree stage's repair (its longest wire for the clock buffers: 151 um)
+set clock_keep_span_um 140.0
 
 # Hold margin at the fast corner, for the tree and routing repairs
 set hold_margin_ps 10

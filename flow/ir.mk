@@ -1,6 +1,6 @@
 # Static IR drop in scan shift
 
-.PHONY: port-shift-ir cluster-shift-ir shift-ir-selftest
+.PHONY: port-shift-ir cluster-shift-ir shift-ir-selftest ir-map-selftest
 
 SHIFT_IR := python3 scripts/shift_ir.py
 IR_THREADS ?= 4
@@ -40,3 +40,14 @@ shift-ir-selftest: build/scan/igr_port_activity/shift.vcd
 	@echo "== shift IR against a limit of 0.001%, expecting a failure"
 	THREADS=$(IR_THREADS) $(SHIFT_IR) igr_port --odb $(SHIFT_IR_ODB_igr_port) --limit 0.001 \
 	  --work build/ir/selftest/tight_work --report build/ir/selftest/tight.json --expect-fail 'VDD drop .* over 0.001%.*VSS drop'
+
+# The IR picture must fail a voltage file without a voltage column
+ir-map-selftest:
+	@mkdir -p build/ir/selftest
+	@python3 scripts/ir_map.py tests/cases/ir_map_good.csv build/ir/selftest/good.png --supply 0.7 --die 100 40 --width 100
+	@echo "== IR picture of a file without voltages, expecting a failure"
+	@if python3 scripts/ir_map.py tests/cases/ir_map_bad.csv build/ir/selftest/bad.png --supply 0.7; then \
+	  echo "ir-map-selftest: the picture was drawn from a file without voltages"; exit 1; \
+	else \
+	  echo "ir-map-selftest: the picture failed the bad file, as it must"; \
+	fi

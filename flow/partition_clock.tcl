@@ -683,6 +683,17 @@ dict for {gate counts} $trim_report {
     [table_mean $table $registers]]
 }
 
+# Repeat the lines' long wires ahead of the corrections, so that these match
+# the lines with their repeaters. A gate's copy that placement made stands
+# beside its gate, and its line runs from there to its registers: in trial T6
+# the copy of gate 7 drove 36 of the top's registers at x 365 to 655 um, its
+# line's nets ran up to 570 um, and the tree stage's repair stopped on them,
+# since they were kept from it (RSZ-3006).
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
 # Correct each line three times by its remaining error, the partition pins
 # lined up again first: matched once ahead of the lines, on C16b they ended
 # 40 ps apart (partition 0's pin 387.2 ps, partition 7's 427.3 ps on the
@@ -746,13 +757,38 @@ foreach clock [all_clocks] {
     }
   }
 }
+# A net with a load farther from its driver than the repair's longest wire is
+# left to the tree stage's repair, which would stop on it if it were kept; the
+# spine is always kept
+set spine_names [expr {[info exists spine_nets] ? [lmap net $spine_nets {$net getName}] : {}}]
 set seen {}
+set left {}
 while {[llength $nets]} {
   set nets [lassign $nets net]
   if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
   dict set seen [$net getName] 1
-  $net setDoNotTouch 1
-  incr kept
+  # Pins by their shapes: a partition's origin lies 330 um from its clock pin
+  set far 0.0
+  set driver_at {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [$iterm getBBox]
+      set driver_at [list [$box xMin] [$box yMin]]
+    }
+  }
+  if {[llength $driver_at]} {
+    lassign $driver_at dx dy
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set far [expr {max($far, (abs([$box xMin] - $dx) + abs([$box yMin] - $dy)) / double($dbu))}]
+    }
+  }
+  if {$far > $clock_keep_span_um && [lsearch -exact $spine_names [$net getName]] < 0} {
+    lappend left [format "%s (%.0f um)" [$net getName] $far]
+  } else {
+    $net setDoNotTouch 1
+    incr kept
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
@@ -764,4 +800,4 @@ while {[llength $nets]} {
     }
   }
 }
-puts "partition_clock: $kept clock nets kept from repair"
+puts "partition_clock: $kept clock nets kept from repair, [llength $left] left to it: [join $left {, }]"
