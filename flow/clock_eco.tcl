@@ -432,6 +432,34 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set margins $name [sram_margins $name]
 }
+# Chains sized from this build's own readings, where the settings give a rule
+# instead of fixed chains: the fewest stage buffers ahead of the last buffer
+# that bring the inputs' setup at SS to the target by the cells' delays, as
+# long as the inputs' hold at FF and the outputs' setup at SS keep their
+# floors. Fixed chains sized on one build's routes missed on the next: P13's
+# six buffers for bank 3 high left P14's inputs at -8.7 ps of hold at FF.
+if {[info exists sram_chain_rule]} {
+  set sram_delay_chains {}
+  dict with sram_chain_rule {}
+  dict for {name values} $margins {
+    lassign $values setup_in hold_in setup_out hold_out
+    if {$setup_in >= $setup_target} continue
+    set stages 0
+    while {$setup_in + $last_ss + $stages * $stage_ss < $setup_target && $stages < $max_stages} {
+      incr stages
+    }
+    while {$stages > 0 && ($hold_in - $last_ff - $stages * $stage_ff < $hold_floor || $setup_out - $last_ss - $stages * $stage_ss < $setup_target)} {
+      incr stages -1
+    }
+    if {$hold_in - $last_ff - $stages * $stage_ff < $hold_floor || $setup_out - $last_ss - $stages * $stage_ss < $setup_target} {
+      puts [format "clock_eco: %s setup in %.1f ps and no chain within the floors" $name $setup_in]
+      continue
+    }
+    dict set sram_delay_chains $name [concat [lrepeat $stages $stage_master] [list $last_master]]
+    puts [format "clock_eco: %s setup in %.1f ps, hold in %.1f ps: %d stage buffers and the last, by the cells' delays setup in %.1f, hold in %.1f ps" \
+      $name $setup_in $hold_in $stages [expr {$setup_in + $last_ss + $stages * $stage_ss}] [expr {$hold_in - $last_ff - $stages * $stage_ff}]]
+  }
+}
 dict for {name chain} $sram_delay_chains {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -535,6 +563,17 @@ for {set attempt 1} {1} {incr attempt} {
     lappend pins $pin
   }
   set freed 0
+  # The nets that this stage changed lose the wires of the stopped attempt
+  # too, so that every attempt starts from the stage's own state: on P13 the
+  # second attempt kept the first's 20 markers to its end
+  foreach net_name [dict keys $changed] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
   foreach pin [lsort -unique $pins] {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]

@@ -17,14 +17,21 @@
 # at bank 1 high and bank 2 low) bank 3 high read -45.2 and 67.2, bank 1
 # high -3.2 and 66.1, the link SRAM +140.8 and 12.3. The other four SRAMs
 # have at least 25 ps of setup at their inputs. At 24 ps at SS and 13 ps at
-# FF a BUFx2, the chains below leave, by that count, setup in of about +27
+# FF a BUFx2, P13's fixed chains (six BUFx2 at bank 3 high, three at bank 2
+# high, two at bank 1 high, one at bank 2 low, each before a BUFx4) left, by that count, setup in of about +27
 # (bank 3 high), +15, +17 and +43 ps, and hold in of about 28, 76, 58 and
 # 92 ps; the link SRAM no longer needs one.
-set sram_delay_chains {
-  {u_buf.gen_bank\[3\].u_high.u_ram} {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
-  {u_buf.gen_bank\[2\].u_high.u_ram} {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
-  {u_buf.gen_bank\[1\].u_high.u_ram} {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
-  {u_buf.gen_bank\[2\].u_low.u_ram} {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_L}
+# The chains are sized in the stage from each build's own readings (P13's
+# fixed chains, above, left P14's bank 3 high at -8.7 ps of hold at FF): the
+# fewest BUFx2 ahead of the BUFx4 that bring an SRAM's inputs to 15 ps of
+# setup at SS, keeping 25 ps of hold at its inputs at FF (flat timing reads a
+# partition's hold 4 to 6 ps worse than the partition alone) and 15 ps of
+# setup at its outputs.
+set sram_chain_rule {
+  setup_target 15.0 hold_floor 25.0
+  stage_master BUFx2_ASAP7_75t_R stage_ss 24.4 stage_ff 12.8
+  last_master BUFx4_ASAP7_75t_L last_ss 15.0 last_ff 8.0
+  max_stages 8
 }
 
 # Slew misses: the driver of each net with a pin over the limit goes this
