@@ -543,6 +543,25 @@ global_route -end_incremental -congestion_report_file $build/reports/clock_eco_c
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# The router rips up and reroutes nets around the changes, the tree's trunk
+# nets with them, and their non-default rule (double spacing) then failed at
+# the trunk buffers' pins beside the rails: on P13 and P14 the stage's routing
+# stuck at 20 and 19 markers, most between VDD and clknet_0_clk,
+# clknet_1_0_1_clk and clknet_1_1_1_clk on M1 and M2, whose pins and cells
+# the stage had not changed. Where the settings say so, the rule comes off
+# every net for this routing: the wires that stay keep the spacing they were
+# routed with, and what is rerouted takes the layers' own rules.
+if {[info exists eco_route_default_rule] && $eco_route_default_rule} {
+  set cleared {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      lappend cleared [$net getName]
+    }
+  }
+  puts "clock_eco: non-default rule taken off [llength $cleared] nets for the routing: [join $cleared {, }]"
+}
 # The router can stop with DRT-1231 (a pin without an access point) on a net
 # that this stage did not touch, as it did on P10's database at the SE pin of
 # a flop 140 um from every change; that net then loses its wires too, and the

@@ -55,3 +55,8 @@ set slew_split_buffer BUFx6f_ASAP7_75t_L
 # Detailed routing runs of the ECO, each after a stop at a pin without an
 # access point (flow/clock_eco.tcl)
 set route_attempts 6
+
+# The tree's trunk nets lose their non-default rule for the stage's routing
+# (flow/clock_eco.tcl): with it, P13's and P14's routing stuck at 20 and 19
+# markers between VDD and the trunk nets on M1 and M2
+set eco_route_default_rule 1

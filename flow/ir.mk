@@ -51,3 +51,25 @@ ir-map-selftest:
 	else \
 	  echo "ir-map-selftest: the picture failed the bad file, as it must"; \
 	fi
+
+# Small drop pictures of each level in func (sign-off's analysis at 1.25
+# times the workload peak) and in shift (the project's, on the shift
+# simulation's activity), on VDD, for the documents; each is written by
+# scripts/ir_map.py from the solver's voltage file and says so in the text
+# that shows it. Run after sign-off and the shift IR of both levels.
+.PHONY: ir-maps
+IR_SUPPLY_V ?= 0.63
+IR_DIE_igr_port := 121.230 333.720
+IR_DIE_igr_cluster := 1041.822 363.420
+IR_FUNC_igr_port ?= build/signoff/igr_port/ir/VDD.voltage.csv
+IR_FUNC_igr_cluster ?= build/signoff/igr_cluster/ir/VDD.voltage.csv
+IR_SHIFT_igr_port ?= build/ir/igr_port/VDD.voltage.csv
+IR_SHIFT_igr_cluster ?= build/ir/igr_cluster/VDD.voltage.csv
+IR_MAP_DIR ?= build/ir/maps
+ir-maps:
+	@for level in igr_port igr_cluster; do \
+	  die="$(IR_DIE_igr_port)"; func=$(IR_FUNC_igr_port); shift=$(IR_SHIFT_igr_port); width=160; \
+	  if [ $$level = igr_cluster ]; then die="$(IR_DIE_igr_cluster)"; func=$(IR_FUNC_igr_cluster); shift=$(IR_SHIFT_igr_cluster); width=640; fi; \
+	  python3 scripts/ir_map.py $$func $(IR_MAP_DIR)/ir_$${level}_func.png --supply $(IR_SUPPLY_V) --die $$die --width $$width --label "$$level func VDD" || exit 1; \
+	  python3 scripts/ir_map.py $$shift $(IR_MAP_DIR)/ir_$${level}_shift.png --supply $(IR_SUPPLY_V) --die $$die --width $$width --label "$$level shift VDD" || exit 1; \
+	done
