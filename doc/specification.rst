@@ -146,6 +146,26 @@ planned from the floorplan (``flow/clock_spine.tcl``) rather than left to the tr
    partition's registers do: at the pin's arrival plus the partition's insertion delay, matched
    on the mean of SS and FF.
 
+The test controller's flops stand on the centre tap, each group behind a line of its own:
+
+- each gate's enable register beside its gate, lined to halfway between its gate's clock and the
+  registers', so that the enable reaches the gate's latch before the gate's clock and leaves a
+  cycle from the test controller's decode;
+- the shift-side flops (the slot count that the enables decode, the capture count and the phase
+  marker's shift flop) on one line to the mean of the other test-controller flops, which is the
+  core clock's mean arrival in shift, when the core clock reaches only these flops; the phase
+  marker's shift flop drives ``scan_phase`` in shift, so its budget counts from about its own
+  arrival;
+- the phase marker's func flop and its own copy of the slot count with the registers, since
+  ``scan_phase`` counts from the registers' mean in func and capture.
+
+The slot count is kept in two copies with one value (a simulation assertion checks it) because
+one count cannot serve both ends: at the registers' mean it launched about 400 ps after gate 7's
+enable register took the clock, 400 um away, and the decode missed shift setup by 53.1 ps at SS
+(run C18); at the enable registers' arrival it would need about 190 ps of hold delay at SS into
+the func flop of the phase marker. With the copies, the path into gate 7's enable register has
++219.6 ps at global routing (trial T6).
+
 Each gate thus drives the same small load (its partition's branch buffer and its line's first
 buffer), so the partition pins line up from the structure, and the gated nets span a partition's
 width. The earlier structure, with the gates at the middle of the strip and nets of up to 500 um

@@ -23,22 +23,23 @@ igr_cluster,timed_endpoints,39033
 igr_cluster,wire_length_um,309760
 igr_port,bench_cycles,5982
 igr_port,bench_descriptor_latency_spread,3
-igr_port,bench_drain_read_words_per_kcycle,998
+igr_port,bench_drain_read_words_per_kcycle,1000
 igr_port,bench_early_descriptor_latency_spread,15
 igr_port,bench_forced_writes,0
 igr_port,bench_max_packet_credit_wait_cycles,182
 igr_port,bench_max_packet_write_words_per_kcycle,660
 igr_port,bench_read_words_per_kcycle,1000
+igr_port,bench_saturation_forced_writes,0
 igr_port,bench_write_words_per_kcycle,333
-igr_port,cell_area_um2,10636.5
+igr_port,cell_area_um2,10662.4
 igr_port,core_area_um2,38510.2
 igr_port,die_area_um2,40456.9
 igr_port,excepted_endpoints,0
 igr_port,exceptions,6
-igr_port,hold_slack_ns,0.000912
+igr_port,hold_slack_ns,-0.004407
 igr_port,period_ns,0.969697
-igr_port,power_mw,77.6933
-igr_port,setup_slack_ns,0.006865
-igr_port,synth_cells,53125
-igr_port,timed_endpoints,79059
-igr_port,wire_length_um,701293
+igr_port,power_mw,77.8512
+igr_port,setup_slack_ns,-0.018549
+igr_port,synth_cells,53173
+igr_port,timed_endpoints,79257
+igr_port,wire_length_um,696061

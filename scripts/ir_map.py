@@ -41,8 +41,8 @@ def read_nodes(path):
     with open(path, newline="") as stream:
         reader = csv.DictReader(stream)
         header = reader.fieldnames or []
-        x_name = column(header, "x")
-        y_name = column(header, "y")
+        x_name = column(header, "x", "loc") or next((name for name in header if name.strip().lower() in ("x", "x_um")), None)
+        y_name = column(header, "y", "loc") or next((name for name in header if name.strip().lower() in ("y", "y_um")), None)
         v_name = column(header, "volt")
         if not (x_name and y_name and v_name):
             fail(f"{path}: no x, y and voltage columns in {header}")
