@@ -162,9 +162,10 @@ partitions' included, which is the arrival you see when you time the cluster fla
 partitions' netlists (*LENTICEL-IGR specification*, section *Core clock distribution*). The top's
 own registers are balanced onto their partitions' registers, so the mean of the top's registers,
 which the cluster's sign-off reads on the partitions' timing views, is the same arrival within a
-few picoseconds at each corner. On the cluster's tree stage of run C18 the partitions' registers
-see the clock about 813 ps after ``clk_core`` at SS and 524 ps at FF; the partition clock pins
-351 to 359 ps (mean of SS and FF). Sign-off gives no reconvergence credit on a port budget, so
+few picoseconds at each corner. On the cluster's tree stage of run C20 the partition clock pins
+see the clock 348.7 to 357.3 ps after ``clk_core`` (mean of SS and FF), and the partition of run
+P14 puts its registers 373.9 ps (SS) and 238.4 ps (FF) behind its pin; at sign-off (SO23) the
+mean arrival at the top's port registers was 696.6 ps at SS. Sign-off gives no reconvergence credit on a port budget, so
 at the lanes the 5% OCV falls on the whole insertion delay on both sides of the check.
 
 The cluster routes signals on M1 to M7 and its power mesh on M8 and M9 over its whole area, so
@@ -198,23 +199,25 @@ that corner's.
 ===================== ======================================================== ============================================
 View                  Contents                                                 Status
 ===================== ======================================================== ============================================
-GDS                   routed layout                                            partition: P13, not signed off; cluster: C16c
-LEF                   outline, pins, blockages, power pins                     partition: P13; cluster: C16c
-Liberty               timing model at SS, TT and FF                            partition: P13; cluster: C16c
-netlist               final Verilog netlist                                    partition: P13; cluster: C16c
-SPEF                  extracted parasitics, one set of rules for every corner  partition: P13; cluster: C16c
+GDS                   routed layout                                            partition: P14 (SO22); cluster: C20 (SO23)
+LEF                   outline, pins, blockages, power pins                     partition: P14; cluster: C20
+Liberty               timing model at SS, TT and FF                            partition: P14; cluster: C20
+netlist               final Verilog netlist                                    partition: P14; cluster: C20
+SPEF                  extracted parasitics, one set of rules for every corner  partition: P14; cluster: C20
 SDC                   constraints for func, capture and shift                  both, in ``flow/sdc``
-IR results            static IR in func and in shift                           partition: func SO19, shift own check on P12;
-                                                                               cluster: func SO21 (0.70%), shift S4 on C15
-phase and chain plan  the test section above and *LENTICEL-IGR scan chains*    chain table from P12 and C16c
+IR results            static IR in func and in shift                           partition: func SO22 (0.455%), shift S6
+                                                                               (0.182%); cluster: func SO23 (0.71%),
+                                                                               shift not run on C20
+phase and chain plan  the test section above and *LENTICEL-IGR scan chains*    chain table from P14 and C20
 ===================== ======================================================== ============================================
 
 ``make handoff`` gathers the views of both levels from their final databases into
 ``build/handoff/`` with a manifest (level, view, corner or mode, size, sha256, run and commit)
-and fails on a view that is missing or empty. No build of the current RTL has signed off: the
-partition's P13 (the framing change) misses setup by 51.1 ps on its event counter, which the
-RTL of ``07e4441`` mends, and the cluster's C18, the first on the planned clock spine, stands on
-P13's views. The statuses above name the last build of each view.
+and fails on a view that is missing or empty. Neither level signs off yet: the partition's P14
+misses setup by 18.5 ps on the reset into two sum registers and hold by 4.4 ps inside (SO22),
+and the cluster's C20, on P14's views, meets setup and hold in every mode but misses the clock
+slew limit at 19 pins and the port skew limit at 3 registers (SO23). The statuses above name the
+build of each view.
 
 Until the cluster signs off, the figures in its views rest on the current layout and on the
 ASAP7 SRAM models, whose timing is typical-only and whose power figures are estimates.

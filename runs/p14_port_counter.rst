@@ -73,3 +73,28 @@ their non-default rule (double spacing) failed at the trunk buffers' pins beside
 the rule taken off the six nets that had one for the ECO's routing, the retry reached 0
 markers. The hold miss of the final report (-4.4 ps at FF, ``u_vlbm.input_data[96]`` into
 ``bw_data[96]``) is inside the partition, which has no hold ECO stage.
+
+SO22: the partition's sign-off on P14
+-------------------------------------
+
+``signoff run signoff/igr_port.toml -j 3 --record --out build/signoff/igr_port`` on P14's final
+database, 19:36 to 20:42 on the run's day. The tool's last line::
+
+    SIGNOFF FAIL igr_port (not signed off): 26 passed; failed: routing; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``routing`` failed only because the pending row ``igr_port:routing`` (P13's 20 markers) named
+nothing that still fails; the row is removed. The slack lines::
+
+    fail setup/func/SS: -0.018549 ns (at least 0), rst_n to u_regs.framing_sum[0]$_SDFF_PN0_/D; 2 of 26068 endpoints miss, by 0.03512 ns in all
+    fail hold/func/FF: -0.004407 ns (at least 0), u_vlbm.input_data[96]$_DFF_P_/QN to bw_data[96]$_DFF_P_/D; 3 of 26068 endpoints miss, by 0.007683 ns in all
+
+The flow's final report read -18.54 and -4.41 ps on the same paths. Other figures of the run:
+static IR 0.455% (2.87 mV at 1.25 times the workload peak, limit 0.5%) on 77.9 mW at SS, of which
+51.0 mW is the SRAM power estimate; DRC, LVS (metal traced, no device deck), equivalence,
+gate-level simulation, crossings, clocks, electrical and mutants pass. The project's own checks
+on P14's final database: the shift simulation passes through its 4 chains (3,213 shift cycles),
+and shift-mode IR reads 0.181% on VDD and 0.182% on VSS (43.3 mW on the grid, 24.8 mW of it the
+SRAM estimates) against 0.5%.
+
+.. image:: images/p14_igr_port.png
+   :width: 240

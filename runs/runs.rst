@@ -598,14 +598,16 @@ scan-enable tree, which sign-off holds still in every mode.
      - 12 RECTONLY markers (spine rule)
      - partition pins 395 to 404 ps at SS, 240 to 249 ps at FF
    * - P14
-     - ``igr_port`` on the counter change (``07e4441``), empty build folder
-     - global route (stopped)
-     - -50.4 (flow mode)
-     - -1,525
-     - +4.5
+     - ``igr_port`` on the counter change (``07e4441``), empty build folder; continued from
+       detailed routing with SRAM chains sized from its readings and the trunks' rule off for the
+       ECO's routing
+     - final, sign-off SO22
+     - -18.5 (2 endpoints, reset into the framing sums)
+     - -35.1
+     - -4.4
      - 0
-     -
-     - event counter no longer among the worst paths
+     - 0
+     - mean register clock 373.9 ps at SS, 238.4 ps at FF; IR 0.455% func, 0.182% shift
    * - C19
      - ``igr_cluster``, C18's placement, spine rule at double spacing only
      - detailed route
@@ -615,6 +617,33 @@ scan-enable tree, which sign-off holds still in every mode.
      - 0
      - 0 after 4 rounds (26 min)
      - in the record of C18
+   * - T6
+     - ``igr_cluster`` trial on P14's clock-tree views, shift side of the test controller early
+     - global route
+     - shift +9.8 (SS)
+     -
+     - +22.5 (SS)
+     - 0
+     -
+     - gate 7's enable register +219.6 ps in shift at SS (C18: -53.1)
+   * - C20
+     - ``igr_cluster`` on P14 (``9cca69f``), ECO stages reading wires before constraints
+     - final
+     - +8.3 (func SS, before the hold ECO)
+     -
+     - 0 endpoints under 0 after the hold ECO (its sessions)
+     - 0
+     - 0
+     - partition pins 348.7 to 357.3 ps; 24 hold delay cells
+   * - P15
+     - ``igr_port``, the framing and malformed sums without reset
+     - global route (stopped for memory)
+     - -158.2 (flow mode, before repair)
+     -
+     - -71.2 (before repair)
+     - 0
+     -
+     - stopped at detailed routing to free the machine for C20
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -647,4 +676,6 @@ C16c, SO20 and SO21 are in the record of C16a and C16b, and S5 in *S5: the proje
 checks on C16c with P12*; then *C17: trials of the cluster's planned clock spine* and *P13: the
 partition on the framing change, from an empty build folder* and *C18: the cluster on the
 planned clock spine, routed, with flat timing* and *P14: the partition on the counter change,
-to global routing*.
+to GDS* (with SO22, its sign-off, and P15, the partition without the sums' reset, stopped at
+detailed routing) and *C20: the cluster on P14, with the test controller's shift side early and
+the ECO stages reading as sign-off reads* (with trial T6).

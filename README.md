@@ -11,50 +11,43 @@ the core clock's spine and the test controller that makes four staggered shift p
 
 <img src="doc/images/igr_cluster_routed.png" alt="Routed igr_cluster" width="640">
 
-*The routed `igr_cluster`: eight partitions in a row, the top's logic in the north strip, the
-buffers of the lane and credit pins in the thin south strip. Run C16c, the last cluster routed to GDS; C18's routed picture is in its record.*
+*The routed `igr_cluster` of run C20: eight partitions in a row, the top's logic and the clock
+spine in the north strip, the buffers of the lane and credit pins in the thin south strip.*
 
 ## Status
 
-Release 1.0 is **not signed off**, and `v1.0` is not tagged.
+Release 1.0 is **not signed off**, and `v1.0` is not tagged. Figures below come from the runs
+P14 (partition, RTL of `07e4441`) and C20 (cluster on P14, flow and RTL of `9cca69f`), with
+their sign-offs SO22 and SO23, made in one session on the build folder of the main checkout;
+`make signoff` has not yet run as one command from a clean checkout.
 
-Neither level signs off on the current RTL (commit `07e4441`), and `make signoff` has not yet
-run as one command from a clean checkout. Figures below name their run; runs since commit
-`58398e6` were made in one session on the flow of `cdc0160`.
-
-- Partition: the last sign-off, SO19 (SIGNOFF PASS, 27 checks, on P12), stands on the RTL before
-  the framing change of `4f17e1a`. P13, rebuilt from an empty folder on that change, misses setup
-  by 51.1 ps on its event counter, which `07e4441` mends (P14, on that RTL, reached global
-  routing with the counter gone from its worst paths), and its slew ECO's routing left 20
-  markers.
-- Cluster: the core clock is now a planned spine (specification, *Core clock distribution*). On
-  its first build, C18, on P13's views, the partition clock pins line up within 9 ps and come
-  about 150 ps earlier at SS than before, and every path through a partition's pins meets when
-  timed flat (lanes +31.5 ps of setup at SS and +0.24 ps of hold at FF, against -58.4 ps of
-  setup on C16c). C18 stopped in its ECO stages on 12 routing markers of the spine's wiring rule;
-  with the rule corrected, C19 routed the same placement to 0 markers. The last cluster sign-off is SO20/SO21 on C16c.
+- Partition (SO22): 26 checks pass; setup misses by 18.5 ps at SS on 2 endpoints, the reset
+  input into the framing sums, registers that need no reset (the RTL without it, P15, was
+  stopped at detailed routing), and hold by 4.4 ps at FF on 3 endpoints inside the partition,
+  which has no hold ECO stage.
+- Cluster (SO23): setup and hold met in func, capture and shift at every corner, routing clean, IR 0.71% against 1.9%, LVS, equivalence, gate-level simulation, mutants and coverage pass; the clock slew limit (60 ps at TT) is missed at 19 pins, port 7's read-data registers under a copy of gate 7 that placement spreads over 290 um, and the port skew limit (48.5 ps) at 3 registers in func and capture. SO23_DRC
+- Flat timing across both levels on the flow's final netlists and SPEFs: within 5 ps: setup -3.55 ps at SS on one lane input of port 6, hold -2.29 ps at SS into a top status register and -4.41 ps at FF inside the partition (S6; sign-off's SPEFs not yet used).
 
 ## Targets and results
 
 | Target (specification) | Result | Run | Status |
 |---|---|---|---|
-| Sign-off of `igr_port` | SIGNOFF PASS, 27 checks, RTL before `4f17e1a` | SO19 (P12) | met on the old RTL; open on the current |
-| Core clock 969.697 ps, `igr_port`, SS, 5% OCV | +6.9 ps (P12); -51.1 ps in the flow's report on the framing change | SO19; P13 | open |
-| Hold, `igr_port`, every mode and corner | +0.9 ps at FF | SO19 | met on the old RTL |
-| Routing, `igr_port` | 0 markers (P12); 20 after P13's slew ECO | SO19; P13 | open |
-| Sign-off of `igr_cluster` | SIGNOFF OPEN on C16c (partial runs) | SO20, SO21 | open |
-| Core clock, `igr_cluster`, func and capture, SS | -6.9 ps on 41 lane inputs (C16c); +18.2 ps on C18's routes before its ECOs | SO20; C18 | open |
-| Hold, `igr_cluster`, every mode and corner | -0.9 ps at FF (C16c); -36.3 ps at SS on C18's routes before its hold ECO | SO20; C18 | open |
-| Clock slew at most 60 ps at TT, `igr_cluster` | 63.8 ps at 1 pin (C16c) | SO20 | open |
-| Port skew at most 5% of the period, `igr_cluster` | func 37.9 ps, shift 8.2 ps (C16c); partition pins 9.2 ps apart at SS on C18 | SO20; C18 | met on C16c |
-| Flat timing across both levels | lanes +31.5 ps setup at SS, +0.24 ps hold at FF; fails on P13's counter and the top's hold before its ECO | C18 with P13 | open |
-| Static IR, partition share 0.5%; cluster 1.9% | 0.450% (P12); 0.70% (C16c) | SO19; SO21 | met on those builds |
-| Static IR in shift | partition 0.182% (P12); cluster 0.457% (C15) | own checks | not run on the current builds |
-| Shift simulation through every chain | 4 chains (P12), 34 chains (C16c) | own checks, S5 | not run on the current builds |
-| Coverage at least 90%, mutants 26 of 30 and 14 of 20 | 99.9% and 99.8%; 28 and 20 (partition) | SO19 | met; CI runs them on every commit |
-| `read_words_per_kcycle`, a read every cycle | 1000; forced writes 0 in the workload and saturation runs | bench on `07e4441` | met |
-| SLVT at most 32%, hold buffers under 10% | partition 6.5% and 3.58% (P12); cluster 0.7% and 4.73% (C16c) | layout check | met on those builds |
-| Frozen outline | partition 121.230 x 333.720 um, cluster 1,041.822 x 363.420 um | P13, C18 | met |
+| Sign-off of `igr_port` | SIGNOFF FAIL: 26 checks pass, slack open (routing failed only on a stale pending row, since removed) | SO22 (P14) | open |
+| Core clock 969.697 ps, `igr_port`, SS, 5% OCV | -18.5 ps on 2 endpoints (reset into the framing sums) | SO22 | open |
+| Hold, `igr_port`, every mode and corner | -4.4 ps at FF on 3 endpoints | SO22 | open |
+| Routing and DRC, `igr_port` | 0 markers, DRC clean | SO22 | met |
+| Sign-off of `igr_cluster` | SO23_VERDICT | SO23 (C20) | SO23_STATUS |
+| Core clock, `igr_cluster`, every mode, SS | met in func, capture and shift at SS, TT and FF | SO23 | met |
+| Hold, `igr_cluster`, every mode and corner | met in every mode and corner after the hold ECO (24 delay cells) | SO23 | met |
+| Clock slew at most 60 ps at TT, port skew at most 48.5 ps, `igr_cluster` | slew 116.3 ps at 19 of 3,890 pins; port skew 81.7 ps at 3 of 2,631 registers (func, capture); shift skew met | SO23 | open |
+| Routing and DRC, `igr_cluster` | 0 markers; SO23_DRC_RESULT | SO23 | SO23_DRC_STATUS |
+| Flat timing across both levels, every mode at SS and FF | setup -3.55 ps (SS, lane input of port 6), hold -2.29 ps (SS), -4.41 ps (FF, inside the partition); flow SPEFs | S6 | open |
+| Static IR, partition 0.5%, cluster 1.9% (func, 1.25 times the workload peak) | partition 0.455%; cluster 0.71% (SO23) | SO22; SO23 | met |
+| Static IR in shift | partition 0.182%; cluster not run on C20 | S6 | partition met; cluster not run on C20 |
+| Shift simulation through every chain, final netlists | partition 4 chains pass; cluster SHIFT_CL | S6 | partition met; cluster SHIFT_CL_STATUS |
+| Coverage at least 90%, mutants | partition 26 checks incl. coverage and mutants pass | SO22 | met |
+| `read_words_per_kcycle`, a read every cycle | 1000; forced writes 0 in the workload and saturation runs | bench on `0de0ae8` | met |
+| Frozen outline | partition 121.230 x 333.720 um, cluster 1,041.822 x 363.420 um | P14, C20 | met |
 
 ## What is closed and what is open
 
@@ -62,34 +55,34 @@ Closed:
 - the RTL freeze and its changes below, each with its reason; the directed framing and runaway
   cases in the bench, and the write-queue derivation with its bench figures;
 - the cluster's clock as a planned structure (spine, gates at the partition pins, one tap per
-  pair of ports), judged at the tree and global route (C17, C18);
+  pair of ports, the test controller's shift side on a line of its own), judged at the tree and
+  global route: partition pins 348.7 to 357.3 ps on the mean of SS and FF (C20);
 - the budgets' reference, decided in the specification as the mean of every register, with the
   top balanced onto its partitions;
-- the hold ECO's timing as sign-off's: each mode and corner in a session of its own with the
-  committed constraints (`flow/stage_timing.tcl`), with a comparison against sign-off's figures
+- the ECO stages time as sign-off does: wires read before the constraints, one mode and corner
+  a session for the hold ECO and the stage table, with a comparison against sign-off's figures
   and its self-test;
-- `make handoff` with its manifest and self-test, and the generated scan chain table;
-- the project's own checks, each with a self-test that fails on a bad input, in CI.
+- the shift-mode setup misses of C18 (gate 7's enable register, `scan_phase`);
+- the partition's clock ECO: SRAM chains sized from each build's readings, and its routing clean
+  with the trunks' rule off for the ECO (P13 and P14 had stuck at 20 and 19 markers);
+- `make handoff` with its manifest and self-test, the generated scan chain table, the IR
+  pictures (`make ir-maps`) with their self-test.
 
 Open (each in `signoff/pending` where sign-off judges it):
-- no sign-off of either level on the current RTL; `make signoff` not yet run as one command;
-- the cluster's ECO stages, sign-off and the stage-against-sign-off table on a final database
-  with the corrected spine rule (C19 routed with it to 0 markers in 4 rounds; not taken further);
-- the partition's slew ECO routing markers (P13), cause not found;
-- the top's hold at SS, where its lines stand later than the partitions' trees (the hold ECO
-  now reads SS; the balance of the two corners is not yet mended at its cause);
-- the shift-mode setup path into gate 7's enable register (-53.1 ps at SS on C18) and at
-  `scan_phase` (-45.6 ps);
-- the threshold-swap and slew ECO stages still time both corners in one session;
-- shift-mode IR, the shift simulation and the four-state run on the current builds; the IR
-  maps and the hand-off of views from signed-off databases; release 1.0.
+- the partition's setup (reset into the framing sums: the RTL change is made on a branch of its
+  own and built as P15 up to global routing, not yet merged or routed) and its hold (no hold ECO
+  stage at the partition);
+- the cluster's clock slew at port 7's read-data registers and its port skew at 3 registers (SO23); flat timing within 5 ps of its bounds (S6); the cluster's shift-mode IR on C20;
+- a surviving mutant at the cluster on the changed test controller (SO23: `capture_pulses != 2'd0` stuck at 0 in `u_test.enable_next`), which wants a directed case;
+- `make signoff` as one command from a clean checkout, and release 1.0;
+- the threshold-swap and slew ECO stages still time both corners in one session.
 
-Noticed and left alone: the partition's insertion delay (385 ps at SS) is now the larger part of
+Noticed and left alone: the partition's insertion delay (374 ps at SS) is now the larger part of
 the lanes' clock path; the saturation run does not saturate the buffer (333 to 566 words a
 thousand cycles); some framing cases (an invalid header between packets, an end block outside a
 packet) are not defined by the specification; `make chain-table-check` needs built netlists and
-is not in CI; sized for 53% on the framing change, the partition's core came out one row taller,
-so its floorplan now takes the frozen core height (53.0% on it).
+is not in CI; the flow's own mode (test pins free) puts hold buffers on a few input paths that
+cost setup at SS (port 0's descriptor inputs in trial T6), which the ECO stages recovered.
 
 ## RTL freeze
 
@@ -110,7 +103,7 @@ Changes since the freeze, each with its reason:
 | `e168aa9` | the phase marker `scan_phase` from two flops picked by `scan_en` | shift-mode port skew at `scan_phase`, 140.3 ps against 48.5 ps (SO17) |
 | `4f17e1a` | a loss of alignment counted for each subport of the deskew unit; errors counted once a fault and packets discarded until the next start; packet words counted modulo 8,192; the length assertion skips runaway packets | directed bench cases: framing events on several lanes of one subport in one cycle were counted once; a runaway packet of 8,192 bytes fired the assertion, which was wrong, while the design was right |
 | `07e4441` | the framing and malformed events of a cycle summed into a register before the counter adds them | setup -51.1 ps at SS on the partition's counter after the change above (P13) |
-| this commit's parent line | the test controller's slot count in two copies with one value: the enable flops decode the early copy, the phase marker's func flop its own late copy | shift-mode setup -53.1 ps at SS from the slot count, which stood with the registers, into gate 7's enable flop 400 um away and about 400 ps earlier in the tree (C18) |
+| `0de0ae8` | the test controller's slot count in two copies with one value: the enable flops decode the early copy, the phase marker's func flop its own late copy | shift-mode setup -53.1 ps at SS from the slot count, which stood with the registers, into gate 7's enable flop 400 um away and about 400 ps earlier in the tree (C18) |
 
 ## Building
 
