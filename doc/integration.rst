@@ -62,13 +62,13 @@ synchronizer; the SRAMs are not scanned and have no built-in self-test.
 Modes
 -----
 
-=========== ============= ========== ==========================================================
+=========== ============= =========== ==========================================================
 Mode        ``test_mode`` ``scan_en`` What runs
-=========== ============= ========== ==========================================================
-func        0             0          every clock gate enabled, the chains closed
-capture     1             0          every gate passes a launch and a capture pulse, then stops
-shift       1             1          each gate passes one pulse in five core cycles, in its phase
-=========== ============= ========== ==========================================================
+=========== ============= =========== ==========================================================
+func        0             0           every clock gate enabled, the chains closed
+capture     1             0           every gate passes a launch and a capture pulse, then stops
+shift       1             1           each gate passes one pulse in five core cycles, in its phase
+=========== ============= =========== ==========================================================
 
 ``scan_en`` must be 0 whenever ``test_mode`` is 0. ``clk_core`` runs at its full rate,
 1.03125 GHz, in every mode, because the test controller makes the shift clocks from it.

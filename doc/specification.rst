@@ -191,7 +191,12 @@ run C18 the partition pins see the clock at 395 to 404 ps at SS and 240 to 249 p
 routes with the partition of run P13, the lanes keep +31.5 ps of setup at SS and +0.24 ps of hold
 at FF, where C16c missed setup by 58.4 ps. The top's lines of buffers and the partitions' trees
 scale differently between the corners: matched on their mean, the top's registers stand about
-10 ps later than the partitions' at SS and 13 ps earlier at FF (C18).
+10 ps later than the partitions' at SS and 13 ps earlier at FF (C18). On run C20, the build on the
+partition of run P14 (its registers 373.9 ps behind its pin at SS and 238.4 ps at FF), the tree
+stage put the partition pins at 348.7 to 357.3 ps on the mean of SS and FF, 8.6 ps apart, and
+each gate's registers 3.6 to 17.5 ps after their partition's at SS and 0.5 to 20 ps before them
+at FF; sign-off (SO23) met setup and hold in every mode, with the clock slew and port skew
+misses given in the README's open list.
 
 
 Resets

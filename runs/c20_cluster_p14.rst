@@ -74,3 +74,29 @@ The tree's lines, each gate's registers against its partition's at each corner (
 the top's registers stand 3.6 to 17.5 ps later than their partitions' at SS and 0.5 to 20 ps
 earlier at FF, since the lines of BUFx4 and the partition's tree scale differently between the
 corners and the lines are matched on the mean of the two.
+
+SO23: the cluster's sign-off on C20
+-----------------------------------
+
+``signoff run signoff/igr_cluster.toml -j 10 --record --out build/signoff/igr_cluster`` on C20's
+final database with P14's views, from 21:35 on the run's day. Every check but DRC had reported by 22:24; DRC was still running when the results were landed, so the run has no last line here and wrote nothing to ``runs/signoff.csv``.
+
+Slack passed whole: setup and hold in func, capture and shift at SS, TT and FF (the check failed
+only because the pending row ``igr_cluster:slack`` named nothing that still fails; likewise
+``routing``, 0 markers; both rows are removed). The first setup paths of the reports read
++186.3 ps (func, SS) and +287.5 ps (shift, SS), and hold +7.8 ps (func, SS) and +6.3 ps
+(func, FF). Static IR 0.71% (4.45 mV on VDD, 3.80 mV on VSS, limit 1.9%). LVS (metal traced),
+equivalence, gate-level simulation, crossings, mutants, coverage, electrical and constraints
+pass. The clocks check is open::
+
+    fail port_skew/func/SS/clk_core: 0.08165 ns (at most 0.048485), u_retime6.regs_cfg_valid$_SDFF_PN0_/CLK at 0.7783, mean 0.6966; 3 of 2631 port registers over
+    fail slew/func/TT: 116.28 ps (at most 60), cfg_rdata[253]$_SDFF_PN0_/CLK; 19 of 3890 pins over
+
+The slew misses sit on port 7's read-data registers (``cfg_rdata[224]`` to ``[255]``), which
+placement spreads over x 365 to 655 um, far from gate 7 at x 978 um, under the copy of gate 7
+that placement made (trial T6 showed the same spread); the slew ECO's nine leaf buffer copies did
+not reach them. A mutant survives on the changed test controller (``capture_pulses != 2'd0``
+stuck at 0 in ``u_test.enable_next``), within the check's bar but wanting a directed case.
+
+.. image:: images/c20_igr_cluster.png
+   :width: 600

@@ -11,7 +11,7 @@ Shift simulation through every chain
 - ``make port-shift-sim SHIFT_ODB_igr_port=build/igr_port/6_final.odb``: **PASS**, 4 chains,
   3,213 shift cycles, 161 s.
 - ``make cluster-shift-sim`` on both final databases: 34 chains (104 to 3,565 flops), 3,661 shift
-  cycles, zero fill; CLUSTER_SHIFT_RESULT
+  cycles, zero fill: **PASS**, every bit checked on all 34 chains, 1,954 s.
 
 Shift-mode IR
 -------------
@@ -31,20 +31,21 @@ Four-state reset simulation
 Flat timing
 -----------
 
-``make flat-timing-final`` (both final netlists with the flow's own extraction, one SPEF a level
+``make flat-timing-final`` (**FAIL**, 1,571 s; both final netlists with the flow's own extraction, one SPEF a level
 for both corners; budgets from the flat mean of every register; two sessions at a time). The
 check of the specification, ``make flat-timing`` on sign-off's SPEFs, was **not run** on these
 builds. In ps:
 
-======= ====== ========== ==========
-Corner  Mode   Setup WNS  Hold WNS
-======= ====== ========== ==========
-SS      func   -3.55      -2.29
-SS      capture -3.55     -2.29
-SS      shift  +64.86     -0.10
-FF      func   +214.21    -4.41
-FLAT_REST
-======= ====== ========== ==========
+======= ======= ========== ==========
+Corner  Mode    Setup WNS  Hold WNS
+======= ======= ========== ==========
+SS      func    -3.55      -2.29
+SS      capture -3.55      -2.29
+SS      shift   +64.86     -0.10
+FF      func    +214.21    -4.41
+FF      capture +214.21    -4.41
+FF      shift   +254.72    -4.41
+======= ======= ========== ==========
 
 The misses: setup at SS on the lane input ``lane_data_p6[54]`` into
 ``u_port6/u_deskew.pin_data[54]`` (-3.55 ps); hold at SS from ``u_port2/port_ready`` into the
