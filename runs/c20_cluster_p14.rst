@@ -2,7 +2,7 @@ C20: the cluster on P14, with the test controller's shift side early and the ECO
 ==================================================================================================================
 
 Trial T6 first, then ``make cluster-views cluster-image THREADS=6`` from synthesis in the main
-build folder on P14's final views (``build/igr_port/views``), flow and RTL of ``9cca69f``. C20
+build folder on P14's final views (``build/igr_port/views``), flow and RTL of ``162587c``. C20
 ran from 19:37 to about 21:45 on the run's day, beside P14's sign-off SO22.
 
 What changed since C18 and C19

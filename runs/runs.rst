@@ -627,7 +627,7 @@ scan-enable tree, which sign-off holds still in every mode.
      -
      - gate 7's enable register +219.6 ps in shift at SS (C18: -53.1)
    * - C20
-     - ``igr_cluster`` on P14 (``9cca69f``), ECO stages reading wires before constraints
+     - ``igr_cluster`` on P14 (``162587c``), ECO stages reading wires before constraints
      - final
      - +8.3 (func SS, before the hold ECO)
      -

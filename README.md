@@ -17,7 +17,7 @@ spine in the north strip, the buffers of the lane and credit pins in the thin so
 ## Status
 
 Release 1.0 is **not signed off**, and `v1.0` is not tagged. Figures below come from the runs
-P14 (partition, RTL of `07e4441`) and C20 (cluster on P14, flow and RTL of `9cca69f`), with
+P14 (partition, RTL of `07e4441`, its ECO stages on the flow of `162587c`) and C20 (cluster on P14, flow and RTL of `162587c`), with
 their sign-offs SO22 and SO23, made in one session on the build folder of the main checkout;
 `make signoff` has not yet run as one command from a clean checkout.
 
