@@ -79,7 +79,11 @@ SO23: the cluster's sign-off on C20
 -----------------------------------
 
 ``signoff run signoff/igr_cluster.toml -j 10 --record --out build/signoff/igr_cluster`` on C20's
-final database with P14's views, from 21:35 on the run's day. Every check but DRC had reported by 22:24; DRC was still running when the results were landed, so the run has no last line here and wrote nothing to ``runs/signoff.csv``.
+final database with P14's views, from 21:35 on the run's day. It ended at 22:42 (DRC 3,592 s, on 777 of the die's 3,885 windows, passing)::
+
+    SIGNOFF FAIL igr_cluster (not signed off): 25 passed; failed: routing, slack, levels; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` fails because the partition's report (SO22) says FAIL.
 
 Slack passed whole: setup and hold in func, capture and shift at SS, TT and FF (the check failed
 only because the pending row ``igr_cluster:slack`` named nothing that still fails; likewise

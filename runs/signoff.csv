@@ -1,26 +1,27 @@
 name,figure,value
 igr_cluster,bench_cycles,5982
 igr_cluster,bench_descriptor_latency_spread,3
-igr_cluster,bench_drain_read_words_per_kcycle,998
+igr_cluster,bench_drain_read_words_per_kcycle,1000
 igr_cluster,bench_early_descriptor_latency_spread,15
 igr_cluster,bench_forced_writes,0
 igr_cluster,bench_max_packet_credit_wait_cycles,182
 igr_cluster,bench_max_packet_write_words_per_kcycle,660
 igr_cluster,bench_read_words_per_kcycle,1000
+igr_cluster,bench_saturation_forced_writes,0
 igr_cluster,bench_write_words_per_kcycle,333
-igr_cluster,cell_area_um2,2637.58
+igr_cluster,cell_area_um2,2688.84
 igr_cluster,core_area_um2,372567
 igr_cluster,die_area_um2,378619
 igr_cluster,excepted_endpoints,546
 igr_cluster,exceptions,12
-igr_cluster,hold_slack_ns,0.005877
+igr_cluster,hold_slack_ns,0.006301
 igr_cluster,max_delays_ns,0.969697
 igr_cluster,period_ns,0.969697
-igr_cluster,power_mw,630.788
-igr_cluster,setup_slack_ns,-0.004594
-igr_cluster,synth_cells,9379
-igr_cluster,timed_endpoints,39033
-igr_cluster,wire_length_um,309760
+igr_cluster,power_mw,631.854
+igr_cluster,setup_slack_ns,0.008841
+igr_cluster,synth_cells,9397
+igr_cluster,timed_endpoints,39039
+igr_cluster,wire_length_um,313831
 igr_port,bench_cycles,5982
 igr_port,bench_descriptor_latency_spread,3
 igr_port,bench_drain_read_words_per_kcycle,1000

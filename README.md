@@ -25,7 +25,7 @@ their sign-offs SO22 and SO23, made in one session on the build folder of the ma
   input into the framing sums, registers that need no reset (the RTL without it, P15, was
   stopped at detailed routing), and hold by 4.4 ps at FF on 3 endpoints inside the partition,
   which has no hold ECO stage.
-- Cluster (SO23): setup and hold met in func, capture and shift at every corner, routing clean, IR 0.71% against 1.9%, LVS, equivalence, gate-level simulation, mutants and coverage pass; the clock slew limit (60 ps at TT) is missed at 19 pins, port 7's read-data registers under a copy of gate 7 that placement spreads over 290 um, and the port skew limit (48.5 ps) at 3 registers in func and capture. Its DRC had not ended when these results were landed, so SO23 has no verdict line and wrote no figures to `runs/signoff.csv`.
+- Cluster (SO23): setup and hold met in func, capture and shift at every corner, routing clean, IR 0.71% against 1.9%, LVS, equivalence, gate-level simulation, mutants and coverage pass; the clock slew limit (60 ps at TT) is missed at 19 pins, port 7's read-data registers under a copy of gate 7 that placement spreads over 290 um, and the port skew limit (48.5 ps) at 3 registers in func and capture. DRC passes; the verdict is SIGNOFF FAIL on stale pending rows (removed), on the partition's FAIL (levels) and the open clocks.
 - Flat timing across both levels on the flow's final netlists and SPEFs: within 5 ps: setup -3.55 ps at SS on one lane input of port 6, hold -2.29 ps at SS into a top status register and -4.41 ps at FF inside the partition (S6; sign-off's SPEFs not yet used).
 
 ## Targets and results
@@ -36,11 +36,11 @@ their sign-offs SO22 and SO23, made in one session on the build folder of the ma
 | Core clock 969.697 ps, `igr_port`, SS, 5% OCV | -18.5 ps on 2 endpoints (reset into the framing sums) | SO22 | open |
 | Hold, `igr_port`, every mode and corner | -4.4 ps at FF on 3 endpoints | SO22 | open |
 | Routing and DRC, `igr_port` | 0 markers, DRC clean | SO22 | met |
-| Sign-off of `igr_cluster` | no verdict yet: every check but DRC ran (slack and routing met, clocks open); DRC had not ended when these results were landed | SO23 (C20) | open |
+| Sign-off of `igr_cluster` | SIGNOFF FAIL: 25 checks pass incl. DRC; routing and slack failed only on stale pending rows, since removed; levels fails on the partition's FAIL; clocks open | SO23 (C20) | open |
 | Core clock, `igr_cluster`, every mode, SS | met in func, capture and shift at SS, TT and FF | SO23 | met |
 | Hold, `igr_cluster`, every mode and corner | met in every mode and corner after the hold ECO (24 delay cells) | SO23 | met |
 | Clock slew at most 60 ps at TT, port skew at most 48.5 ps, `igr_cluster` | slew 116.3 ps at 19 of 3,890 pins; port skew 81.7 ps at 3 of 2,631 registers (func, capture); shift skew met | SO23 | open |
-| Routing and DRC, `igr_cluster` | 0 markers; DRC not finished | SO23 | routing met; DRC not known |
+| Routing and DRC, `igr_cluster` | 0 markers; DRC clean (777 of 3,885 windows, the tool's sample) | SO23 | met |
 | Flat timing across both levels, every mode at SS and FF | setup -3.55 ps (SS, lane input of port 6), hold -2.29 ps (SS), -4.41 ps (FF, inside the partition); flow SPEFs | S6 | open |
 | Static IR, partition 0.5%, cluster 1.9% (func, 1.25 times the workload peak) | partition 0.455%; cluster 0.71% (SO23) | SO22; SO23 | met |
 | Static IR in shift | partition 0.182%; cluster not run on C20 | S6 | partition met; cluster not run on C20 |
