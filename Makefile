@@ -25,8 +25,8 @@ KIT := $(FLOW_HOME)/platforms/asap7
 CLOCK_HOOK_igr_port := flow/sram_clock.tcl
 # Each level's final database comes from the ECO stages on its routes:
 # threshold swaps, then slew repair (and at the partition the SRAM clock
-# chains); at the cluster then delay cells at the last hold misses
-FINAL_SOURCE_igr_port := 7_4_clock_eco
+# chains), then delay cells or buffers at the last hold misses
+FINAL_SOURCE_igr_port := 7_5_hold_eco
 FINAL_SOURCE_igr_cluster := 7_5_hold_eco
 CLOCK_HOOK_igr_cluster := flow/partition_clock.tcl
 CLOCK_PREPARE_igr_cluster := flow/clock_spine.tcl
@@ -128,7 +128,7 @@ build/%/stamps/pdn.sha: FORCE
 build/%/stamps/scan.sha: FORCE
 	@$(STAMP) $@ flow/scan_swap.tcl flow/$*.cfg.tcl $(SESSION)
 build/%/stamps/place.sha: FORCE
-	@$(STAMP) $@ flow/place.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/$*.cfg.tcl $(SESSION) $(wildcard flow/sdc/$*.*)
+	@$(STAMP) $@ flow/place.tcl flow/place_groups.tcl flow/place_repair.tcl flow/scan_stitch.tcl flow/$*.cfg.tcl $(SESSION) $(wildcard flow/sdc/$*.*)
 build/%/stamps/cts.sha: FORCE
 	@$(STAMP) $@ flow/cts.tcl flow/clock_leaves.tcl flow/clock_arrival.tcl $(CLOCK_HOOK_$*) $(CLOCK_PREPARE_$*) flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/global.sha: FORCE

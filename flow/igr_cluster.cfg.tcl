@@ -39,6 +39,11 @@ set scan_exclude_clocks {clk_core}
 # Placement
 set place_density 0.60
 
+# Each gated clock's registers stay over their partition after global
+# placement (flow/place_groups.tcl): C20's port 7 read-data registers lay up
+# to 613 um from gate 7 and missed the clock slew limit (SO23)
+set place_gated_groups 1
+
 # Timing-driven placement stops (RSZ-2008) on the scan enable net, which reaches
 # the partitions' pins; the top's own paths are single register stages
 set place_timing_driven 0

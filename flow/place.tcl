@@ -52,6 +52,9 @@ repair_tie_fanout [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 # Global placement
 set modes [expr {$place_timing_driven ? {-routability_driven -timing_driven} : {-routability_driven}}]
 global_placement -density $place_density {*}$modes
+if {[info exists place_gated_groups] && $place_gated_groups} {
+  source flow/place_groups.tcl
+}
 write_db $build/5_1_global.odb
 
 # Stitch the scan chains by location, so repair sees them

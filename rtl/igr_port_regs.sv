@@ -196,17 +196,18 @@ module igr_port_regs
   // later. Summed and added in one cycle, the nine framing events and the
   // 16-bit add took 962 ps at SS between registers placed apart, and missed
   // setup by 51.1 ps (run P13).
+  //
+  // The sums have no reset: their event registers are reset, so a sum is
+  // zero one cycle into reset and the counters, which are held in reset for
+  // eight cycles, never add an unknown sum. With a synchronous reset the
+  // reset input's longest wire reached them and missed setup by 18.5 ps at
+  // SS (sign-off SO22).
   logic [3:0] malformed_sum;
   logic [3:0] framing_sum;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      malformed_sum <= 4'd0;
-      framing_sum <= 4'd0;
-    end else begin
-      malformed_sum <= 4'($countones(malformed_events));
-      framing_sum <= 4'($countones(framing_events));
-    end
+    malformed_sum <= 4'($countones(malformed_events));
+    framing_sum <= 4'($countones(framing_events));
   end
 
   // Count events, in register order

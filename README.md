@@ -104,6 +104,7 @@ Changes since the freeze, each with its reason:
 | `4f17e1a` | a loss of alignment counted for each subport of the deskew unit; errors counted once a fault and packets discarded until the next start; packet words counted modulo 8,192; the length assertion skips runaway packets | directed bench cases: framing events on several lanes of one subport in one cycle were counted once; a runaway packet of 8,192 bytes fired the assertion, which was wrong, while the design was right |
 | `07e4441` | the framing and malformed events of a cycle summed into a register before the counter adds them | setup -51.1 ps at SS on the partition's counter after the change above (P13) |
 | `0de0ae8` | the test controller's slot count in two copies with one value: the enable flops decode the early copy, the phase marker's func flop its own late copy | shift-mode setup -53.1 ps at SS from the slot count, which stood with the registers, into gate 7's enable flop 400 um away and about 400 ps earlier in the tree (C18) |
+| (this change) | the partition's framing and malformed sums without a reset (their event registers are reset, and a core reset lasts at least 8 cycles) | setup -18.5 ps at SS from the reset input into the sums on the reset's longest wire (SO22) |
 
 ## Building
 
