@@ -111,9 +111,10 @@ Shift and capture
   sampled in slot 4, the cycle before ``scan_phase`` is 1.
 * With ``scan_en`` at 1 at the edge that ends slot 4, the next five slots are a shift period:
   every chain moves by one flop.
-* With ``scan_en`` at 0 at that edge, the next period is a capture: all nine gates pass the
-  pulses of slots 0 and 1 (launch and capture, one core cycle apart) and stay closed until
-  ``scan_en`` is seen at 1 at the end of a later slot 4.
+* With ``scan_en`` at 0 at that edge after a shift period, the next period is a capture: all
+  nine gates pass the pulses of slots 0 and 1 (launch and capture, one core cycle apart) and stay
+  closed until ``scan_en`` is seen at 1 at the end of a later slot 4. Test mode entered with
+  ``scan_en`` at 0 passes no pulse until the first shift.
 * While ``scan_en`` is 1 the cluster's functional outputs (``rdrsp_*``, ``desc_*``,
   ``port_ready_*``, ``cred_*``) carry scan data. They are timed in shift with their functional
   budgets; a chip in which nothing captures them while ``scan_en`` is 1 may leave them unchecked.

@@ -106,9 +106,11 @@ Slot Gated edge  Gates that pulse Chains shifted ``scan_phase`` Tester
 
 The gated edge is timed from the start of slot 0. The controller acts on ``scan_en`` as it stands
 at the core clock edge that ends slot 4. If it is
-1, the five slots that follow are a shift period. If it is 0, the period that follows is a capture
-period, in which all nine gates pass the pulses of slots 0 and 1 (launch and capture) and then
-stay closed. They stay closed until ``scan_en`` is seen at 1 at the end of a later slot 4. Because
+1, the five slots that follow are a shift period. If it is 0 and the period that ends was a shift
+period, the period that follows is a capture period, in which all nine gates pass the pulses of
+slots 0 and 1 (launch and capture) and then stay closed. They stay closed until ``scan_en`` is seen
+at 1 at the end of a later slot 4. Test mode entered with ``scan_en`` at 0 therefore passes no
+pulse until the first shift. Because
 every chain shifts on an edge that ends one of the slots 0 to 3, every ``scan_in`` changed in slot
 4 is stable at every capturing edge, and every ``scan_out`` is stable in slot 4. Chain 33 on ``clk_fabric`` is
 the one exception, and is timed from ``clk_fabric`` itself.

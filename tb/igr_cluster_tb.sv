@@ -335,6 +335,17 @@ module igr_cluster_tb;
   logic scan_en_seen = 0;
   int scan_en_slot = 4;
 
+  // Gated edges seen at the ports in test mode
+  localparam int PERIOD_UNKNOWN = 0;
+  localparam int PERIOD_SHIFT = 1;
+  localparam int PERIOD_CAPTURE = 2;
+  localparam int PERIOD_CLOSED = 3;
+  int scan_period;
+  int edge_period;
+  int edge_slot;
+  logic [321:0] outputs_seen [PORTS];
+  int capture_edges [PORTS];
+
   // Clocks
   initial begin
     real period;
@@ -443,6 +454,36 @@ module igr_cluster_tb;
       end
     end
 
+    // A port's outputs move only on its gate's edges. In shift, gate n passes only the edge
+    // that ends slot n mod 4. After a shift with scan_en at 0 at the end of slot 4, every gate
+    // passes the edges that end slots 0 and 1, and then none until the next shift.
+    if (scan_watch) begin
+      for (int p = 0; p < PORTS; p++) begin
+        logic [321:0] outputs;
+        outputs = port_outputs(p);
+        if (edge_period != PERIOD_UNKNOWN && outputs !== outputs_seen[p]) begin
+          if (edge_period == PERIOD_CAPTURE && edge_slot <= 1)
+            capture_edges[p]++;
+          else if (edge_period != PERIOD_SHIFT || edge_slot != p % 4)
+            fail($sformatf("port %0d: outputs moved on the edge that ends slot %0d %0s", p, edge_slot,
+                           edge_period == PERIOD_SHIFT ? "of a shift period" : edge_period == PERIOD_CAPTURE
+                           ? "of the capture period" : "after the capture period"));
+        end
+        outputs_seen[p] = outputs;
+      end
+
+      // Record this edge's slot and period
+      edge_slot = scan_slot;
+      edge_period = test_mode ? scan_period : PERIOD_UNKNOWN;
+      if (!test_mode) begin
+        scan_period = PERIOD_UNKNOWN;
+      end else if (scan_slot == 4) begin
+        if (scan_en) scan_period = PERIOD_SHIFT;
+        else if (scan_period == PERIOD_SHIFT) scan_period = PERIOD_CAPTURE;
+        else if (scan_period == PERIOD_CAPTURE) scan_period = PERIOD_CLOSED;
+      end
+    end
+
     if (cycle > watchdog) begin
       fail($sformatf("watchdog at cycle %0d", cycle));
       finish_bench();
@@ -469,6 +510,13 @@ module igr_cluster_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endfunction
+
+  // Every output of a port
+  function automatic logic [321:0] port_outputs(int port);
+    return {port_ready[port], rdrsp_valid[port], rdrsp_last[port], rdrsp_data[port], desc_valid[port],
+            desc_subport[port], desc_vl[port], desc_block[port], desc_bytes[port], desc_dlid[port],
+            cred_valid[port], cred_subport[port], cred_vl[port], cred_limit[port]};
   endfunction
 
   function automatic int port_base(int port);
@@ -2233,14 +2281,36 @@ module igr_cluster_tb;
   endtask
 
   task automatic run_scan();
+    string counts = "";
     watchdog = 15000;
     power_on();
-    setup_port(0, 0, VL_CFG_RESET);
-    setup_port(4, 0, 32'h0042_0101);
+    for (int p = 0; p < PORTS; p++) setup_port(p, 0, p == 4 ? 32'h0042_0101 : VL_CFG_RESET);
     tx[0].generate_on(0, 1, 2, 300, -1);
     tx[4].generate_on(0, 1, 2, 20, -1);
-    bring_up(8'h11);
+    bring_up(8'hFF);
     cycles(400);
+
+    // Store one eight-word packet on every port
+    tx[0].stop_generators();
+    tx[4].stop_generators();
+    wait_tx_idle(1500);
+    wait_quiet(50, 2000);
+    for (int p = 0; p < PORTS; p++) begin
+      tb_packet packet;
+      xb[p].policy = POLICY_NONE;
+      packet = data_packet(0, 16'h4D00 + p, 60, p);
+      packet.charge_vl = 0;
+      tx[p].directed[0].push_back(packet);
+    end
+    for (int p = 0; p < PORTS; p++) wait_stored(p, 1);
+
+    // Read it again and again, so that the ports' outputs move on every gated edge
+    // through the test window
+    for (int p = 0; p < PORTS; p++) begin
+      repeat (READ_CREDITS) xb[p].directed.push_back(xb[p].read_of(xb[p].stored[0], 0));
+    end
+    cycles(READ_LATENCY + 4);
+    $display("[%0d] reads stream on every port", cycle);
 
     // Shift, then capture, with the port models muted
     for (int p = 0; p < PORTS; p++) begin
@@ -2268,6 +2338,15 @@ module igr_cluster_tb;
     $display("[%0d] %0d scan_phase pulses seen", cycle, scan_pulses);
     scan_watch = 0;
 
+    // Check the launch and capture edges at every port
+    for (int p = 0; p < PORTS; p++) begin
+      counts = {counts, $sformatf(" %0d", capture_edges[p])};
+      if (capture_edges[p] != 2)
+        fail($sformatf("port %0d: outputs moved on %0d edges of the capture period, not on its launch and capture edges",
+                       p, capture_edges[p]));
+    end
+    $display("[%0d] capture edges at ports 0 to 7:%s", cycle, counts);
+
     // Back to function through a reset of both domains: on a netlist the shift
     // has loaded every scan register, the AHB bridge's on the fabric clock too
     // (in the RTL, scan_en moves nothing)
@@ -2279,6 +2358,7 @@ module igr_cluster_tb;
       xb[p].drop_all();
       tx[p].frozen = 0;
       xb[p].frozen = 0;
+      xb[p].policy = POLICY_ONCE;
     end
 
     // Every port with all eight VLs, in 1x so that every pair of the partition carries
@@ -2378,7 +2458,12 @@ module igr_cluster_tb;
     window_on = 0;
     scan_watch = 0;
     scan_pulses = 0;
+    scan_period = PERIOD_UNKNOWN;
+    edge_period = PERIOD_UNKNOWN;
+    edge_slot = -1;
     for (int p = 0; p < PORTS; p++) begin
+      capture_edges[p] = 0;
+      outputs_seen[p] = '0;
       xb[p] = new(p);
       tx[p] = new(p, xb[p]);
       maybe_counter[p] = -1;
