@@ -234,12 +234,34 @@ cluster-bumps: build/igr_cluster/reports/bumps.toml
 	@cmp -s $< signoff/igr_cluster.bumps.toml || { echo "bumps: signoff/igr_cluster.bumps.toml differs from the grid's record $<; copy it over"; exit 1; }
 	@echo "bumps: signoff/igr_cluster.bumps.toml matches the grid"
 
-# Sign-off of both levels from a clean checkout, then the project's own checks
-.PHONY: signoff port-signoff cluster-signoff own-checks
-signoff: port-signoff cluster-signoff own-checks handoff
+# Sign-off of both levels from a clean checkout, then the project's own checks.
+# A level's verdict does not stop the rest: the cluster is built and judged,
+# and every own check runs, whatever the partition's verdict, and `signoff`
+# fails at its end unless both levels say SIGNOFF PASS and the own checks
+# pass. The flat timing reads the cluster's sign-off parasitics, so it runs
+# after the cluster's sign-off; the other own checks run beside it.
+.PHONY: signoff port-signoff cluster-signoff own-checks port-signoff-run cluster-signoff-run \
+  own-checks-beside own-checks-flat
+signoff: port-signoff-run cluster-signoff-run own-checks-beside own-checks-flat handoff
+	@python3 scripts/signoff_verdict.py build/signoff/igr_port/report.json build/signoff/igr_cluster/report.json \
+	  build/checks/own/beside.status build/checks/own/flat.status
+port-signoff-run: build/igr_port/6_final.gds port-views
+	-signoff run signoff/igr_port.toml -j $(THREADS) --out build/signoff/igr_port
+cluster-signoff-run: build/igr_cluster/6_final.gds cluster-views port-signoff-run cluster-bumps
+	-signoff run signoff/igr_cluster.toml -j $(THREADS) --out build/signoff/igr_cluster
+own-checks-beside: build/igr_port/6_final.gds build/igr_cluster/6_final.gds
+	@mkdir -p build/checks/own
+	-python3 scripts/own_checks.py --only four_state_reset,shift_simulation_final,shift_ir,layout_report; \
+	  echo $$? > build/checks/own/beside.status
+own-checks-flat: build/igr_port/6_final.gds build/igr_cluster/6_final.gds cluster-signoff-run
+	@mkdir -p build/checks/own
+	-python3 scripts/own_checks.py --only flat_timing; echo $$? > build/checks/own/flat.status
+
+# Each level alone, failing on its verdict
 port-signoff: build/igr_port/6_final.gds port-views
 	signoff run signoff/igr_port.toml -j $(THREADS) --out build/signoff/igr_port
-cluster-signoff: build/igr_cluster/6_final.gds cluster-views port-signoff cluster-bumps
+cluster-signoff: build/igr_cluster/6_final.gds cluster-views cluster-bumps
+	@test -f build/signoff/igr_port/report.json || { echo "cluster-signoff: run make port-signoff first; the levels check reads its report"; exit 1; }
 	signoff run signoff/igr_cluster.toml -j $(THREADS) --out build/signoff/igr_cluster
 own-checks: build/igr_port/6_final.gds build/igr_cluster/6_final.gds
 	python3 scripts/own_checks.py

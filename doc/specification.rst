@@ -849,7 +849,14 @@ The cluster is one row of eight partitions, west to east (port 0 to port 7), wit
 most 10 um between them and a strip about 25 um high along the north for the top's logic. A first
 estimate of the outline was 1,030 x 290 um, and the placed trial (run C1) is 1,041.8 x 366.1 um,
 because the partition grew taller (see `Deskew depth and cells`_). Port n's retiming group sits in the strip above
-partition n. The test controller, the AHB slave and the top registers sit in the middle of the
+partition n. Global placement does not keep it there by itself: the registers that talk to the
+AHB slave in the middle of the strip are pulled toward it, and on run C20 port 7's read-data
+registers lay up to 613 um from gate 7, where the clock slew limit failed at 19 of them (SO23).
+After global placement, each register that a port's gate clocks, with the cell that drives its
+data input alone, is therefore moved into its partition's span widened by half a channel
+(``flow/place_groups.tcl``), and the long wire is left to the data side, which repair buffers. On
+trial T7 this moved 288 cells, up to 548 um, and every gated net of the tree then spans at most
+97 um. The test controller, the AHB slave and the top registers sit in the middle of the
 strip, above partitions 3 and 4. The clock gates of ports 0 to 7 stand above their partitions'
 clock pins, fed by a spine along the strip (see `Core clock distribution`_).
 

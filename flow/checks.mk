@@ -69,3 +69,20 @@ stage-timing-selftest:
 	fi
 	@python3 scripts/stage_table.py --table tests/cases/stage_timing_good.csv --stage 6_final \
 	    --signoff tests/cases/stage_report.json
+
+# The whole run's verdict must fail on a level that says FAIL and on a
+# missing status
+.PHONY: signoff-verdict-selftest
+signoff-verdict-selftest:
+	@echo "== signoff verdict with one level at FAIL, expecting a failure"
+	@if python3 scripts/signoff_verdict.py tests/cases/verdict_pass.json tests/cases/verdict_fail.json \
+	  tests/cases/verdict_status_ok.txt tests/cases/verdict_status_ok.txt; then \
+	  echo "signoff-verdict-selftest: a FAIL verdict passed"; exit 1; fi
+	@echo "== signoff verdict with a missing status file, expecting a failure"
+	@if python3 scripts/signoff_verdict.py tests/cases/verdict_pass.json tests/cases/verdict_pass.json \
+	  tests/cases/verdict_status_ok.txt tests/cases/missing_status.txt; then \
+	  echo "signoff-verdict-selftest: a missing status passed"; exit 1; fi
+	@echo "== signoff verdict on passing inputs"
+	@python3 scripts/signoff_verdict.py tests/cases/verdict_pass.json tests/cases/verdict_pass.json \
+	  tests/cases/verdict_status_ok.txt tests/cases/verdict_status_ok.txt
+	@echo "signoff-verdict-selftest: failed both bad inputs, passed the good one"

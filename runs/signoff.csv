@@ -32,15 +32,15 @@ igr_port,bench_max_packet_write_words_per_kcycle,660
 igr_port,bench_read_words_per_kcycle,1000
 igr_port,bench_saturation_forced_writes,0
 igr_port,bench_write_words_per_kcycle,333
-igr_port,cell_area_um2,10662.4
+igr_port,cell_area_um2,10653.1
 igr_port,core_area_um2,38510.2
 igr_port,die_area_um2,40456.9
 igr_port,excepted_endpoints,0
 igr_port,exceptions,6
-igr_port,hold_slack_ns,-0.004407
+igr_port,hold_slack_ns,0.00767
 igr_port,period_ns,0.969697
-igr_port,power_mw,77.8512
-igr_port,setup_slack_ns,-0.018549
-igr_port,synth_cells,53173
+igr_port,power_mw,77.767
+igr_port,setup_slack_ns,0.002766
+igr_port,synth_cells,53231
 igr_port,timed_endpoints,79257
-igr_port,wire_length_um,696061
+igr_port,wire_length_um,700391
