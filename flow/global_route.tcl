@@ -16,7 +16,16 @@ foreach {layers adjustment} $route_adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/route_congestion.rpt -verbose
 write_db $build/7_1_global.odb
 
-# Repair setup and hold on the routed estimate
+# Repair setup and hold on the routed estimate. The constraints are read
+# again on the global routes' wires, and the wires once more after them: the
+# budgets' reference register is chosen when the constraints are read, and
+# on the unloaded clock nets of the session's start the cluster took one at
+# 333 ps at FF where the loaded registers stand near 440 ps. Its hold repair
+# then saw -131.9 ps at 3,634 endpoints and put 3,299 hold buffers on input
+# and scan-enable paths (run C21); read after the wires, 9 endpoints missed,
+# the worst by 11.8 ps.
+estimate_parasitics -global_routing
+read_sdc flow/sdc/$design.flow.sdc
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -644,6 +644,38 @@ scan-enable tree, which sign-off holds still in every mode.
      - 0
      -
      - stopped at detailed routing to free the machine for C20
+   * - T7
+     - ``igr_cluster`` trial on P16's placed and tree views, gated groups kept over their
+       partitions
+     - tree (stopped in hold repair on a stand-in insertion delay)
+     -
+     -
+     - -20.1 (lanes, before repair)
+     -
+     -
+     - 288 cells moved; gated nets at most 97 um
+   * - P16
+     - ``igr_port``, sums without reset, hold ECO stage; ``make signoff`` from a clean
+       checkout (R1)
+     - final, sign-off SO24
+     - +2.77
+     - 0
+     - +7.67
+     - 0
+     - 0
+     - mean register clock 400.6 ps at SS, 261.1 ps at FF; IR 0.470%; port skew 55.2 ps at one
+       chain head
+   * - C21
+     - ``igr_cluster`` on P16 in R1, gated groups kept over their partitions, hold ECO margin
+       10 ps
+     - global route
+     - -189.6 (flow mode)
+     - -28,831
+     - -8.0
+     - 0
+     -
+     - partition pins 313.5 to 316.4 ps; 3,299 global-route hold buffers on a reference chosen
+       before the wires
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -678,4 +710,5 @@ partition on the framing change, from an empty build folder* and *C18: the clust
 planned clock spine, routed, with flat timing* and *P14: the partition on the counter change,
 to GDS* (with SO22, its sign-off, and P15, the partition without the sums' reset, stopped at
 detailed routing) and *C20: the cluster on P14, with the test controller's shift side early and
-the ECO stages reading as sign-off reads* (with trial T6).
+the ECO stages reading as sign-off reads* (with trial T6); then *R1: make signoff from a clean
+checkout (P16, C21, SO24), with trial T7*.

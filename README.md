@@ -16,36 +16,41 @@ spine in the north strip, the buffers of the lane and credit pins in the thin so
 
 ## Status
 
-Release 1.0 is **not signed off**, and `v1.0` is not tagged. Figures below come from the runs
-P14 (partition, RTL of `07e4441`, its ECO stages on the flow of `162587c`) and C20 (cluster on P14, flow and RTL of `162587c`), with
-their sign-offs SO22 and SO23, made in one session on the build folder of the main checkout;
-`make signoff` has not yet run as one command from a clean checkout.
+Release 1.0 is **not signed off**, and `v1.0` is not tagged. `make signoff` has run once from a
+clean checkout (run R1, commit `94ff0cc`, resumed on `b49057c` after the partition's FAIL had
+stopped it; see *R1* in `runs/`). Partition figures come from its build P16 and sign-off SO24.
+Cluster figures still come from C20 and SO23 (on P14, flow and RTL of `162587c`) until R1's
+cluster, C21, is signed off.
 
-- Partition (SO22): 26 checks pass; setup misses by 18.5 ps at SS on 2 endpoints, the reset
-  input into the framing sums, registers that need no reset (the RTL without it, P15, was
-  stopped at detailed routing), and hold by 4.4 ps at FF on 3 endpoints inside the partition,
-  which has no hold ECO stage.
-- Cluster (SO23): setup and hold met in func, capture and shift at every corner, routing clean, IR 0.71% against 1.9%, LVS, equivalence, gate-level simulation, mutants and coverage pass; the clock slew limit (60 ps at TT) is missed at 19 pins, port 7's read-data registers under a copy of gate 7 that placement spreads over 290 um, and the port skew limit (48.5 ps) at 3 registers in func and capture. DRC passes; the verdict is SIGNOFF FAIL on stale pending rows (removed), on the partition's FAIL (levels) and the open clocks.
-- Flat timing across both levels on the flow's final netlists and SPEFs: within 5 ps: setup -3.55 ps at SS on one lane input of port 6, hold -2.29 ps at SS into a top status register and -4.41 ps at FF inside the partition (S6; sign-off's SPEFs not yet used).
+- Partition (SO24): setup and hold met in func, capture and shift at SS, TT and FF (+2.77 ps
+  setup at SS, +7.67 ps hold at FF), IR 0.470% against 0.5%, routing and DRC clean, 25 checks
+  pass. The port skew limit (48.5 ps) is missed by 6.7 ps at one register, the head of a scan
+  chain on a late leaf, so the verdict is SIGNOFF FAIL (the figures record and a stale pending
+  row, both mended since, failed too).
+- Cluster (SO23 on C20): setup and hold met in every mode and corner, routing and DRC clean, IR
+  0.71% against 1.9%; clock slew and port skew open. C21 keeps each gated clock's registers over
+  its partition, which on trial T7 brought every gated net of the tree within 97 um.
+- Flat timing across both levels (S6, on C20 and P14): within 5 ps of its bounds.
 
 ## Targets and results
 
 | Target (specification) | Result | Run | Status |
 |---|---|---|---|
-| Sign-off of `igr_port` | SIGNOFF FAIL: 26 checks pass, slack open (routing failed only on a stale pending row, since removed) | SO22 (P14) | open |
-| Core clock 969.697 ps, `igr_port`, SS, 5% OCV | -18.5 ps on 2 endpoints (reset into the framing sums) | SO22 | open |
-| Hold, `igr_port`, every mode and corner | -4.4 ps at FF on 3 endpoints | SO22 | open |
-| Routing and DRC, `igr_port` | 0 markers, DRC clean | SO22 | met |
+| Sign-off of `igr_port` | SIGNOFF FAIL: 25 checks pass; port skew at one chain head open; record and a stale pending row failed, since mended | SO24 (P16) | open |
+| Core clock 969.697 ps, `igr_port`, SS, 5% OCV | +2.77 ps in func and capture, shift met | SO24 | met |
+| Hold, `igr_port`, every mode and corner | +7.67 ps at FF | SO24 | met |
+| Clock slew and port skew, `igr_port` | slew 38.1 ps; port skew 55.2 ps against 48.5 ps at 1 of 1,139 port registers (func, capture) | SO24 | open |
+| Routing and DRC, `igr_port` | 0 markers, DRC clean | SO24 | met |
 | Sign-off of `igr_cluster` | SIGNOFF FAIL: 25 checks pass incl. DRC; routing and slack failed only on stale pending rows, since removed; levels fails on the partition's FAIL; clocks open | SO23 (C20) | open |
 | Core clock, `igr_cluster`, every mode, SS | met in func, capture and shift at SS, TT and FF | SO23 | met |
 | Hold, `igr_cluster`, every mode and corner | met in every mode and corner after the hold ECO (24 delay cells) | SO23 | met |
 | Clock slew at most 60 ps at TT, port skew at most 48.5 ps, `igr_cluster` | slew 116.3 ps at 19 of 3,890 pins; port skew 81.7 ps at 3 of 2,631 registers (func, capture); shift skew met | SO23 | open |
 | Routing and DRC, `igr_cluster` | 0 markers; DRC clean (777 of 3,885 windows, the tool's sample) | SO23 | met |
 | Flat timing across both levels, every mode at SS and FF | setup -3.55 ps (SS, lane input of port 6), hold -2.29 ps (SS), -4.41 ps (FF, inside the partition); flow SPEFs | S6 | open |
-| Static IR, partition 0.5%, cluster 1.9% (func, 1.25 times the workload peak) | partition 0.455%; cluster 0.71% (SO23) | SO22; SO23 | met |
+| Static IR, partition 0.5%, cluster 1.9% (func, 1.25 times the workload peak) | partition 0.470%; cluster 0.71% (SO23) | SO24; SO23 | met |
 | Static IR in shift | partition 0.182%; cluster not run on C20 | S6 | partition met; cluster not run on C20 |
 | Shift simulation through every chain, final netlists | partition 4 chains pass; cluster 34 chains pass (3,661 shift cycles) | S6 | partition met; cluster met |
-| Coverage at least 90%, mutants | partition 26 checks incl. coverage and mutants pass | SO22 | met |
+| Coverage at least 90%, mutants | partition coverage and mutants (93.3%) pass | SO24 | met |
 | `read_words_per_kcycle`, a read every cycle | 1000; forced writes 0 in the workload and saturation runs | bench on `0de0ae8` | met |
 | Frozen outline | partition 121.230 x 333.720 um, cluster 1,041.822 x 363.420 um | P14, C20 | met |
 
@@ -68,13 +73,21 @@ Closed:
 - `make handoff` with its manifest and self-test, the generated scan chain table, the IR
   pictures (`make ir-maps`) with their self-test.
 
+Also closed: the partition's setup (the sums without reset) and hold (a hold ECO stage) in
+SO24; the surviving mutant of the test controller's capture term, now killed by a directed
+check of each port's gated edges in the bench (seen failing on the mutant, not yet rerun by
+sign-off's mutation check); `make signoff` running every level and own check whatever a
+level's verdict.
+
 Open (each in `signoff/pending` where sign-off judges it):
-- the partition's setup (reset into the framing sums: the RTL change is made on a branch of its
-  own and built as P15 up to global routing, not yet merged or routed) and its hold (no hold ECO
-  stage at the partition);
-- the cluster's clock slew at port 7's read-data registers and its port skew at 3 registers (SO23); flat timing within 5 ps of its bounds (S6); the cluster's shift-mode IR on C20;
-- a surviving mutant at the cluster on the changed test controller (SO23: `capture_pulses != 2'd0` stuck at 0 in `u_test.enable_next`), which wants a directed case;
-- `make signoff` as one command from a clean checkout, and release 1.0;
+- the partition's port skew at one scan-chain head, 55.2 ps against 48.5 ps (SO24); scan
+  stitching picks chain heads by location alone;
+- the cluster's clock slew and port skew (SO23 on C20; C21 carries the fix, not yet signed off),
+  flat timing within 5 ps of its bounds (S6), the cluster's shift-mode IR;
+- C21 was built before the global-route stage read its constraints after the wires, so it
+  carries 3,299 hold buffers on input and scan-enable paths that a correct reference does not
+  need (R1);
+- one whole `make signoff` from a clean checkout without a stop, and release 1.0;
 - the threshold-swap and slew ECO stages still time both corners in one session.
 
 Noticed and left alone: the partition's insertion delay (374 ps at SS) is now the larger part of
@@ -104,7 +117,7 @@ Changes since the freeze, each with its reason:
 | `4f17e1a` | a loss of alignment counted for each subport of the deskew unit; errors counted once a fault and packets discarded until the next start; packet words counted modulo 8,192; the length assertion skips runaway packets | directed bench cases: framing events on several lanes of one subport in one cycle were counted once; a runaway packet of 8,192 bytes fired the assertion, which was wrong, while the design was right |
 | `07e4441` | the framing and malformed events of a cycle summed into a register before the counter adds them | setup -51.1 ps at SS on the partition's counter after the change above (P13) |
 | `0de0ae8` | the test controller's slot count in two copies with one value: the enable flops decode the early copy, the phase marker's func flop its own late copy | shift-mode setup -53.1 ps at SS from the slot count, which stood with the registers, into gate 7's enable flop 400 um away and about 400 ps earlier in the tree (C18) |
-| (this change) | the partition's framing and malformed sums without a reset (their event registers are reset, and a core reset lasts at least 8 cycles) | setup -18.5 ps at SS from the reset input into the sums on the reset's longest wire (SO22) |
+| `a593f7d` | the partition's framing and malformed sums without a reset (their event registers are reset, and a core reset lasts at least 8 cycles) | setup -18.5 ps at SS from the reset input into the sums on the reset's longest wire (SO22) |
 
 ## Building
 
