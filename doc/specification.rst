@@ -1121,6 +1121,13 @@ The cluster's figure is mostly the partitions, which fill 86.8% of its core. Its
 in rows of the north strip, and the buffers of its south pins in the ten rows of the south strip
 (see `Cluster`_).
 
+As built on run P16 (sign-off SO24), the partition has 53,231 cells after synthesis and 70,169
+placed cells after scan, the tree and repair, of which 12,467 are registers. Its standard cells
+take 10,653 um2 and its macros 11,587 um2, 58.1% of the core at the end against 53.4% at the
+start, with 700,391 um of signal wire. Its registers see the core clock 375.2 ps after the clock
+pin at SS, 292.5 ps at TT and 245.1 ps at FF (the mean that sign-off reads). The cluster's
+figures as built come with its sign-off on the same partition.
+
 Pins and streets
 ----------------
 

@@ -58,6 +58,11 @@ final                                           mean register clock 400.6 ps at 
                                                 at FF
 =====================  ===========  ==========  ===========================================
 
+The routed partition (``make port-image`` on P16's final database):
+
+.. image:: images/p16_igr_port.png
+   :width: 160
+
 SO24: the partition's sign-off
 ------------------------------
 
@@ -108,3 +113,27 @@ database, 9 endpoints missed, the worst by 11.8 ps. The hold repair took 62 minu
 3,299 buffers on those paths. The stage now reads the constraints after the wires
 (``flow/global_route.tcl``); C21 was built before that change, and its extra hold buffers
 stand on input and scan-enable paths.
+
+=====================  ===========  ==========  ===========================================
+Stage                  Setup, ps    Hold, ps    Notes
+=====================  ===========  ==========  ===========================================
+detailed route                                  0 violations
+threshold-swap ECO     -321.3       -16.7       func, before; the ECO's own session
+threshold-swap ECO     -96.4        -16.7       after: 15,923 cells one flavour faster in four
+                                                rounds, none for hold
+=====================  ===========  ==========  ===========================================
+
+The threshold swaps cannot recover the lanes: the worst path, ``lane_data_p7[57]`` into
+partition 7, runs through three HB2xp67 delay cells that the global-route repair put there on
+the wrong reference (about 102 ps at SS, already SLVT), and misses setup at SS by 96.4 ps. The
+cause is fixed in the flow (``1167d5f``); C21 itself cannot lose those cells without a rebuild
+from global routing, which also rebuilds the partition, since the two levels share the stage's
+script. C21 goes on to sign-off for its other checks, the clock slew and port skew above all.
+
+SO24, repeated
+--------------
+
+The resumed ``make signoff`` ran the partition's sign-off again on the same database, with the
+slack row removed, the port skew row added and the figures record of the first run::
+
+    SIGNOFF OPEN igr_port (not signed off): 27 passed; open: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults
