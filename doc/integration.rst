@@ -214,11 +214,13 @@ phase and chain plan  the test section above and *LENTICEL-IGR scan chains*    c
 
 ``make handoff`` gathers the views of both levels from their final databases into
 ``build/handoff/`` with a manifest (level, view, corner or mode, size, sha256, run and commit)
-and fails on a view that is missing or empty. Neither level signs off yet: the partition's P14
-misses setup by 18.5 ps on the reset into two sum registers and hold by 4.4 ps inside (SO22),
-and the cluster's C20, on P14's views, meets setup and hold in every mode but misses the clock
-slew limit at 19 pins and the port skew limit at 3 registers (SO23). The statuses above name the
-build of each view.
+and fails on a view that is missing or empty. Neither level signs off yet. The statuses above
+name the last pair of builds signed off together, P14 and C20: P14 missed setup by 18.5 ps on
+the reset into two sum registers and hold by 4.4 ps inside (SO22), and C20, on P14's views,
+met setup and hold in every mode but missed the clock slew limit at 19 pins and the port skew
+limit at 3 registers (SO23). The partition's next build, P16, meets setup and hold in every mode
+and corner and misses only the port skew limit, by 6.7 ps at one register (SO24, SIGNOFF OPEN);
+the cluster on it, C21, was not yet signed off when these notes were written.
 
 Until the cluster signs off, the figures in its views rest on the current layout and on the
 ASAP7 SRAM models, whose timing is typical-only and whose power figures are estimates.
