@@ -130,6 +130,12 @@ cause is fixed in the flow (``1167d5f``); C21 itself cannot lose those cells wit
 from global routing, which also rebuilds the partition, since the two levels share the stage's
 script. C21 goes on to sign-off for its other checks, the clock slew and port skew above all.
 
+The slew ECO that follows found no clock pin over 60 ps at SS, the bound it holds to at the
+slow corner, and made no leaf buffer copy; on C20 it had made nine and sign-off still read
+116.3 ps at TT at 19 pins. It split two data nets by a buffer for the slew limit. Its detailed
+routing was still running when this record was written, so C21's hold ECO,
+final stage, views and sign-off (SO25) and the own checks (S7) are not part of this record.
+
 SO24, repeated
 --------------
 
