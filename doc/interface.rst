@@ -98,7 +98,8 @@ igr_port
    * - ``lane_*``, ``cred_*``, ``rdreq_*``, ``rdrsp_*``, ``desc_*``, ``port_ready``
      - as at the cluster
      - as at the cluster
-     - the cluster's port signals without the suffix
+     - the cluster's port signals without the suffix. ``cred_vl`` is 3 bits (VL 0 to 7); the top
+       drives bit 3 of ``cred_vl_pN`` at 0.
    * - ``cfg_valid``
      - in
      - 1
@@ -143,7 +144,8 @@ rules for rows, striping and AMs are in *LENTICEL-IGR specification*, section *L
 In 1x and 2x mode a lane may carry at most 25 valid blocks in any 33 consecutive cycles, which is
 the line rate. In 4x mode every lane may be valid in every cycle. The lanes of one port need not
 be valid in the same cycles, and their skew may be up to ``DESKEW_DEPTH`` - 1 blocks within a
-subport.
+subport. Skew is the number of blocks of the subport's rows that one lane has delivered beyond
+another.
 
 The lanes pass to the partition without a top register, and the partition registers them at its
 pins. The time from a lane block to anything it causes is not fixed.
@@ -243,7 +245,7 @@ Port ready
 
 ``port_ready`` is 1 when the port takes requests and its outputs are valid. At the cluster it
 passes through one register, so ``port_ready_pN`` follows the partition's ``port_ready`` one cycle
-later.
+later. At the partition pins a request while ``port_ready`` is 0 is not allowed.
 
 .. list-table::
    :header-rows: 1

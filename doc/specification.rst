@@ -289,6 +289,9 @@ Type   Name   Fields and meaning
 8'hFE  EBP    end of a packet that the transmitter aborted, bits [11:8] as for EOP
 ====== ====== ====================================================================
 
+The receiver ignores the bits of IDLE, SDP, SLP, EOP and EBP other than the type and the byte
+count, and the bytes of the last data block beyond the count.
+
 Striping and rows
 -----------------
 
@@ -329,11 +332,13 @@ lane number. A subport's group of lanes is aligned when every lane of the group 
 head of its FIFO, and from then on rows are read from the group's FIFOs together. In 1x mode each
 lane is a group of its own.
 
-When an AM arrives on one lane while another lane of the same group is more than
-``DESKEW_DEPTH`` - 1 blocks away from its AM, the group loses alignment. This covers a FIFO
-overflow, a missing AM and an AM with the wrong lane number or pattern. The packet in progress on
-the subport is aborted, one framing error is counted, and the group aligns again on the next AM.
-Blocks that arrive while a group is not aligned are discarded without a count.
+An aligned group loses alignment when the AMs of its lanes do not reach the heads of their FIFOs
+in the same row, or a FIFO overflows. This covers skew beyond ``DESKEW_DEPTH`` - 1 blocks, a
+missing AM, an AM with the wrong lane number or pattern, and a block lost or added on one lane.
+Blocks that arrive while a group is not aligned are discarded without a count. The packet in
+progress on the subport is aborted, one framing error is counted, and the group aligns again as
+soon as every lane has an AM at the head of its FIFO, on the same AM row if the AMs arrived within
+``DESKEW_DEPTH`` - 1 blocks.
 
 The tolerated skew between the lanes of a subport is therefore ``DESKEW_DEPTH`` - 1 blocks, which
 is 2 blocks (2.56 ns) at the depth of 3 that the first synthesis set.
@@ -357,6 +362,8 @@ other than SDP or SLP inside a packet, the subport discards its blocks without a
 next SDP or SLP, so a data block that follows an error, in the same row or later, adds nothing.
 This keeps ``CNT_FRAMING`` a count of faults: a lost SDP would otherwise count every data block
 of its packet. A data block after a good packet's end starts such a run too, and is counted once.
+After a core or port reset the subport also discards its blocks without a count until its first SDP
+or SLP.
 Errors on different subports are separate faults and are counted separately, also in the same
 cycle, so two 2x subports that lose alignment in one row add 2.
 
