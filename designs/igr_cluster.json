@@ -63,16 +63,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=saturation",
+      "+test=saturation,runaway_length",
       "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_fabric,ahb_reset_cut",
       "+test=reset_port",
-      "+test=skew",
-      "+test=max_packets",
+      "+test=skew,framing_after_end",
+      "+test=max_packets,reasm_link_burst",
       "+test=drain",
-      "+test=pool",
-      "+test=errors",
-      "+test=descriptors",
+      "+test=pool,abort_credit_vl",
+      "+test=errors,reasm_cut_packets",
+      "+test=descriptors,desc_double_stall",
       "+test=scan"
     ]
   },

@@ -236,7 +236,7 @@ registered there and a descriptor reaches the pins one cycle after it leaves the
 When a descriptor is offered, every word and link of its packet is in the buffer, and the packet
 can be read at once. Descriptors of one subport come in the order in which the packets arrived.
 The order between subports is free. The crossbar is expected to take descriptors at the rate they
-are made, with stalls of at most eight cycles. A longer stall can fill the 16-entry descriptor
+are made, with stalls of at most eight cycles. A longer stall can fill the 32-entry descriptor
 queue, and each packet that then finds it full is dropped and counted in ``CNT_DESC_DROP``.
 
 
@@ -302,18 +302,18 @@ with OKAY and no wait state.
 
 Every other transfer crosses into the core domain and waits for it, with ``ahb_hreadyout`` at 0,
 so a write that ends OKAY has been done. The number of wait states depends on the phase of the two
-clocks and is not fixed. While both domains are out of reset, every access ends within 16
-``clk_fabric`` cycles of its address phase. A read returns its data in ``ahb_hrdata`` in the cycle
-in which it ends OKAY, and ``ahb_hrdata`` is undefined in other cycles. ERROR is the usual
-two-cycle response, and an access that ends with ERROR changes nothing.
+clocks and is not fixed. While both domains are out of reset, every access but the first after a
+fabric reset ends within 16 ``clk_fabric`` cycles of its address phase. A read returns its data in
+``ahb_hrdata`` in the cycle in which it ends OKAY, and ``ahb_hrdata`` is undefined in other cycles.
+ERROR is the usual two-cycle response, and an access that ends with ERROR changes nothing.
 
 Resets
 ------
 
 * While ``ahb_hresetn`` is 0, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0. An access in the
   first cycle after ``ahb_hresetn`` rises is taken. It can have extra wait states while an access
-  that was under way on the core side when the fabric reset came finishes. That earlier write may
-  or may not have taken effect.
+  that was under way on the core side when the fabric reset came finishes. It ends within 18
+  ``clk_fabric`` cycles of its address phase. That earlier write may or may not have taken effect.
 * An access that the core side did before its reset took effect ends with OKAY. Every other
   access from ``rst_core_n`` falling until the fabric side has seen the core domain out of reset
   ends with ERROR, one still waiting for the core side when the reset takes effect included.
@@ -366,7 +366,8 @@ Offset Name                   Access Reset        Fields
 0x04   ``VL_CFG``             RW     0x0042_0501  see below
 0x08   ``STATUS``             RO                  see below
 0x10   ``CNT_VCRC``           RO     0            packets dropped for a bad VCRC
-0x14   ``CNT_MALFORMED``      RO     0            malformed packets, packets beyond their credits
+0x14   ``CNT_MALFORMED``      RO     0            malformed packets, packets beyond their credits,
+                                                  packets with no free reassembly entry
 0x18   ``CNT_FRAMING``        RO     0            framing errors, EBP, bad link packets
 0x1C   ``CNT_VL15_DROP``      RO     0            VL15 packets with no free block
 0x20   ``CNT_DESC_DROP``      RO     0            packets dropped with the descriptor queue full

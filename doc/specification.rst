@@ -260,6 +260,30 @@ one with OKAY without performing it. An access still waiting for the core side w
 takes effect ends with ERROR. After a fabric reset, the first access can see extra wait states
 until an access that was already under way on the core side has finished.
 
+The fabric reset clears the state of the fabric side and its response, but not the request toggle
+or the request fields. An access that the core side has not yet acknowledged therefore keeps the
+two toggles apart, and the first access after the reset waits in its data phase until that
+acknowledge has crossed back, and only then sends its own request. While the fabric side sees the
+core side not ready, it holds its request toggle at 0. The core side copies that toggle into its
+acknowledge toggle before it reports ready again, so the toggles agree after every core reset,
+power-on included, and nothing crossing at the time is executed.
+
+A change crosses ``igr_sync`` at the second or third edge of the receiving clock. The longest
+access is to a port register. The core side starts it at most three ``clk_core`` edges after the
+request toggle changes, and toggles the acknowledge nine cycles after the start (one cycle to
+decode, one to send on the ``cfg_`` bus, five for the port's response, one to register it and one
+to toggle), so at most 12 ``clk_core`` cycles (11.6 ns) after the request. The fabric side sees
+that acknowledge within the next three ``clk_fabric`` edges, at most 8 cycles (16 ns) after it
+sent the request. A request is sent at the end of the cycle after the address phase, and the
+access ends two cycles after the acknowledge is seen, so an access ends within 12 ``clk_fabric``
+cycles of its address phase, counting both phases.
+
+The fabric reset is low for at least one cycle, so an access that it cut sent its request no
+later than the end of the second cycle before the first address phase after the reset. Its
+acknowledge is seen 8 cycles later, which is 6 cycles after the first access would otherwise have
+sent its request. The first access after a fabric reset therefore ends within 12 + 6 = 18
+``clk_fabric`` cycles of its address phase.
+
 
 Lane protocol
 =============
@@ -368,7 +392,8 @@ Errors on different subports are separate faults and are counted separately, als
 cycle, so two 2x subports that lose alignment in one row add 2.
 
 A data packet shorter than 10 bytes is dropped by reassembly as malformed and never reaches the
-parser.
+parser. Neither does a packet aborted before the parser has taken any of its words, which
+reassembly drops with its framing error counted once, at the fault.
 
 
 Packets
@@ -441,6 +466,7 @@ aborted by a framing error, EBP or lost lanes    ``CNT_FRAMING``, counted when t
 VCRC does not match                              ``CNT_VCRC``
 any other failed check                           ``CNT_MALFORMED``
 more words than its pair's credits (overrun)      ``CNT_MALFORMED``
+no free reassembly entry                         ``CNT_MALFORMED``
 no free block for VL15                           ``CNT_VL15_DROP``
 descriptor queue full                            ``CNT_DESC_DROP``
 ================================================ ===========================================
@@ -460,8 +486,9 @@ Unit              Module            Job
 Lane deskew       ``igr_deskew``    registers the lanes at the pins, removes AMs, aligns the
                                     lanes of each subport
 Reassembly        ``igr_reasm``     removes framing, joins each subport's blocks into 256-bit
-                                    words with start, end and byte count, holds up to 3 words
-                                    per subport for the parser
+                                    words with start, end and byte count, holds up to 5 words
+                                    per subport for the parser, drops runts and packets aborted
+                                    before the parser takes a word of them
 Header parser     ``igr_parse``     one parser shared by the subports in time slots, reads VL,
                                     PktLen and DLID, checks VCRC and the packet, takes link
                                     packets out of the stream
@@ -476,8 +503,9 @@ Every unit except ``igr_port_regs`` is reset by ``unit_rst`` = not ``rst_n`` or
 ``CTRL.PORT_RESET``. ``igr_port_regs`` is reset by ``rst_n`` alone.
 
 The parser's slots follow the mode. In 4x every cycle belongs to subport 0, in 2x the cycle's
-parity selects the subport, and in 1x the cycle count mod 4 does. In its slot the parser takes the
-subport's oldest word, if there is one. The manager passes at most one word a cycle to the buffer,
+parity selects the subport, and in 1x the cycle count mod 4 does. In each cycle the parser takes
+the oldest word of the slot's subport or, if that subport has none, of the next subport in
+round-robin order that has one. The manager passes at most one word a cycle to the buffer,
 with the block and word it has allocated.
 
 The latencies that the architecture fixes are these:
@@ -581,8 +609,8 @@ macro, and when every earlier descriptor has left. A descriptor that leaves the 
 therefore names a packet that can be read at once, and the packets of one subport and VL keep
 their order.
 
-The descriptor queue has 16 entries. An entry is taken when a good packet's last word reaches the
-buffer. If none is free, the packet is dropped, its chain is handed to the manager to be freed,
+The descriptor queue has 32 entries, counting the descriptor on ``desc_valid`` and those whose
+words are still queued. An entry is taken when a good packet's last word reaches the buffer. If none is free, the packet is dropped, its chain is handed to the manager to be freed,
 and the drop is counted in ``CNT_DESC_DROP``.
 
 
@@ -604,7 +632,8 @@ VL v:
 Name    Meaning
 ======= =========================================================================================
 ABR     adjusted blocks received, 12 bits in credits. Set to FCTBS by a good link packet for the
-        pair, raised by k when a data packet ends on the pair, good or dropped.
+        pair, raised by k when a data packet ends on the pair, good or dropped. A packet that
+        reassembly drops never reaches the manager, and the partner's next link packet corrects ABR.
 G       credits granted and not yet used, (FCCL - ABR) mod 4096
 U       blocks in use by the pair's packets, counted from each packet's end until the block is freed
 E       entitlement, G + U
@@ -941,8 +970,37 @@ so no size does worse. In 2x mode a subport writes at most one word in two rows 
 cycle for the port), and in 4x at most n words in n + 1 rows (below 0.76). AM rows lower all of
 these slightly. Writes therefore stay below one a cycle at line rate in every mode.
 
-Each subport's share also fits its parser slots. At most 0.22 words a cycle arrive per 1x subport
-against 0.25 slots, 0.38 per 2x subport against 0.5, and below 0.76 in 4x against 1.
+Reassembly holds each subport's words until the parser takes them, one word a cycle. The parser
+gives each cycle to the subport that owns its slot if that subport has a word, and otherwise to
+the next subport in round-robin order that has one. A subport therefore gets all of its own slots
+and also the slots that the others leave unused.
+
+A 1x subport at line rate commits at most one word in three lane blocks, which is
+25/33 / 3 = 0.2525 words a cycle against its own 0.25 slots. Two kinds of traffic reach that rate.
+Back-to-back link packets make one word of an SLP, one data block and an EOP, and packets cut by a
+start block after 5 data blocks make two words in six blocks when the parser has already taken
+their first word. Data packets commit at most 0.22 words a cycle, as in the table. A packet cut
+after 1 to 4 data blocks costs no slot, because its first word is committed only at the block
+after its fourth data block, and reassembly drops an aborted packet of which the parser has taken
+no word, as it drops a runt. In 2x a subport commits at most one word in two rows (0.38 a cycle)
+against 0.5 slots, and in 4x at most one word a row against one slot a cycle.
+
+Each subport has 5 entries (``ENTRIES``), the word under assembly included. A new word needs a free
+entry, and the word that the parser takes in the same cycle is not counted as free. With its own
+slots alone, a 1x subport that receives 25 blocks in 25 cycles commits at most 9 words in them,
+the first of which can end a link packet begun earlier. Its slot takes at least 6 of them, so at
+most 3 words wait while a fourth is under assembly. Over each further 33 cycles the subport
+commits at most 8.33 words against 8.25 slots of its own, and the fifth entry holds that excess
+until another subport leaves a slot unused.
+
+The four 1x subports together can commit 4 x 0.2525 = 1.01 words a cycle (1.009 with AM rows)
+when every one of them sends nothing but link packets, or packets cut after 5 data blocks, at line
+rate. The parser then falls behind by about one word in 110, and the queues fill after about
+1,000 cycles. From then on, a word that finds no free entry drops its packet and is counted in
+``CNT_MALFORMED``. If the parser has taken no word of the packet, its words are removed from the
+queue, and otherwise the last word held ends it as aborted. No held word is overwritten, and a
+link packet lost in this way is made good by the partner's next link packet for the same VL. This
+is the only traffic at a legal lane rate that loses a word.
 
 In 4x mode the partition also accepts a block on every lane in every cycle, which the saturation
 run uses. Writes then reach at most n words in n + 1 rows of one cycle each, and with n at most
@@ -981,9 +1039,28 @@ Descriptor queue
 
 A descriptor is made at most once a cycle. The most that can be made on average is in 1x with
 10-byte packets, one per 4 lane blocks per subport, so 4 x 25/33 / 4 = 0.76 a cycle. The crossbar
-accepts descriptors at the rate they are made, with stalls of at most eight cycles. A stall adds
-at most 8 entries, and afterwards the queue drains by at least 0.24 a cycle. The 16 entries hold
-two such stalls back to back, and the top's skid buffer holds two more descriptors.
+accepts descriptors at the rate they are made, with stalls of at most eight cycles, and the queue
+is sized for two such stalls back to back with one ready cycle between them.
+
+An entry is counted from the cycle after its packet's last word reaches the buffer until the cycle
+in which its descriptor moves. While ``desc_ready`` is 1, a descriptor moves two cycles after the
+last write of its packet, and because at most one is made a cycle, the ones ahead of it never
+hold it longer. With the reads following the banks in rotation every word is written by
+a + 11 (see `Write queue`_), so an entry is held for at most 13 cycles, and at most 13 entries are
+queued when the first stall begins. The two stalls and the ready cycle between them last 17
+cycles, in which up to 17 descriptors are made and one moves, so the queue then holds
+13 + 17 - 1 = 29 entries. The descriptor made in the next cycle takes the 30th. The queue has 32
+entries, the next power of two, which keeps the pointers to a plain wrap bit.
+
+When one bank is read in every cycle, a word can wait 16 cycles and an entry is held for 18. One
+descriptor a cycle over the 35 cycles from 18 before the first stall to the end of the second
+would then need 35 entries, but the lanes cannot deliver it. A 1x lane carries at most 27 blocks
+in 35 cycles, which end at most 7 packets of 4 blocks, so the four subports make at most 28
+descriptors, which the 32 entries hold. 2x and 4x make at most one descriptor every two cycles.
+
+At the cluster pins the top's output register and skid entry hold two more descriptors. The skid
+entry takes the partition's descriptor in the first stalled cycle, so the partition sees the same
+two stalls one cycle later.
 
 Write queue
 -----------
@@ -1024,10 +1101,11 @@ The one-subport drain reads the one-word packets of one subport in the order in 
 arrived, one a cycle, while all four 1x subports write at up to 0.76 a cycle. As long as every
 free map has a block, its packets start in successive banks, so the reads follow the banks in
 rotation and no word waits past a + 11. For the queue to fill, seven words for one bank would
-have to be queued together, so all seven would have arrived in the 10 cycles before. In 1x a
-subport reaches the buffer only in its parser slot, one cycle in four, so it delivers at most
-three words in 10 cycles. These belong to successive packets and lie in three different banks, so
-the four subports together bring at most four words for one bank in 10 cycles. The queue never
+have to be queued together, so all seven would have arrived in the 10 cycles before. The parser
+passes at most one word a cycle, so the four subports together deliver at most 10 words in 10
+cycles. The one-word packets of one subport lie in successive banks, so a subport that delivers n
+of them brings at most ceil(n / 4) words for one bank. Over four subports whose n add up to at
+most 10, that is at most 5 words for one bank in 10 cycles. The queue never
 fills and the age limit never acts, so the drain needs no forced write.
 
 Pool arithmetic
@@ -1068,9 +1146,9 @@ top, own logic      14,000       8,243 (flat, run C1)
 The unit figures come from each unit synthesized alone (Yosys and ABC at 969.697 ps on the RVT
 SS views), the partition and top figures from the flow's flat synthesis.
 
-The partition is 2.2 times the plan. The storage that the plan fixes comes to about 12,400 flops:
-the write queue (8 x 256 bits), the descriptor queue (16 x 43), the request FIFO (12 x 23), the
-read path (2 x 256), the reassembly words (4 subports x 3 x 256), the deskew FIFOs (4 lanes x
+The partition is 2.2 times the plan. The storage that the plan fixes comes to about 15,100 flops:
+the write queue (8 x 256 bits), the descriptor queue (32 x 43), the request FIFO (12 x 23), the
+read path (2 x 256), the reassembly words (4 subports x 5 x 256), the deskew FIFOs (4 lanes x
 ``DESKEW_DEPTH`` x 67), the parser's two 256-bit stages and the credit state of 32 pairs. ASAP7
 has no flop with an enable and no multiplexer cell, so each held bit costs a flop and a select
 of two or three gates, and the QN-only flops add an inverter where the true output is read. No

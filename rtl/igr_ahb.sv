@@ -14,7 +14,6 @@ module igr_ahb (
   output logic [31:0] hrdata,
   output logic        hresp,
   output logic        req_toggle,
-  output logic        req_live,
   output logic        req_write,
   output logic [13:0] req_addr,
   output logic [31:0] req_wdata,
@@ -126,22 +125,17 @@ module igr_ahb (
   // Send the request with its write data from the data phase
   logic issue;
 
-  assign issue = state == STATE_ISSUE && core_ready_sync && settled;
+  assign issue = hresetn && state == STATE_ISSUE && core_ready_sync && settled;
 
+  // The fabric reset leaves the request toggle alone, so that an access still open on the core
+  // side keeps the toggles apart and the first access after the reset waits for its acknowledge.
+  // While the core side is not ready the toggle is held at 0, which the core side copies before
+  // it reports ready.
   always_ff @(posedge clk) begin
-    if (!hresetn) begin
+    if (!core_ready_sync) begin
       req_toggle <= 1'b0;
     end else if (issue) begin
       req_toggle <= !req_toggle;
-    end
-  end
-
-  // A reset clears the live flag, so that a toggle left by the reset is answered without an access
-  always_ff @(posedge clk) begin
-    if (!hresetn) begin
-      req_live <= 1'b0;
-    end else if (issue) begin
-      req_live <= 1'b1;
     end
   end
 

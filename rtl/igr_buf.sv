@@ -62,7 +62,7 @@ module igr_buf
   logic [3:0]         queue_bank [ENTRIES];
   logic [7:0]         queue_row [ENTRIES];
   logic [255:0]       queue_data [ENTRIES];
-  logic [4:0]         queue_tag [ENTRIES];
+  logic [5:0]         queue_tag [ENTRIES];
   logic [3:0]         queue_age [ENTRIES];
   logic [PAIRS-1:0]   queue_order;
 
@@ -123,8 +123,8 @@ module igr_buf
   logic [255:0]       fetch_next;
 
   // Descriptor tracking
-  logic [4:0]         word_tag;
-  logic [4:0]         head_tag;
+  logic [5:0]         word_tag;
+  logic [5:0]         head_tag;
   logic               head_busy;
 
   // Find the order bit of two entries, set when the lower index entered first

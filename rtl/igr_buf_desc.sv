@@ -14,8 +14,8 @@ module igr_buf_desc
   input  logic [7:0]  bw_first,
   input  logic [12:0] bw_bytes,
   input  logic [15:0] bw_dlid,
-  output logic [4:0]  word_tag,
-  output logic [4:0]  head_tag,
+  output logic [5:0]  word_tag,
+  output logic [5:0]  head_tag,
   input  logic        head_busy,
   output logic        desc_valid,
   input  logic        desc_ready,
@@ -46,9 +46,9 @@ module igr_buf_desc
   descriptor_t slot [DEPTH];
   descriptor_t arriving;
   descriptor_t head;
-  logic [4:0]  wptr;
-  logic [4:0]  rptr;
-  logic [4:0]  stored;
+  logic [5:0]  wptr;
+  logic [5:0]  rptr;
+  logic [5:0]  stored;
   logic        full;
   logic        store;
   logic        push;
@@ -62,21 +62,21 @@ module igr_buf_desc
   assign arriving.dlid = bw_dlid;
 
   // A descriptor takes its entry at the packet's last word and stays hidden until its words are
-  // written, so the queue counts hidden entries and the output register toward its 16.
+  // written, so the queue counts hidden entries and the output register toward its depth.
   assign stored = wptr - rptr;
-  assign full = (stored == 5'(DEPTH)) | ((stored == 5'(DEPTH - 1)) & desc_valid);
+  assign full = (stored == 6'(DEPTH)) | ((stored == 6'(DEPTH - 1)) & desc_valid);
   assign store = bw_valid & bw_last & bw_store;
   assign push = store & !full;
 
   // Words carry the slot of the next descriptor, so a descriptor waits for every word before it
   assign word_tag = wptr;
   assign head_tag = rptr;
-  assign advance = (stored != 5'd0) & !head_busy & (!desc_valid | desc_ready);
-  assign head = slot[rptr[3:0]];
+  assign advance = (stored != 6'd0) & !head_busy & (!desc_valid | desc_ready);
+  assign head = slot[rptr[4:0]];
 
   always_ff @(posedge clk) begin
     if (push) begin
-      slot[wptr[3:0]] <= arriving;
+      slot[wptr[4:0]] <= arriving;
     end
   end
 
@@ -87,10 +87,10 @@ module igr_buf_desc
       desc_valid <= 1'b0;
     end else begin
       if (push) begin
-        wptr <= wptr + 5'd1;
+        wptr <= wptr + 6'd1;
       end
       if (advance) begin
-        rptr <= rptr + 5'd1;
+        rptr <= rptr + 6'd1;
       end
       desc_valid <= advance | (desc_valid & !desc_ready);
     end

@@ -229,7 +229,6 @@ module igr_cluster (
 
   // Register access from the fabric
   logic        req_toggle;
-  logic        req_live;
   logic        req_write;
   logic [13:0] req_addr;
   logic [31:0] req_wdata;
@@ -252,7 +251,6 @@ module igr_cluster (
     .hrdata     (ahb_hrdata),
     .hresp      (ahb_hresp),
     .req_toggle (req_toggle),
-    .req_live   (req_live),
     .req_write  (req_write),
     .req_addr   (req_addr),
     .req_wdata  (req_wdata),
@@ -286,7 +284,6 @@ module igr_cluster (
     .cfg_error        (cfg_error),
     .cfg_rdata        (cfg_rdata),
     .req_toggle       (req_toggle),
-    .req_live         (req_live),
     .req_write        (req_write),
     .req_addr         (req_addr),
     .req_wdata        (req_wdata),

@@ -94,6 +94,12 @@ module igr_parse
   localparam logic [10:0] MIN_PKTLEN = 11'((MIN_PACKET_BYTES - 2 + 3) / 4);
   localparam logic [10:0] MAX_PKTLEN = 11'((MAX_PACKET_BYTES - 2) / 4);
 
+  function automatic logic [3:0] rotate_slot(input logic [3:0] owner, input int steps);
+    logic [7:0] twice;
+    twice = {owner, owner};
+    rotate_slot = twice[4 - steps +: 4];
+  endfunction
+
   // Rotate the time slot
   logic [3:0] slot;
   logic [3:0] slot_next;
@@ -108,7 +114,18 @@ module igr_parse
     end
   end
 
-  assign rw_pop = rw_valid & slot;
+  // Give the slot to its own subport, else to the next one with a word
+  logic [3:0] pick;
+
+  always_comb begin
+    pick = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (|(rw_valid & rotate_slot(slot, i)))
+        pick = rotate_slot(slot, i);
+    end
+  end
+
+  assign rw_pop = pick;
 
   // Mark each subport's bytes before its end
   logic [31:0] byte_valid [SUBPORTS];
@@ -118,12 +135,12 @@ module igr_parse
     for (int s = 0; s < SUBPORTS; s++) begin
       for (int k = 0; k < 32; k++) begin
         byte_valid[s][k] = !rw_eop[s] || 6'(k) < rw_bytes[6*s +: 6];
-        byte_select[s][k] = byte_valid[s][k] && slot[s];
+        byte_select[s][k] = byte_valid[s][k] && pick[s];
       end
     end
   end
 
-  // Select the slot's word, zero past its end
+  // Select the chosen word, zero past its end
   logic [255:0] slot_data;
   logic [5:0]   slot_bytes;
   logic         slot_eop;
@@ -136,11 +153,11 @@ module igr_parse
       for (int k = 0; k < 32; k++) begin
         slot_data[8*k +: 8] = slot_data[8*k +: 8] | (rw_data[256*s + 8*k +: 8] & {8{byte_select[s][k]}});
       end
-      slot_bytes = slot_bytes | (rw_bytes[6*s +: 6] & {6{slot[s]}});
+      slot_bytes = slot_bytes | (rw_bytes[6*s +: 6] & {6{pick[s]}});
     end
   end
 
-  assign slot_eop = |(rw_eop & slot);
+  assign slot_eop = |(rw_eop & pick);
   assign word_bytes = slot_eop ? slot_bytes : 6'd32;
 
   // Stage 1 input register
@@ -162,7 +179,7 @@ module igr_parse
   end
 
   always_ff @(posedge clk) begin
-    s1_subport <= {slot[3] | slot[2], slot[3] | slot[1]};
+    s1_subport <= {pick[3] | pick[2], pick[3] | pick[1]};
     s1_sop <= |(rw_sop & rw_pop);
     s1_eop <= |(rw_eop & rw_pop);
     s1_link <= |(rw_link & rw_pop);

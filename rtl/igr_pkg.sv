@@ -15,7 +15,7 @@ package igr_pkg;
   localparam int VL15_RESERVE = 3;
   localparam int READ_CREDITS = 12;
   localparam int WRITE_QUEUE_DEPTH = 8;
-  localparam int DESC_QUEUE_DEPTH = 16;
+  localparam int DESC_QUEUE_DEPTH = 32;
 
   // Port modes
   localparam logic [1:0] MODE_4X = 2'd0;

@@ -22,7 +22,8 @@ module igr_reasm
   output logic [3:0]    ev_malformed
 );
 
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = 5;
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
 
   // Select the lanes of subport s, first lane in bit 0
   function automatic logic [3:0] subport_lanes(input logic [1:0] port_mode, input int s, input logic [3:0] bits);
@@ -91,56 +92,76 @@ module igr_reasm
     logic       first_word;
     logic [1:0] column;
 
-    // Hold words until the parser's slot
+    // Hold words until the parser takes them
     // The word under assembly is built in place in the entry at fill_slot and
-    // stays there until the next block shows whether it ends the packet.
-    logic [255:0]       word_data [ENTRIES];
-    logic [5:0]         word_bytes [ENTRIES];
-    logic [ENTRIES-1:0] word_sop;
-    logic [ENTRIES-1:0] word_eop;
-    logic [ENTRIES-1:0] word_link;
-    logic [ENTRIES-1:0] word_abort;
-    logic [ENTRIES-1:0] head_slot;
-    logic [ENTRIES-1:0] fill_slot;
-    logic [1:0]         stored;
+    // stays there until the next block shows whether it ends the packet. The
+    // words of the open packet start at first_slot, so an abort before the
+    // parser has taken any of them can hand their entries back.
+    logic [255:0]          word_data [ENTRIES];
+    logic [5:0]            word_bytes [ENTRIES];
+    logic [ENTRIES-1:0]    word_sop;
+    logic [ENTRIES-1:0]    word_eop;
+    logic [ENTRIES-1:0]    word_link;
+    logic [ENTRIES-1:0]    word_abort;
+    logic [ENTRIES-1:0]    head_slot;
+    logic [ENTRIES-1:0]    fill_slot;
+    logic [ENTRIES-1:0]    first_slot;
+    logic [COUNT_BITS-1:0] stored;
+    logic [COUNT_BITS-1:0] open_count;
+    logic                  taken;
 
     // Decide what to do with the row
-    logic [3:0]         used;
-    logic               row;
-    logic [3:0]         data;
-    logic [3:0]         start;
-    logic [3:0]         link;
-    logic [3:0]         stop_kind_end;
-    logic [3:0]         bad_end;
-    logic [3:0]         take;
-    logic [3:0]         stop;
-    logic [3:0]         clear;
-    logic [3:0]         stop_count;
-    logic [1:0]         stop_index;
-    logic               ended;
-    logic               stop_start;
-    logic               stop_link;
-    logic               stop_end;
-    logic               opening;
-    logic               opening_link;
-    logic               stray;
-    logic [3:0]         write_column;
-    logic [255:0]       column_data;
-    logic [2:0]         advance;
-    logic               complete;
-    logic               finish;
-    logic               proper;
-    logic [1:0]         filled;
-    logic               has_data;
-    logic [5:0]         last_bytes;
-    logic               pending;
-    logic               short_packet;
-    logic               commit_pending;
-    logic               commit_filling;
-    logic               mark_last;
-    logic [ENTRIES-1:0] last_slot;
-    logic               error;
-    logic               popped;
+    logic [3:0]            used;
+    logic                  row;
+    logic [3:0]            data;
+    logic [3:0]            start;
+    logic [3:0]            link;
+    logic [3:0]            stop_kind_end;
+    logic [3:0]            bad_end;
+    logic [3:0]            take;
+    logic [3:0]            stop;
+    logic [3:0]            after;
+    logic [3:0]            clear;
+    logic [3:0]            stop_count;
+    logic [1:0]            stop_index;
+    logic                  ended;
+    logic                  stop_start;
+    logic                  stop_link;
+    logic                  stop_end;
+    logic                  trailing;
+    logic                  opening;
+    logic                  opening_link;
+    logic                  stray;
+    logic                  pending;
+    logic                  room;
+    logic                  overflow;
+    logic [3:0]            write_column;
+    logic [255:0]          column_data;
+    logic [2:0]            advance;
+    logic                  complete;
+    logic                  finish;
+    logic                  proper;
+    logic [1:0]            filled;
+    logic                  has_data;
+    logic                  count_ok;
+    logic [5:0]            last_bytes;
+    logic                  short_packet;
+    logic                  popped;
+    logic                  taken_now;
+    logic                  aborted;
+    logic                  rollback;
+    logic                  abort_end;
+    logic                  pending_done;
+    logic                  filling_done;
+    logic                  commit_pending;
+    logic                  commit_filling;
+    logic                  mark_last;
+    logic [ENTRIES-1:0]    last_slot;
+    logic [ENTRIES-1:0]    fill_next;
+    logic [COUNT_BITS-1:0] committed_count;
+    logic [COUNT_BITS-1:0] dropped_count;
+    logic                  starts;
+    logic                  error;
 
     always_comb begin
       // Select the lanes of this subport
@@ -155,11 +176,13 @@ module igr_reasm
       // Find the first block in the row that is not data
       take = leading_ones(data);
       stop = {take[2:0], 1'b1} & used & ~data;
+      after = used & ~{take[2:0], 1'b1};
       ended = |stop;
       stop_index = {stop[3] | stop[2], stop[3] | stop[1]};
       stop_start = |(stop & start);
       stop_link = |(stop & link);
       stop_end = |(stop & stop_kind_end);
+      trailing = |(after & data);
       for (int k = 0; k < 4; k++)
         stop_count[k] = |(stop & subport_lanes(mode, s, count_plane[k]));
 
@@ -169,35 +192,74 @@ module igr_reasm
       opening_link = |(start & clear & link);
       stray = |(data & clear);
 
+      // Drop the packet when a new word finds no free entry
+      // The test ignores a pop in the same cycle, which keeps the parser's
+      // choice off the entry write enables at the cost of one entry.
+      pending = in_packet && !first_word && column == 2'd0;
+      room = 32'(stored) + 32'(pending) < ENTRIES;
+      overflow = in_packet && row && column == 2'd0 && take[0] && !room;
+
       // Place data blocks in the word under assembly
       for (int c = 0; c < 4; c++) begin
-        write_column[c] = in_packet && row && take[2'(c) - column];
+        write_column[c] = in_packet && row && !overflow && take[2'(c) - column];
         column_data[64*c +: 64] = ds_data[64*column_lane(mode, s, c) +: 64];
       end
       advance = {1'b0, column} + (mode == MODE_2X ? 3'd2 : mode == MODE_1X ? 3'd1 : 3'd4);
-      complete = in_packet && row && !ended && advance[2];
+      complete = in_packet && row && !ended && !overflow && advance[2];
 
       // End the packet in progress
       finish = in_packet && (ds_break[s] || (row && ended));
       proper = !ds_break[s] && stop_end && !(|(stop & bad_end));
       filled = ds_break[s] ? column : column + stop_index;
       has_data = !(first_word && filled == 2'd0);
-      last_bytes = {filled - 2'd1, 3'b000} + {2'b00, stop_count};
-      pending = in_packet && !first_word && column == 2'd0;
-      short_packet = finish && proper && !link_packet && first_word && filled != 2'd0
-                     && last_bytes < 6'(MIN_PACKET_BYTES);
-      commit_pending = pending && (ds_break[s] || row);
-      commit_filling = finish && filled != 2'd0 && !short_packet;
-      mark_last = finish && has_data;
-      last_slot = filled != 2'd0 ? fill_slot : {fill_slot[0], fill_slot[ENTRIES-1:1]};
-      error = (in_packet && row && ended && !proper)
-              || (finish && proper && !has_data)
+
+      // Count the bytes that arrived, with an end block's count only when it is valid
+      count_ok = !ds_break[s] && stop_end && stop_count != 4'd0 && stop_count <= 4'd8;
+      if (overflow)
+        last_bytes = 6'd32;
+      else if (count_ok)
+        last_bytes = {filled - 2'd1, 3'b000} + {2'b00, stop_count};
+      else
+        last_bytes = {filled == 2'd0, filled, 3'b000};
+
+      // Find a runt without the byte sum: below 10 bytes is one data block, or two with one byte in the last
+      short_packet = finish && proper && !overflow && !link_packet && first_word
+                     && (filled == 2'd1 || (filled == 2'd2 && stop_count == 4'd1));
+
+      // Keep an aborted packet only if the parser has taken a word of it
+      popped = rw_pop[s] && stored != '0;
+      taken_now = taken || (popped && open_count != '0 && stored == open_count);
+      aborted = overflow || (finish && !(proper && has_data));
+      rollback = aborted && !taken_now;
+      abort_end = aborted && taken_now;
+
+      // Commit the finished words
+      pending_done = pending && (ds_break[s] || row);
+      filling_done = finish && filled != 2'd0 && !overflow && !short_packet;
+      commit_pending = pending_done && !rollback;
+      commit_filling = filling_done && !rollback;
+      mark_last = abort_end || (finish && proper && has_data && !overflow && !short_packet);
+      last_slot = filled != 2'd0 && !overflow ? fill_slot : {fill_slot[0], fill_slot[ENTRIES-1:1]};
+
+      // Count both outcomes ahead, so the parser's pop only selects and decrements
+      committed_count = stored + COUNT_BITS'(pending_done) + COUNT_BITS'(filling_done);
+      dropped_count = stored - open_count;
+
+      if (rollback)
+        fill_next = first_slot;
+      else if (complete || filling_done)
+        fill_next = {fill_slot[ENTRIES-2:0], fill_slot[ENTRIES-1]};
+      else
+        fill_next = fill_slot;
+      starts = row && (in_packet ? ended && stop_start : opening);
+
+      // A data block after a good end in the same row is an error of its own
+      error = (in_packet && row && ended && (!proper || !has_data || trailing))
               || (!in_packet && !skipping && row && stray);
-      popped = rw_pop[s] && stored != 2'd0;
     end
 
     assign framing[s] = error;
-    assign runt[s] = short_packet;
+    assign runt[s] = short_packet || (overflow && !(ended && !proper));
 
     // Write words in place
     always_ff @(posedge clk) begin
@@ -230,7 +292,7 @@ module igr_reasm
           end
           if (mark_last && last_slot[e]) begin
             word_eop[e] <= 1'b1;
-            word_abort[e] <= !proper;
+            word_abort[e] <= abort_end;
           end
         end
       end
@@ -241,7 +303,10 @@ module igr_reasm
       if (rst) begin
         head_slot <= ENTRIES'(1);
         fill_slot <= ENTRIES'(1);
+        first_slot <= ENTRIES'(1);
         stored <= '0;
+        open_count <= '0;
+        taken <= 1'b0;
         in_packet <= 1'b0;
         skipping <= 1'b1;
         link_packet <= 1'b0;
@@ -250,19 +315,31 @@ module igr_reasm
       end else begin
         if (popped)
           head_slot <= {head_slot[ENTRIES-2:0], head_slot[ENTRIES-1]};
-        if (complete || commit_filling)
-          fill_slot <= {fill_slot[ENTRIES-2:0], fill_slot[ENTRIES-1]};
-        stored <= stored + 2'(commit_pending) + 2'(commit_filling) - 2'(popped);
+        fill_slot <= fill_next;
+        stored <= (rollback ? dropped_count : committed_count) - COUNT_BITS'(popped);
+
+        if (starts) begin
+          first_slot <= fill_next;
+          open_count <= '0;
+          taken <= 1'b0;
+        end else begin
+          if (!taken_now)
+            open_count <= open_count + COUNT_BITS'(commit_pending) + COUNT_BITS'(commit_filling);
+          taken <= taken_now;
+        end
 
         if (ds_break[s]) begin
           in_packet <= 1'b0;
           skipping <= 1'b1;
         end else if (row && in_packet && ended) begin
           in_packet <= stop_start;
-          skipping <= !stop_start && !(proper && has_data);
+          skipping <= !stop_start && !(proper && has_data && !trailing);
           link_packet <= stop_link;
           first_word <= 1'b1;
           column <= '0;
+        end else if (row && in_packet && overflow) begin
+          in_packet <= 1'b0;
+          skipping <= 1'b1;
         end else if (row && in_packet) begin
           column <= advance[1:0];
           if (complete)
@@ -279,6 +356,18 @@ module igr_reasm
       end
     end
 
+    // Check that no word is written over another, from the first reset on
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        reset_seen <= 1'b1;
+      if (reset_seen && !rst)
+        assert (32'(stored) + 32'(pending) + 32'(in_packet && column != 2'd0) <= ENTRIES)
+          else $error("subport %0d holds %0d words and %0d in assembly in %0d entries", s, stored,
+                      32'(pending) + 32'(in_packet && column != 2'd0), ENTRIES);
+    end
+
     // Present the head word
     logic [255:0] head_data;
     logic [5:0]   head_bytes;
@@ -292,7 +381,7 @@ module igr_reasm
       end
     end
 
-    assign rw_valid[s] = stored != 2'd0;
+    assign rw_valid[s] = stored != '0;
     assign rw_data[256*s +: 256] = head_data;
     assign rw_bytes[6*s +: 6] = head_bytes;
     assign rw_sop[s] = |(head_slot & word_sop);
@@ -301,7 +390,7 @@ module igr_reasm
     assign rw_abort[s] = |(head_slot & word_abort);
   end
 
-  // Count framing errors and runt packets, one event a subport
+  // Count framing errors, and runts and queue overflows, one event a subport
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_framing <= 4'd0;

@@ -13,7 +13,6 @@ module igr_top_regs (
   input  logic [7:0]          cfg_error,
   input  logic [7:0][31:0]    cfg_rdata,
   input  logic                req_toggle,
-  input  logic                req_live,
   input  logic                req_write,
   input  logic [13:0]         req_addr,
   input  logic [31:0]         req_wdata,
@@ -87,7 +86,6 @@ module igr_top_regs (
 
   state_t     state;
   logic       start;
-  logic       live;
   logic [5:0] block;
   logic [2:0] port_index;
   logic       port_block;
@@ -134,7 +132,7 @@ module igr_top_regs (
           end
         end
         STATE_EXECUTE: begin
-          if (live && port_block) begin
+          if (port_block) begin
             state <= STATE_PORT_WAIT;
           end else begin
             state <= STATE_IDLE;
@@ -152,7 +150,6 @@ module igr_top_regs (
   // Take the request fields, stable while the toggles differ
   always_ff @(posedge clk) begin
     if (start) begin
-      live <= req_live;
       block <= req_addr[13:8];
       port_index <= 3'(req_addr[13:8] - 6'd1);
       cfg_write <= req_write;
@@ -165,7 +162,7 @@ module igr_top_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_valid <= 8'd0;
-    end else if (state == STATE_EXECUTE && live && port_block) begin
+    end else if (state == STATE_EXECUTE && port_block) begin
       cfg_valid <= 8'(1) << port_index;
     end else begin
       cfg_valid <= 8'd0;
@@ -199,7 +196,7 @@ module igr_top_regs (
     endcase
   end
 
-  assign scratch_write = state == STATE_EXECUTE && live && block == 6'd0 && cfg_write && cfg_addr == ADDR_SCRATCH;
+  assign scratch_write = state == STATE_EXECUTE && block == 6'd0 && cfg_write && cfg_addr == ADDR_SCRATCH;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,27 +206,24 @@ module igr_top_regs (
     end
   end
 
-  // Complete the access. A toggle left over by a fabric reset has no live request and is
-  // answered without an access.
-  assign finish = (state == STATE_EXECUTE && !(live && port_block)) || port_done;
+  // Complete the access
+  assign finish = (state == STATE_EXECUTE && !port_block) || port_done;
 
   always_ff @(posedge clk) begin
     if (finish) begin
       if (port_done) begin
         rsp_error <= port_error;
         rsp_rdata <= port_rdata;
-      end else if (live && block == 6'd0) begin
+      end else begin
         rsp_error <= top_error;
         rsp_rdata <= top_error || cfg_write ? 32'd0 : top_rdata;
-      end else begin
-        rsp_error <= 1'b1;
-        rsp_rdata <= 32'd0;
       end
     end
   end
 
-  // Echo the request toggle. After a reset the fabric side's toggle is taken over at count 16,
-  // long after core_ready fell there, so that a request caught by the reset is never executed.
+  // Echo the request toggle. After a reset the fabric side's toggle, which it holds at 0 once it
+  // sees core_ready low, is taken over at count 16, so that a request caught by the reset is
+  // never executed.
   always_ff @(posedge clk) begin
     if (!rst) begin
       if (!core_ready && ready_count[4]) begin

@@ -581,6 +581,19 @@ module igr_vlbm
     end
   end
 
+  // Mark packets that have reached 255 words. The parser's word count saturates there, and the
+  // word index here wraps at 8192, so a longer packet has no length to check.
+  logic [3:0]       pkt_long;
+  logic             was_long;
+
+  assign was_long = ~input_sop & pkt_long[subport];
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      pkt_long[subport] <= was_long | (words_next >= 13'd255);
+    end
+  end
+
   // Check the buffer invariant and the free rules, from the first reset on
   always_ff @(posedge clk) begin
     rst_q <= rst;
@@ -591,9 +604,7 @@ module igr_vlbm
     if (reset_seen && !rst && !rst_q) begin
       assert (credits_total + 12'd256 - {3'd0, free_exact} <= 12'd256 + {3'd0, in_progress})
         else $error("credits held %0d plus blocks in use %0d exceed 256", credits_total, 9'd256 - free_exact);
-      // The parser's word count saturates at 255, so a runaway packet of 256 words or more
-      // (always dropped, as no good packet has more than 132) carries no length to check
-      assert (!(input_valid && input_eop && word_index < 13'd255) || 13'(input_len) == 13'({word_index, 5'd0} + {13'd0, input_bytes}))
+      assert (!(input_valid && input_eop && !was_long && words_next < 13'd255) || 13'(input_len) == 13'({word_index, 5'd0} + {13'd0, input_bytes}))
         else $error("packet length %0d disagrees with %0d words and %0d bytes", input_len, word_index + 13'd1, input_bytes);
       assert (!(walked_valid && !freed_valid && !set_allocated))
         else $error("walk frees block %0d that is not allocated", walked_block);

@@ -109,8 +109,8 @@ reason = "each handshake toggle, and the core's ready level, enters the other do
 
 [[crossing]]
 scheme = "qualified"
-from = ["req_live", "req_write", "req_addr", "req_wdata"]
-reason = "the bridge holds the request fields from its toggle until the acknowledge returns; the registers take them only when the synchronised request toggle differs from the acknowledge toggle"
+from = ["req_write", "req_addr", "req_wdata"]
+reason = "the bridge holds the request fields from its toggle until the acknowledge returns, across a fabric reset too, as neither the fields nor the toggle have that reset; the registers take them only when the synchronised request toggle differs from the acknowledge toggle"
 
 [[crossing]]
 scheme = "qualified"

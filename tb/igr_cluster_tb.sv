@@ -296,6 +296,7 @@ module igr_cluster_tb;
   lane_tx tx [PORTS];
   string test_name;
   longint watchdog = 60000;
+  longint test_start = 0;
   logic [127:0] case_mem [0:16383];
 
   // Outputs are judged only once the power-on reset has acted
@@ -484,7 +485,7 @@ module igr_cluster_tb;
       end
     end
 
-    if (cycle > watchdog) begin
+    if (cycle - test_start > watchdog) begin
       fail($sformatf("watchdog at cycle %0d", cycle));
       finish_bench();
     end
@@ -1136,8 +1137,12 @@ module igr_cluster_tb;
     cycles(600);
     window = 3000;
     window_on = 1;
+    $display("[%0d] power window start %0.3f ns", cycle, $realtime);
+    $display("FIGURE power_window_start_ns %0.3f", $realtime);
     cycles(window);
     window_on = 0;
+    $display("[%0d] power window end %0.3f ns", cycle, $realtime);
+    $display("FIGURE power_window_end_ns %0.3f", $realtime);
     worst = 1000000;
     for (int p = 0; p < PORTS; p++) begin
       int rate;
@@ -2282,6 +2287,7 @@ module igr_cluster_tb;
 
   task automatic run_scan();
     string counts = "";
+    tb_packet chains [$];
     watchdog = 15000;
     power_on();
     for (int p = 0; p < PORTS; p++) setup_port(p, 0, p == 4 ? 32'h0042_0101 : VL_CFG_RESET);
@@ -2363,11 +2369,13 @@ module igr_cluster_tb;
 
     // Every port with all eight VLs, in 1x so that every pair of the partition carries
     // traffic. Port 6 runs in 2x with no shared pool and holds its descriptors long enough to
-    // drop packets, so a drop that is not accounted leaves a pair short of its reserve.
+    // drop packets, so a drop that is not accounted leaves a pair short of its reserve. Its
+    // packets of at most three credits on VL2 to VL7 fill the 32 entries within their reserves
+    // and leave VL0 and VL1 to the chains below.
     for (int p = 0; p < PORTS; p++) begin
       if (p == 6) begin
         setup_port(p, 1, 32'h0000_02FF);
-        for (int s = 0; s < 2; s++) tx[p].generate_on(s, 8'hFF, 2, 127, -1);
+        for (int s = 0; s < 2; s++) tx[p].generate_on(s, 8'hFC, 2, 40, -1);
       end else begin
         setup_port(p, 2, 32'h0042_01FF);
         for (int s = 0; s < 4; s++) tx[p].generate_on(s, 8'hFF, 2, 20, -1);
@@ -2426,7 +2434,8 @@ module igr_cluster_tb;
     cycles(200);
 
     // Port 6: four-block chains that end together on both subports, so one drop waits behind
-    // the walk of the other
+    // the walk of the other. The third goes to VL0 again and fits only in the blocks that the
+    // drop of the first gave back.
     for (int k = 0; k < 3; k++) begin
       for (int s = 0; s < 2; s++) begin
         tb_packet packet;
@@ -2434,22 +2443,385 @@ module igr_cluster_tb;
         packet.charge_vl = k % 2;
         packet.outcome = MAYBE;
         tx[6].directed[s].push_back(packet);
+        chains.push_back(packet);
         packet = data_packet(k % 2, 16'h4B01 + 2 * k, 2, k);
         packet.charge_vl = k % 2;
         packet.outcome = MAYBE;
         tx[6].directed[s].push_back(packet);
       end
     end
-    cycles(200);
+    for (int k = 0; k < 600 && tx[6].directed[0].size() + tx[6].directed[1].size() != 0; k++)
+      cycles(1);
+    if (tx[6].directed[0].size() + tx[6].directed[1].size() != 0)
+      fail("port 6: chains still wait for credits with descriptors held");
+    cycles(100);
+    $display("[%0d] port 6: %0d packets sent while descriptors were held, %0d of them taken", cycle,
+             xb[6].maybe_sent, xb[6].maybe_delivered);
     xb[6].desc_mode = READY_ALWAYS;
     cycles(200);
     tx[6].outcome_default = STORED;
     if (xb[6].maybe_sent == xb[6].maybe_delivered) fail("port 6: the descriptor queue never overflowed");
+    foreach (chains[i]) begin
+      if (chains[i].delivered) fail($sformatf("port 6: chain %04h was stored, not dropped", chains[i].dlid));
+    end
     end_run();
   endtask
 
-  // Test selection
+  // Tests of reassembly, the AHB crossing, the descriptor queue and the packet counts
+
+  // Wait until every transmitter is idle and no descriptor has come for 100 cycles
+  task automatic settle(int timeout);
+    wait_tx_idle(timeout);
+    wait_quiet(100, 3000);
+    cycles(50);
+  endtask
+
+  // Every enabled pair of a port at rest holds exactly its reserve
+  function automatic void check_reserves(int port, string when);
+    for (int s = 0; s < tx[port].subports; s++) begin
+      for (int v = 0; v < 8; v++) begin
+        if (tx[port].enabled(s, v) && tx[port].avail(s, v) != tx[port].reserve())
+          fail($sformatf("port %0d: %0d credits on subport %0d VL %0d %s, reserve is %0d", port,
+                         tx[port].avail(s, v), s, v, when, tx[port].reserve()));
+      end
+    end
+  endfunction
+
+  function automatic tb_packet link_packet(int vl);
+    tb_packet packet;
+    packet = new;
+    packet.link = 1;
+    packet.fc_vl = vl;
+    return packet;
+  endfunction
+
+  function automatic tb_packet credited_packet(int vl, int dlid, int pktlen, int seed);
+    tb_packet packet;
+    packet = data_packet(vl, dlid, pktlen, seed);
+    packet.charge_vl = vl;
+    return packet;
+  endfunction
+
+  // 1x at line rate in bursts of 25 valid cycles, every VL, MTU 256, pool caps 0 to 40
+  task automatic setup_reassembly();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 2, {8'h0, 8'(p == PORTS - 1 ? 40 : 5 * p), 16'h01FF});
+      tx[p].bursty = 1;
+      tx[p].burst_phase = 4 * p;
+    end
+    bring_up(8'hFF);
+  endtask
+
+  // A data packet of 10 to 70 bytes and then eight link packets, one per VL, on every
+  // subport, again and again. Each link packet moves FCTBS on by one, so at rest every pair
+  // must hold exactly its reserve before the closing link packets resynchronize it.
+  task automatic run_reasm_link_burst();
+    int dlid;
+    watchdog = 15000;
+    power_on();
+    setup_reassembly();
+    dlid = 16'h5000;
+    for (int p = 0; p < PORTS; p++) begin
+      tx[p].fc_step = 1;
+      for (int s = 0; s < 4; s++) begin
+        for (int round = 0; round < 30; round++) begin
+          int vl;
+          vl = $urandom_range(7, 0);
+          tx[p].directed[s].push_back(credited_packet(vl, dlid++, $urandom_range(17, 2), round));
+          for (int v = 0; v < 8; v++) tx[p].directed[s].push_back(link_packet(v));
+        end
+      end
+    end
+    $display("[%0d] 30 rounds of a data packet and eight link packets queued on every subport", cycle);
+    settle(10000);
+    for (int p = 0; p < PORTS; p++) begin
+      check_reserves(p, "after the link packet bursts");
+      tx[p].fc_step = 0;
+      $display("[%0d] port %0d: %0d packets stored and read", cycle, p, xb[p].desc_count);
+    end
+    end_run();
+  endtask
+
+  // A short good packet, a packet cut by an SLP after 2 to 12 data blocks, three link packets
+  // (the first for the cut packet's VL) and a data packet, repeated on random subports
+  task automatic run_reasm_cut_packets();
+    int dlid;
+    watchdog = 15000;
+    power_on();
+    setup_reassembly();
+    dlid = 16'h5800;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int round = 0; round < 40; round++) begin
+        tb_packet cut;
+        int s;
+        int vl;
+        s = $urandom_range(3, 0);
+        vl = $urandom_range(7, 0);
+        tx[p].directed[s].push_back(credited_packet($urandom_range(7, 0), dlid++, $urandom_range(4, 2), round));
+        cut = credited_packet(vl, dlid++, 100, round);
+        cut.data = new[8 * $urandom_range(12, 2)](cut.data);
+        cut.flags = FLAG_NO_END;
+        cut.outcome = DROP_FRAMING;
+        tx[p].directed[s].push_back(cut);
+        expect_count[p][CNT_FRAMING]++;
+        tx[p].directed[s].push_back(link_packet(vl));
+        for (int k = 0; k < 2; k++) tx[p].directed[s].push_back(link_packet($urandom_range(7, 0)));
+        tx[p].directed[s].push_back(credited_packet($urandom_range(7, 0), dlid++, $urandom_range(17, 2), round));
+      end
+    end
+    $display("[%0d] 40 cut packets queued on random subports of every port", cycle);
+    settle(10000);
+    end_run();
+  endtask
+
+  // A read of port 0's CTRL, with an ID read waiting in its address phase, is cut by a fabric
+  // reset of 1 to 3 cycles that comes 1 to 14 cycles after its address phase. The access in the
+  // first cycle after the reset, an ID read or a SCRATCH write, must be done and answered as its own.
+  task automatic run_ahb_reset_cut();
+    logic [31:0] value;
+    logic [31:0] scratch;
+    logic [31:0] data;
+    bit error;
+    int worst;
+    watchdog = 30000;
+    power_on();
+    scratch = 32'h0;
+    reg_write(SCRATCH, scratch);
+    worst = 0;
+    for (int delay = 1; delay <= 14; delay++) begin
+      for (int length = 1; length <= 3; length++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          @(negedge clk_fabric);
+          ahb_hsel = 1;
+          ahb_htrans = 2'b10;
+          ahb_haddr = 16'(port_base(0) + CTRL);
+          ahb_hwrite = 0;
+          ahb_hsize = 3'd2;
+          @(negedge clk_fabric);
+          ahb_haddr = 16'h0000;
+          repeat (delay - 1) @(negedge clk_fabric);
+          ahb_hresetn = 0;
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+          repeat (length - 1) @(negedge clk_fabric);
+          ahb_strict = 0;
+          if (kind == 0) begin
+            ahb_access(0, 'h00, 0, 3'd2, value, error, 2);
+            if (error || value != TOP_ID)
+              fail($sformatf("ID read after a %0d-cycle fabric reset %0d cycles into a port read: %08h, %0s",
+                             length, delay, value, error ? "ERROR" : "OKAY"));
+          end else begin
+            data = 32'hA500_0000 | 32'(delay << 8) | 32'(length);
+            ahb_access(1, SCRATCH, data, 3'd2, value, error, 2);
+            if (error)
+              fail($sformatf("SCRATCH write after a %0d-cycle fabric reset %0d cycles into a port read ended ERROR",
+                             length, delay));
+            else
+              scratch = data;
+          end
+          if (ahb_waits > worst) worst = ahb_waits;
+          ahb_strict = 1;
+          reg_read(SCRATCH, value);
+          if (value != scratch)
+            fail($sformatf("SCRATCH reads %08h after a %0d-cycle fabric reset %0d cycles into a port read, expected %08h",
+                           value, length, delay, scratch));
+        end
+      end
+      $display("[%0d] fabric resets %0d cycles into a port read checked", cycle, delay);
+    end
+    $display("[%0d] first accesses after the fabric resets took at most %0d wait states", cycle, worst);
+    end_run();
+  endtask
+
+  // Two descriptor stalls of eight cycles with one ready cycle between them, every 217
+  // cycles, under one-descriptor-a-cycle bursts of 10-byte packets on all four 1x subports
+  task automatic run_desc_double_stall();
+    logic [31:0] value;
+    watchdog = 15000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 2, 32'h0080_0101);
+      for (int s = 0; s < 4; s++) tx[p].generate_on(s, 1, 2, 2, -1);
+      tx[p].bursty = p % 2;
+      tx[p].rate_phase = 0;
+      xb[p].desc_mode = READY_DOUBLE_STALL;
+      xb[p].pattern_step = 27 * p;
+    end
+    bring_up(8'hFF);
+    cycles(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_base(p) + COUNTERS + 4 * CNT_DESC_DROP, value);
+      $display("[%0d] port %0d: %0d descriptors, %0d dropped under double stalls", cycle, p,
+               xb[p].desc_count, value[15:0]);
+    end
+    end_run();
+  endtask
+
+  // Packets on subport 3 cut after one data block of a VL 1 header, each port in its own way.
+  // The cut must leave VL 0's credit limit at FCTBS plus its reserve, and the partner must be
+  // able to use exactly those credits.
+  task automatic run_abort_credit_vl();
+    string ways [PORTS] = '{"by an SDP", "by an SLP", "by an EBP with count 0", "by an EOP with count 0",
+                            "by an EOP with sync header 00 and count 0", "by an SDP", "by an SLP",
+                            "by an EBP with count 0"};
+    int sent [PORTS];
+    watchdog = 15000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) setup_port(p, 2, 32'h0028_0203);
+    bring_up(8'hFF);
+    cycles(50);
+
+    // Send the cut packet, a VL 1 packet or link packet, and a VL 1 link packet
+    for (int p = 0; p < PORTS; p++) begin
+      tb_packet cut;
+      cut = credited_packet(1, 16'h5C00 + p, 30, p);
+      cut.data = new[8](cut.data);
+      cut.outcome = DROP_FRAMING;
+      case (p % 5)
+        0, 1: cut.flags = FLAG_NO_END;
+        2: begin
+          cut.flags = FLAG_EBP | FLAG_EOP_ZERO;
+          cut.cut = 1;
+        end
+        3: cut.flags = FLAG_EOP_ZERO;
+        default: cut.flags = FLAG_BAD_SYNC_END | FLAG_EOP_ZERO;
+      endcase
+      tx[p].directed[3].push_back(cut);
+      expect_count[p][CNT_FRAMING]++;
+      if (p % 5 == 1) tx[p].directed[3].push_back(link_packet(1));
+      else tx[p].directed[3].push_back(credited_packet(1, 16'h5C10 + p, 5, p));
+      tx[p].directed[3].push_back(link_packet(1));
+    end
+    settle(2000);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("[%0d] port %0d: packet cut %s, credits on subport 3: VL 0 %0d, VL 1 %0d", cycle, p, ways[p],
+               tx[p].avail(3, 0), tx[p].avail(3, 1));
+      check_reserves(p, $sformatf("after a VL 1 packet cut %s", ways[p]));
+    end
+
+    // Use every VL 0 credit that the partner holds, with nothing read
+    for (int p = 0; p < PORTS; p++) begin
+      xb[p].policy = POLICY_NONE;
+      sent[p] = tx[p].avail(3, 0);
+      for (int k = 0; k < sent[p]; k++) tx[p].directed[3].push_back(credited_packet(0, 16'h5D00 + k, 2, k));
+    end
+    for (int p = 0; p < PORTS; p++) wait_stored(p, sent[p]);
+    $display("[%0d] every port stored the VL 0 packets that its credits allowed", cycle);
+    end_run();
+  endtask
+
+  // 4x and 2x packets whose end block is followed in its own row by a data block. Each such
+  // row is one framing error, and a data block in the next row adds nothing.
+  task automatic run_framing_after_end();
+    int sizes [3] = '{2, 6, 8};
+    int strays;
+    watchdog = 15000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      if (p < 4) setup_port(p, 0, 32'h0042_0301);
+      else setup_port(p, 1, 32'h0042_0301);
+    end
+    bring_up(8'hFF);
+    cycles(50);
+    strays = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < tx[p].subports; s++) begin
+        for (int k = 0; k < 24; k++) begin
+          tb_packet packet;
+          packet = credited_packet(0, 16'h5E00 + 64 * s + k, p < 4 ? sizes[k % 3] : sizes[k % 2], k);
+          if (k % 4 != 3) begin
+            packet.flags = FLAG_STRAY_IN_ROW;
+            if (k % 4 == 2) packet.flags |= FLAG_STRAY_AFTER;
+            expect_count[p][CNT_FRAMING]++;
+            strays++;
+          end
+          tx[p].directed[s].push_back(packet);
+        end
+      end
+    end
+    $display("[%0d] %0d packets with a data block after the end block queued", cycle, strays);
+    settle(4000);
+    end_run();
+  endtask
+
+  // A data packet of more than 8,192 words at full 4x rate on ports 0 and 1, then ordinary traffic
+  task automatic run_runaway_length();
+    int extra [2] = '{3414, 100};
+    tb_packet runaways [2];
+    watchdog = 25000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 0, VL_CFG_RESET);
+      tx[p].saturate = p < 2;
+      if (p >= 2) tx[p].generate_on(0, 1, 2, 300, 40);
+    end
+    bring_up(8'hFF);
+    for (int p = 0; p < 2; p++) begin
+      int size;
+      size = 262144 + extra[p];
+      runaways[p] = credited_packet(0, 16'h5F00, 1055, p);
+      runaways[p].data = new[size](runaways[p].data);
+      for (int i = 4222; i < size; i++) runaways[p].data[i] = 8'(i * 7 + (i >> 9));
+      runaways[p].seal();
+      runaways[p].flags = FLAG_NO_CREDIT_CHECK;
+      runaways[p].outcome = DROP_MALFORMED;
+      tx[p].directed[0].push_back(runaways[p]);
+      expect_count[p][CNT_MALFORMED]++;
+      $display("[%0d] port %0d: runaway packet of %0d bytes queued", cycle, p, size);
+    end
+
+    // Hold the partner while the packet runs. It overruns by more than 2048 credits, so the
+    // limit seen modulo 4096 appears to fall at its end, and a link packet must resynchronize it.
+    for (int k = 0; k < 100 && (runaways[0].t_start == 0 || runaways[1].t_start == 0); k++) cycles(1);
+    for (int p = 0; p < 2; p++) begin
+      tx[p].stopped = 1;
+      tx[p].limit_unchecked[0][0] = 1;
+    end
+    for (int k = 0; k < 12000 && (runaways[0].t_end < 0 || runaways[1].t_end < 0); k++) cycles(1);
+    cycles(100);
+    $display("[%0d] runaway packets sent, credits on VL 0 of ports 0 and 1: %0d %0d", cycle,
+             tx[0].avail(0, 0), tx[1].avail(0, 0));
+    for (int p = 0; p < 2; p++) tx[p].fc_round(0);
+    cycles(100);
+    for (int p = 0; p < 2; p++) begin
+      check_reserves(p, "after the runaway packet and a link packet");
+      tx[p].limit_unchecked[0][0] = 0;
+      tx[p].stopped = 0;
+      tx[p].generate_on(0, 1, 2, 300, 40);
+    end
+    settle(6000);
+    end_run();
+  endtask
+
+  // Everything that one test leaves behind, before the next test of a run powers on
+  function automatic void bench_reset();
+    outputs_judged = 0;
+    forced_total = 0;
+    reset_edges = 0;
+    window_on = 0;
+    ahb_strict = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      xb[p] = new(p);
+      tx[p] = new(p, xb[p]);
+      steps[p].delete();
+      maybe_counter[p] = -1;
+      counts_exact[p] = 1;
+      counter_free[p] = '0;
+      probe_armed[p] = 0;
+      invariant_failed[p] = 0;
+      ready_late[p] = 0;
+      window_words[p] = 0;
+      window_starved[p] = 0;
+      for (int i = 0; i < 8; i++) expect_count[p][i] = 0;
+    end
+  endfunction
+
+  // Test selection. A run may name several tests, separated by commas, which follow each other
+  // from a power-on reset.
   initial begin
+    string names[$];
+    string rest;
+    int comma;
     crc_setup();
     cycle = 0;
     errors = 0;
@@ -2487,7 +2859,28 @@ module igr_cluster_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     $display("[0] test %s", test_name);
     check_frames();
-    case (test_name)
+    rest = test_name;
+    do begin
+      comma = -1;
+      for (int i = 0; i < rest.len() && comma < 0; i++) begin
+        if (rest[i] == ",") comma = i;
+      end
+      names.push_back(comma < 0 ? rest : rest.substr(0, comma - 1));
+      rest = comma < 0 ? "" : rest.substr(comma + 1, rest.len() - 1);
+    end while (rest.len() != 0);
+    foreach (names[k]) begin
+      if (k != 0) begin
+        bench_reset();
+        $display("[%0d] test %s", cycle, names[k]);
+      end
+      test_start = cycle;
+      run_test(names[k]);
+    end
+    finish_bench();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "saturation": run_saturation();
       "max_packets": run_max_packets();
@@ -2500,9 +2893,15 @@ module igr_cluster_tb;
       "reset_fabric": run_reset_fabric();
       "reset_port": run_reset_port();
       "scan": run_scan();
-      default: fail($sformatf("unknown test %s", test_name));
+      "reasm_link_burst": run_reasm_link_burst();
+      "reasm_cut_packets": run_reasm_cut_packets();
+      "ahb_reset_cut": run_ahb_reset_cut();
+      "desc_double_stall": run_desc_double_stall();
+      "abort_credit_vl": run_abort_credit_vl();
+      "framing_after_end": run_framing_after_end();
+      "runaway_length": run_runaway_length();
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    finish_bench();
-  end
+  endtask
 
 endmodule

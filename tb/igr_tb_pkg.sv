@@ -38,6 +38,8 @@ package igr_tb_pkg;
   localparam int FLAG_NO_DATA = 8;
   localparam int FLAG_STRAY_AFTER = 16;
   localparam int FLAG_NO_CREDIT_CHECK = 32;
+  localparam int FLAG_NO_END = 64;
+  localparam int FLAG_STRAY_IN_ROW = 128;
 
   // Crossbar read policies and descriptor ready patterns
   localparam int POLICY_NONE = 0;
@@ -46,6 +48,7 @@ package igr_tb_pkg;
   localparam int READY_ALWAYS = 0;
   localparam int READY_STALL = 1;
   localparam int READY_HOLD = 2;
+  localparam int READY_DOUBLE_STALL = 3;
 
   // Counter indices in register order
   localparam int CNT_VCRC = 0;
@@ -233,8 +236,10 @@ package igr_tb_pkg;
     kind = (packet.flags & FLAG_EBP) != 0 ? BLOCK_EBP : BLOCK_EOP;
     end_sync = (packet.flags & FLAG_BAD_SYNC_END) != 0 ? 2'b00 : SYNC_CONTROL;
     if ((packet.flags & FLAG_EOP_ZERO) != 0) last_bytes = 0;
-    stream.push_back({end_sync, 52'h0, 4'(last_bytes), kind});
+    if ((packet.flags & FLAG_NO_END) == 0) stream.push_back({end_sync, 52'h0, 4'(last_bytes), kind});
     end_row = 1 + (stream.size() - 1) / width;
+    if ((packet.flags & FLAG_STRAY_IN_ROW) != 0 && stream.size() % width != 0)
+      stream.push_back({SYNC_DATA, 64'hDDDD_DDDD_DDDD_DDDD});
 
     // Start row, then the stream padded to whole rows
     rows.push_back({SYNC_CONTROL, 56'h0, packet.link ? BLOCK_SLP : BLOCK_SDP});
@@ -279,6 +284,7 @@ package igr_tb_pkg;
     int desc_mode = READY_ALWAYS;
     int stall_left;
     int run_left;
+    int pattern_step;
     bit frozen;
 
     bit want;
@@ -606,6 +612,10 @@ package igr_tb_pkg;
           end
         end
         READY_HOLD: desc_ready = 0;
+        READY_DOUBLE_STALL: begin
+          desc_ready = !(pattern_step < 8 || (pattern_step >= 9 && pattern_step < 17));
+          pattern_step = (pattern_step + 1) % 217;
+        end
         default: desc_ready = 1;
       endcase
       ready_out = desc_ready;
@@ -662,7 +672,10 @@ package igr_tb_pkg;
     int mtu = 5;
     int pool_cap = 66;
     bit saturate;
+    bit bursty;
     int rate_phase;
+    int burst_phase;
+    int fc_step;
     int skew[4];
     block_t ring[4][8];
     int ring_index;
@@ -700,6 +713,7 @@ package igr_tb_pkg;
     bit limit_valid[4][8];
     bit fc_sent[4][8];
     bit overrun[4][8];
+    bit limit_unchecked[4][8];
     longint limit_time[4][8];
     bit cred_stream;
     int valid_pairs;
@@ -943,6 +957,11 @@ package igr_tb_pkg;
         if (packet.model_fctbs >= 0 && packet.model_fctbs != fctbs[subport][packet.fc_vl])
           fail($sformatf("port %0d: partner FCTBS %0d on subport %0d VL %0d, reference model %0d",
                          port, fctbs[subport][packet.fc_vl], subport, packet.fc_vl, packet.model_fctbs));
+
+        // Move FCTBS on, so that a link packet that takes no effect leaves its pair a credit short
+        if (fc_step != 0 && limit_valid[subport][packet.fc_vl]
+            && avail(subport, packet.fc_vl) > fc_step && avail(subport, packet.fc_vl) < 2048)
+          fctbs[subport][packet.fc_vl] = (fctbs[subport][packet.fc_vl] + fc_step) & 4095;
         link_bytes(packet, packet.fc_vl, fctbs[subport][packet.fc_vl], packet.fc_op);
         fc_sent[subport][packet.fc_vl] = 1;
       end else if (!packet.link) begin
@@ -975,7 +994,7 @@ package igr_tb_pkg;
           cred_before_fc++;
           fail($sformatf("port %0d: credit for subport %0d VL %0d before its link packet", port, s, v));
         end else begin
-          if (limit_valid[s][v] && ((cred_limit - limit[s][v]) & 12'hFFF) >= 2048)
+          if (limit_valid[s][v] && !limit_unchecked[s][v] && ((cred_limit - limit[s][v]) & 12'hFFF) >= 2048)
             fail($sformatf("port %0d: credit limit of subport %0d VL %0d fell from %0d to %0d", port,
                            s, v, limit[s][v], cred_limit));
           limit[s][v] = cred_limit;
@@ -1054,6 +1073,9 @@ package igr_tb_pkg;
       // Line rate is 25 blocks in 33 cycles
       if (saturate) begin
         slot = 1;
+      end else if (bursty) begin
+        slot = burst_phase < 25;
+        burst_phase = (burst_phase + 1) % 33;
       end else begin
         rate_phase += 25;
         slot = rate_phase >= 33;
