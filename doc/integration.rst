@@ -103,12 +103,15 @@ Slot Gates that pulse Chains shifted                Tester
 Partitions n and n + 4 share a phase, and neighbouring partitions never do. No chain crosses from
 one phase to another. Chain 33 is on ``clk_fabric``, which no gate passes: the tester shifts it
 on ``clk_fabric`` at its shift period of 4,848.485 ps and times its pins from that clock.
+``scan_en`` reaches chain 33's flops too, and sign-off times that path with ``clk_fabric`` rising
+at the ``clk_core`` edge that ends slot 0, so drive ``clk_fabric`` that way in shift.
 
 Shift and capture
 -----------------
 
-* ``scan_en`` and every ``scan_in`` bit may change only in slot 4, and every ``scan_out`` bit is
-  sampled in slot 4, the cycle before ``scan_phase`` is 1.
+* ``scan_en``, ``test_mode`` and every ``scan_in`` bit change only in slot 4, launched from the
+  ``clk_core`` edge that starts it, and every ``scan_out`` bit is sampled at the edge that ends
+  it, the cycle before ``scan_phase`` is 1. *Test pin timing* below gives the window.
 * With ``scan_en`` at 1 at the edge that ends slot 4, the next five slots are a shift period:
   every chain moves by one flop.
 * With ``scan_en`` at 0 at that edge after a shift period, the next period is a capture: all
@@ -120,6 +123,36 @@ Shift and capture
   budgets; a chip in which nothing captures them while ``scan_en`` is 1 may leave them unchecked.
 * Every stage of a chain inverts (ASAP7's scan flops give only QN), so a bit leaves a chain of
   odd length inverted.
+
+Test pin timing
+---------------
+
+In shift the tester's clock has the shift period. It rises at the ``clk_core`` edge that starts
+slot 4 (the edge that ends slot 3, which gates 3 and 7 pass) and falls at the edge that ends
+slot 4. You launch every test input from the first edge and sample every ``scan_out`` bit at the
+second. Each time counts from the mean clock arrival at the registers that the pin meets:
+
+====================================== ================ =========== ======================================
+Pins                                   Tester edge      Budget, ps  Counted from
+====================================== ================ =========== ======================================
+``scan_in[4n+c]``, ``scan_in[32]``     start of slot 4  input 400   the registers on gate n (gate 8)
+``scan_en``, ``test_mode``             start of slot 4  input 400   the test controller's flops
+``scan_out[4n+c]``, ``scan_out[32]``   end of slot 4    output 400  the registers on gate n (gate 8)
+====================================== ================ =========== ======================================
+
+An input may change from the time of its tester edge on, and must be stable 400 ps after it. It
+must not change earlier, because the registers on gates 3 and 7 take their clock at that edge.
+An output is stable from 400 ps before the time of its tester edge until at least that time,
+since its next change comes at the edge that ends its gate's next slot. With these edges a
+``scan_in`` bit has two to five core cycles to its first flop, ``scan_en`` has one core cycle to
+the test controller's enable registers and two to five to the scan enable pins, and a
+``scan_out`` bit of gates 3 and 7 has one core cycle to the sample.
+
+While ``test_mode`` is 0 the test controller rests in slot 4, so you can raise ``test_mode``
+after any ``clk_core`` edge, within the same window. In func and capture every test pin counts
+400 ps from the core clock's mean arrival at the cluster's registers, like the ports under *Pins
+and layers*. ``scan_phase`` counts 400 ps from the core clock's mean arrival in every mode,
+which in shift is the test controller's flops, since the core clock reaches nothing else then.
 
 Chains
 ------
@@ -205,7 +238,8 @@ LEF                   outline, pins, blockages, power pins                     p
 Liberty               timing model at SS, TT and FF                            partition: P14; cluster: C20
 netlist               final Verilog netlist                                    partition: P14; cluster: C20
 SPEF                  extracted parasitics, one set of rules for every corner  partition: P14; cluster: C20
-SDC                   constraints for func, capture and shift                  both, in ``flow/sdc``
+SDC                   constraints for func, capture and shift, one file for    written by ``make handoff`` from the final
+                      each mode at SS, TT and FF                               databases; none written yet
 IR results            static IR in func and in shift                           partition: func SO22 (0.455%), shift S6
                                                                                (0.182%); cluster: func SO23 (0.71%),
                                                                                shift not run on C20
@@ -221,6 +255,16 @@ met setup and hold in every mode but missed the clock slew limit at 19 pins and 
 limit at 3 registers (SO23). The partition's next build, P16, meets setup and hold in every mode
 and corner and misses only the port skew limit, by 6.7 ps at one register (SO24, SIGNOFF OPEN);
 the cluster on it, C21, was not yet signed off when these notes were written.
+
+Each constraint file is written from the level's final database with its extracted wires and
+only that corner's Liberty loaded, as the timer holds the mode after reading it
+(``flow/handoff_sdc.tcl``). Every port budget is stated against the clock pin of the register
+nearest the level's mean clock arrival (``-reference_pin``), and in shift the tester's budgets
+are numbers resolved against that corner's mean arrival. A file sources nothing and reads no
+environment variable. At chip level you prefix the reference pins with the cluster's instance
+path. Before the manifest is written, every file is read in a timer session of its own, in an
+empty folder, with only its level's netlist and that corner's Liberty, and the hand-off fails on
+any warning or error of that read (``scripts/check_handoff_sdc.py``).
 
 Until the cluster signs off, the figures in its views rest on the current layout and on the
 ASAP7 SRAM models, whose timing is typical-only and whose power figures are estimates.

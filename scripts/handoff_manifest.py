@@ -6,16 +6,14 @@ import csv
 import hashlib
 import os
 import pathlib
-import re
 import subprocess
 import sys
 import tomllib
 
 LEVELS = ("igr_port", "igr_cluster")
 CORNERS = ("ss", "tt", "ff")
-SOURCED = re.compile(r"^\s*source\s+(flow/sdc/\S+)", re.M)
 SPEF_NOTE = "one SPEF for every corner: the final stage extracts once with the kit's rules (flow/final.tcl)"
-COMMON_NOTE = "sourced by every mode's file; it sources /opt/signoff/sdc.tcl of the sign-off install"
+SDC_NOTE = "written by flow/handoff_sdc.tcl from the final database with {sdc}; reads on its own (scripts/check_handoff_sdc.py)"
 FIELDS = ("level", "view", "corner_or_mode", "file", "bytes", "sha256", "run", "commit", "dirty", "note")
 
 
@@ -34,15 +32,12 @@ def expected_views():
         views.append((level, "netlist", "all", f"{level}/{level}.v", ""))
         views.append((level, "spef", "all", f"{level}/{level}.spef", SPEF_NOTE))
 
-        # Take the modes and their constraint files from the level's sign-off configuration
+        # Take the modes from the level's sign-off configuration, one file a corner
         config = tomllib.loads(pathlib.Path(f"signoff/{level}.toml").read_text())
-        sourced = []
         for mode in config.get("mode", []):
-            for sdc in mode["sdc"]:
-                views.append((level, "sdc", mode["name"], f"{level}/{pathlib.Path(sdc).name}", f"copy of {sdc}"))
-                sourced += [path for path in SOURCED.findall(pathlib.Path(sdc).read_text()) if path not in sourced]
-        for path in sourced:
-            views.append((level, "sdc", "all", f"{level}/{pathlib.Path(path).name}", f"copy of {path}, {COMMON_NOTE}"))
+            for corner in CORNERS:
+                note = SDC_NOTE.format(sdc=" and ".join(mode["sdc"]))
+                views.append((level, "sdc", f"{mode['name']} {corner.upper()}", f"{level}/{level}.{mode['name']}.{corner}.sdc", note))
     views.append(("both", "chain table", "all", "chains.rst", "copy of doc/chains.rst"))
     return views
 

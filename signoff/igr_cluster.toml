@@ -55,14 +55,24 @@ modes = ["shift"]
 input_ns = [0.0, 0.900]
 output_ns = [0.0, 0.900]
 
-# Test ports (scan_in, scan_out, scan_en, test_mode, scan_phase) meet a
-# register of the tester's in one core cycle, like the crossbar's
+# Test ports (scan_in, scan_out, scan_en, test_mode, scan_phase) have 400 ps
+# outside the die. In shift the tester drives the inputs on its clock's edge
+# at the start of slot 4 and samples scan_out on the edge at its end, each
+# counted from the mean arrival of the clock the pin meets; scan_phase, and
+# every test pin in func and capture, count from the core clock's edges.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# The tester's clock in shift, at the shift period
+[[timing.clock]]
+name = ["clk_tester"]
+modes = ["shift"]
+period_ns = 4.8485
+uncertainty_ns = [0.008, 0.150]
 
 [[mode]]
 name = "func"

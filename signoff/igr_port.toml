@@ -34,6 +34,19 @@ input_ns = [0.0, 0.560]
 name = ["cred_*"]
 output_ns = [0.0, 0.510]
 
+# In shift the test pins meet the tester's clock at slot 4, and scan_out keeps
+# 160 ps more for the cluster's route to the test pins
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 0.560]
+
+[[timing.clock]]
+name = ["clk_tester"]
+modes = ["shift"]
+period_ns = 4.8485
+uncertainty_ns = [0.008, 0.150]
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/igr_port.func.sdc"]

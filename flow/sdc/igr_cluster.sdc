@@ -36,6 +36,12 @@ if {$sdc_mode eq "shift"} {
     set_clock_uncertainty -setup 150 [get_clocks clk_shift$phase]
     set_clock_uncertainty -hold 8 [get_clocks clk_shift$phase]
   }
+
+  # The tester's clock rises at the start of slot 4, where the tester drives
+  # the test inputs, and falls at its end, where it samples scan_out
+  create_clock -name clk_tester -period 4848.485 -waveform {2909.091 3878.788}
+  set_clock_uncertainty -setup 150 [get_clocks clk_tester]
+  set_clock_uncertainty -hold 8 [get_clocks clk_tester]
 }
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -43,7 +49,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test pins held per mode. The flow's own mode (flow) times the functional
 # clocks with the test pins free, so that repair buffers the scan enable and
-# sees the scan paths.
+# sees the scan paths. Shift leaves them free too, so that their paths from
+# the tester into the test controller and every scan flop are timed; the
+# gates pass the staggered phases while test_mode and scan_en are 1.
 if {$sdc_mode eq "func"} {
   # Functional mode: every gate enabled, scan idle
   set_case_analysis 0 [get_ports test_mode]
@@ -54,11 +62,6 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   # Capture: flops take their functional inputs
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  # Shift: the gates pass the staggered phases
-  set_case_analysis 1 [get_ports test_mode]
-  # Shift: every scan flop takes its scan input
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # On-chip variation
@@ -77,6 +80,30 @@ set_load 4 [all_outputs]
 
 # Budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
+
+# Test pins have 400 ps outside the die, from the mean arrival of the clock
+# that they meet. In shift they are timed against the tester's clock, which
+# reaches no register, so its budgets are added to that mean as numbers.
+proc test_pin_delays {way clock ports} {
+  if {$::sdc_mode eq "shift"} {
+    set mean [mean_clock_arrival $clock]
+    if {$way eq "input"} {
+      set_input_delay -clock clk_tester -max [expr {400 + $mean}] $ports
+      set_input_delay -clock clk_tester -min $mean $ports
+    } else {
+      set_output_delay -clock clk_tester -clock_fall -max [expr {400 - $mean}] $ports
+      set_output_delay -clock clk_tester -clock_fall -min [expr {-$mean}] $ports
+    }
+  } else {
+    # The flow's own mode times scan_out in one core cycle, as shift does on
+    # phase 3, but with 120 ps less uncertainty, so it takes those 120 ps more
+    # and repair meets shift's cycle
+    set budget [expr {$way eq "output" && $::sdc_mode eq "flow" ? 520 : 400}]
+    set outside [at_mean_arrival $clock]
+    set_${way}_delay {*}$outside -max $budget $ports
+    set_${way}_delay {*}$outside -min 0 $ports
+  }
+}
 
 # AHB-Lite, on the fabric clock in every mode
 set fabric [at_mean_arrival clk_fabric]
@@ -117,20 +144,18 @@ for {set port 0} {$port < 8} {incr port} {
   foreach chain {0 1 2 3} {
     lappend chains [expr {4 * $port + $chain}]
   }
-  set_input_delay {*}$outside -max 400 [get_ports [lmap chain $chains {set chain scan_in\[$chain\]}]]
-  set_input_delay {*}$outside -min 0 [get_ports [lmap chain $chains {set chain scan_in\[$chain\]}]]
-  set_output_delay {*}$outside -max 400 [get_ports [lmap chain $chains {set chain scan_out\[$chain\]}]]
-  set_output_delay {*}$outside -min 0 [get_ports [lmap chain $chains {set chain scan_out\[$chain\]}]]
+  test_pin_delays input $clock [get_ports [lmap chain $chains {set chain scan_in\[$chain\]}]]
+  test_pin_delays output $clock [get_ports [lmap chain $chains {set chain scan_out\[$chain\]}]]
 }
 
-# Chain 32, test pins and the phase marker on the top's own core clock, gate 8
+# Chain 32 on the top's own core clock, gate 8
 set top_clock [expr {$sdc_mode eq "shift" ? "clk_shift0" : "clk_core"}]
-set outside [at_mean_arrival $top_clock]
-set test_inputs [get_ports {scan_in[32] test_mode scan_en}]
-set_input_delay {*}$outside -max 400 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max 400 [get_ports scan_out[32]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[32]]
+test_pin_delays input $top_clock [get_ports scan_in[32]]
+test_pin_delays output $top_clock [get_ports scan_out[32]]
+
+# Test mode and scan enable meet the test controller's flops on the ungated
+# core clock, and scan_en every scan flop as well
+test_pin_delays input clk_core [get_ports {test_mode scan_en}]
 
 # The tester times its scan pins from the phase marker, which the test
 # controller drives from a flop on the ungated core clock
@@ -157,14 +182,29 @@ set_max_delay 969.697 -ignore_clock_latency -from $core_clocks -to [get_clocks c
 # Handshake, core to fabric: held by the bound above, no hold relation between the clocks
 set_false_path -hold -from $core_clocks -to [get_clocks clk_fabric]
 
-# Scan enable in the flow's own mode: the tester changes it only in the idle
-# slot, in which no gate is enabled, so a gated register first sees the new
-# value two core edges later. The bench asserts that no gate is enabled in the
-# cycle in which scan_en changes. The test controller's own registers run on
-# the ungated clock and keep one cycle. scan_en also selects which of the
-# phase marker's two flops drives scan_phase; the two always hold the same
-# value, so that select moves no value to the pin. Sign-off holds scan_en by
-# case analysis.
+# Phase marker in shift. scan_en picks which of its two flops drives
+# scan_phase. The tester changes scan_en only in slot 4 (the bench fails
+# otherwise), in which both flops hold 0, and the two always hold the same
+# value (a simulation assertion), so the select moves no value to the pin: it
+# is given a second core cycle.
+if {$sdc_mode eq "shift"} {
+  set_multicycle_path 2 -setup -from [get_ports scan_en] -to [get_ports scan_phase]
+  set_multicycle_path 1 -hold -from [get_ports scan_en] -to [get_ports scan_phase]
+
+  # The func flop drives scan_phase only while scan_en is 0, which holds for
+  # a whole capture period, and capture mode times it against the registers'
+  # mean, beside which it stands. No shift period passes it to the pin.
+  set_false_path -from [get_cells u_test.phase_func*] -to [get_ports scan_phase]
+}
+
+# Scan enable in the flow's own mode: the tester changes it only in slot 4,
+# launched by the edge that starts the slot, and no gate is enabled in slot 4,
+# so a gated register first sees the new value two core edges later. The bench
+# fails when scan_en changes outside slot 4. The test controller's own
+# registers run on the ungated clock and keep one cycle. scan_en also selects
+# which of the phase marker's two flops drives scan_phase; the two always hold
+# the same value, so that select moves no value to the pin. Shift mode times
+# these paths from the tester's clock in slot 4.
 if {$sdc_mode eq "flow"} {
   set_multicycle_path 2 -setup -from [get_ports scan_en]
   set_multicycle_path 1 -hold -from [get_ports scan_en]

@@ -12,6 +12,16 @@ if {$sdc_mode eq "shift"} {
   set_clock_uncertainty -setup 150 [get_clocks clk_shift]
   set_clock_uncertainty -hold 8 [get_clocks clk_shift]
   set clock clk_shift
+
+  # The tester drives the test inputs at the start of slot 4 and samples
+  # scan_out at its end. Its clock here is placed as a copy on phase 3 sees
+  # it, rising on this partition's edge and falling one core cycle later:
+  # that gives the inputs their hold and the outputs their setup at the
+  # shortest. Copies on phases 0 to 2 see slot 4 start two to four core
+  # cycles before their edge, and the cluster times each copy on its phase.
+  create_clock -name clk_tester -period 4848.485 -waveform {0 969.697}
+  set_clock_uncertainty -setup 150 [get_clocks clk_tester]
+  set_clock_uncertainty -hold 8 [get_clocks clk_tester]
 } else {
   create_clock -name clk_core -period 969.697 [get_ports clk]
   set_clock_uncertainty -setup 30 [get_clocks clk_core]
@@ -24,7 +34,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test pins held per mode. The flow's own mode (flow) times the functional
 # clocks with the test pins free, so that repair buffers the scan enable and
-# sees the scan paths.
+# sees the scan paths. Shift leaves them free too, so that their paths from
+# the tester are timed.
 if {$sdc_mode eq "func"} {
   # Functional mode: scan and test logic idle
   set_case_analysis 0 [get_ports test_mode]
@@ -35,11 +46,6 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_ports test_mode]
   # Capture: flops take their functional inputs
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  # Shift: test clocks on
-  set_case_analysis 1 [get_ports test_mode]
-  # Shift: every scan flop takes its scan input
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # On-chip variation
@@ -74,24 +80,50 @@ set credits [get_ports cred_*]
 set_output_delay {*}$outside -max 510 $credits
 set_output_delay {*}$outside -min 0 $credits
 
-# Crossbar, configuration, reset and test pins meet a register of the
-# cluster's north strip. The top keeps 400 ps for its clock-to-output, its
+# Crossbar, configuration and reset pins meet a register of the cluster's
+# north strip. The top keeps 400 ps for its clock-to-output, its
 # wire down to the pin and the skew between the gated clocks, which leaves
 # 540 ps to the partition's own pin-to-register paths after uncertainty.
-set north_inputs [get_ports {rdreq_* desc_ready cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n test_mode scan_en scan_in*}]
+set north_inputs [get_ports {rdreq_* desc_ready cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n}]
 set_input_delay {*}$outside -max 400 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 
-set north_outputs [get_ports {rdrsp_* desc_valid desc_subport* desc_vl* desc_block* desc_bytes* desc_dlid* port_ready cfg_done cfg_error cfg_rdata* scan_out*}]
+set north_outputs [get_ports {rdrsp_* desc_valid desc_subport* desc_vl* desc_block* desc_bytes* desc_dlid* port_ready cfg_done cfg_error cfg_rdata*}]
 set_output_delay {*}$outside -max 400 $north_outputs
 set_output_delay {*}$outside -min 0 $north_outputs
 
+# Test pins, like the crossbar's outside shift. In shift they meet the
+# tester's clock, which reaches no register, so their budgets are added to
+# this partition's mean clock arrival as numbers. The inputs keep the
+# tester's 400 ps. scan_out takes 560 ps: the tester's 400 ps and 160 ps for
+# the cluster's route from partition 0 or 7 to the test pins above
+# partitions 3 and 4.
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set test_outputs [get_ports scan_out*]
+if {$sdc_mode eq "shift"} {
+  set mean [mean_clock_arrival $clock]
+  set_input_delay -clock clk_tester -max [expr {400 + $mean}] $test_inputs
+  set_input_delay -clock clk_tester -min $mean $test_inputs
+  set_output_delay -clock clk_tester -clock_fall -max [expr {560 - $mean}] $test_outputs
+  set_output_delay -clock clk_tester -clock_fall -min [expr {-$mean}] $test_outputs
+} else {
+  set_input_delay {*}$outside -max 400 $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+
+  # The flow's own mode times scan_out in one core cycle, as shift does for a
+  # copy on phase 3, but with 120 ps less uncertainty, so it takes the shift
+  # budget and those 120 ps, and repair meets shift's cycle
+  set scan_out_budget [expr {$sdc_mode eq "flow" ? 680 : 400}]
+  set_output_delay {*}$outside -max $scan_out_budget $test_outputs
+  set_output_delay {*}$outside -min 0 $test_outputs
+}
+
 # Scan enable in the flow's own mode: every register of the partition runs on
 # the clock that one of the cluster's test-controller gates passes, and the
-# tester changes scan_en only in the idle slot, in which no gate is enabled,
-# so a register here first sees the new value two core edges later. The
-# cluster's bench asserts that no gate is enabled in the cycle in which
-# scan_en changes. Sign-off holds scan_en by case analysis in every mode.
+# tester changes scan_en only in slot 4, launched by the edge that starts the
+# slot, in which no gate is enabled, so a register here first sees the new
+# value two core edges later. The cluster's bench fails when scan_en changes
+# outside slot 4. Shift mode times scan_en from the tester's clock.
 if {$sdc_mode eq "flow"} {
   set_multicycle_path 2 -setup -from [get_ports scan_en]
   set_multicycle_path 1 -hold -from [get_ports scan_en]
