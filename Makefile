@@ -123,8 +123,10 @@ rtl-split-selftest:
 	fi
 build/%/stamps/floorplan.sha: FORCE
 	@$(STAMP) $@ flow/floorplan.tcl flow/$*.floorplan.tcl flow/$*.cfg.tcl $(SESSION) $(wildcard flow/sdc/$*.*)
+# The cluster's grid puts its top straps under the bump sites
+PDN_INPUTS_igr_cluster := flow/bump_points.tcl
 build/%/stamps/pdn.sha: FORCE
-	@$(STAMP) $@ flow/pdn.tcl flow/$*.pdn.tcl flow/$*.cfg.tcl $(SESSION)
+	@$(STAMP) $@ flow/pdn.tcl flow/$*.pdn.tcl flow/$*.cfg.tcl $(PDN_INPUTS_$*) $(SESSION)
 build/%/stamps/scan.sha: FORCE
 	@$(STAMP) $@ flow/scan_swap.tcl flow/$*.cfg.tcl $(SESSION)
 build/%/stamps/place.sha: FORCE

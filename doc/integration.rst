@@ -210,8 +210,19 @@ Power
 =====
 
 The cluster has one supply, VDD (0.7 V nominal, 0.63 V at the SS corner), and ground VSS. Its power pins are
-M9 straps under bump sites on a 50 um grid over the whole cluster, about 120 sites with VDD and
-VSS alternating. You place a bump on every site.
+M9 straps under 147 bump sites on a 50 um grid over the whole cluster. The sites form 21 columns
+of 7, centred on the die, and the columns alternate between VSS and VDD from the west. You place
+a bump on every site.
+
+====== ======= ===== ==================================
+Rail   Columns Sites Column centres (um)
+====== ======= ===== ==================================
+VSS    11      77    x = 20.911 + 100 k, k = 0 to 10
+VDD    10      70    x = 70.911 + 100 k, k = 0 to 9
+====== ======= ===== ==================================
+
+The rows lie at y = 31.710 + 50 j um (j = 0 to 6) from the die's south-west corner, and each pad
+is 16 um square.
 
 Static IR is at most 3% per rail at 1.25 times the functional peak, which is 2.4% at the
 measured workload power. The cluster takes all of it, 0.5% inside each partition and 1.9% in the

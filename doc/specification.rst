@@ -916,9 +916,12 @@ Power grid and bumps
 --------------------
 
 A partition's grid has M1 and M2 rails, M5 straps, and M6 straps brought out as its power pins.
-The top adds M7 straps onto the partition pins and an M8 and M9 mesh under bumps on a 50 um pitch
-over the whole cluster, about 120 sites with VDD and VSS alternating. For IR analysis each bump is
-a source on the straps under its pad.
+The top adds M7 straps onto the partition pins, M8 straps over the whole cluster that alternate
+between the rails every 4 um, and M9 straps under the bumps. The bumps stand on a 50 um pitch over
+the whole cluster, 147 sites in 21 columns of 7, centred on the die. The sites of a column are all
+of one rail and land on M9 straps of that rail. The columns alternate between VSS and VDD,
+starting with VSS in the west, which gives 77 VSS and 70 VDD sites. For IR analysis each bump is a
+source on the M9 straps under its 16 um pad.
 
 Static IR is at most 3% per rail at 1.25 times the functional peak, which is 2.4% at the
 workload's measured power. The 2.4% is shared out between the levels because their drops add.
@@ -931,10 +934,11 @@ top         1.9%  12.0 mV
 =========== ===== ===========
 
 The workload is every port in 1x mode at line rate with minimum-size packets and a read every
-cycle. Shift IR is held to the same limits with activity from the shift simulation. Power and IR
-are judged at SS. Each SRAM counts 3.0 mW (256x128) or 0.8 mW (256x32) on top of its Liberty
-figures, which is 24.8 mW per partition. The measured figures are to be added after the first
-routed run.
+cycle. Power is taken over its measurement window, the 3,000 cycles that follow the ports'
+bring-up and 600 cycles of warm-up. Shift IR is held to the same limits with activity from the
+shift simulation. Power and IR are judged at SS. Each SRAM counts 3.0 mW (256x128) or 0.8 mW
+(256x32) on top of its Liberty figures, which is 24.8 mW per partition. The measured figures are
+to be added after the first routed run.
 
 
 Sizes and margins

@@ -22,9 +22,8 @@ set pin_layer M5
 # North pins of the top's own interfaces, centred over the middle channel
 set global_pin_span 60.0
 
-# Bumps on a 50 um pitch, VSS offset by half a pitch in both directions from VDD
+# Bumps on a 50 um pitch
 set bump_pitch 50.0
-set bump_offset 12.5
 
 # Routing: signals and clocks up to M7, supply on M7 to M9
 set signal_layers {M2 M7}

@@ -6,16 +6,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The strips of the top's cells, north and south of the partitions' row
+# The strip of the top's cells north of the partitions' row
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set row_bottom 1e12
 set row_top -1e12
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "igr_port"} continue
   set box [$inst getBBox]
-  set row_bottom [expr {min($row_bottom, [$box yMin] / double($dbu))}]
   set row_top [expr {max($row_top, [$box yMax] / double($dbu))}]
 }
 set core_y0 [expr {[$core yMin] / double($dbu)}]
@@ -23,13 +21,11 @@ set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # Rails for the top's cells, M5 straps over them as in the partition, M6
 # straps across the strips only, M7 straps that land on the partitions' M6
-# pins, and the M8 and M9 mesh under the bumps, each rail's straps one bump
-# pitch apart with VSS half a pitch from VDD. The first grid joined the rails
-# straight to the M7 straps, one via stack a rail every 10.8 um: sign-off's
-# drop of the cluster's own cells was worst at the north strip's clock buffers
-# (run SO4); the M5 and M6 straps put a stack on every rail every 5.4 um.
-set mesh_width 1.6
-set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
+# pins, and the M8 and M9 mesh under the bumps. The first grid joined the
+# rails straight to the M7 straps, one via stack a rail every 10.8 um:
+# sign-off's drop of the cluster's own cells was worst at the north strip's
+# clock buffers (run SO4); the M5 and M6 straps put a stack on every rail
+# every 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -41,35 +37,28 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # South strip: one pair under the partitions' halo
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.1 -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.608 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $bump_offset
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset $bump_offset
-# Each strap of the mesh is the middle one of a bundle of three of its rail,
-# 6 um apart, which spans 13.6 um under the bump's 16 um pad: M8 and M9 carry
-# no signal, and a single strap may be at most 2 um wide (pdngen left out
-# straps 3 um apart). With single straps the
-# partitions' current and the north strip's crossed up to 47 um of 1.6 um M9
-# to the nearest bump of their rail (VSS 4.0% in a trial of this grid on the
-# C5 layout).
-foreach shift {-6.0 6.0} {
-  foreach {net net_offset} [list VSS $bump_offset VDD [expr {$bump_offset + $bump_pitch / 2}]] {
-    foreach layer {M8 M9} {
-      add_pdn_stripe -grid core -layer $layer -width $mesh_width -pitch $bump_pitch -offset [expr {$net_offset + $shift}] -nets $net
-    }
+
+# M9 straps in bundles of three under each column of bump sites, 6 um apart,
+# which spans 13.6 um under the 16 um pad: a single strap may be at most 2 um
+# wide. A column's sites are all of one rail, so its bundle is that rail's
+# alone, and the columns of a rail are two pitches apart.
+source flow/bump_points.tcl
+set mesh_width 1.6
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set first_column [lindex [bump_sites $bump_pitch $bump_pad] 0]
+foreach net {VSS VDD} column_offset [list 0 $bump_pitch] {
+  foreach shift {-6.0 0.0 6.0} {
+    set offset [expr {$first_column - $core_x0 + $column_offset + $shift}]
+    add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch [expr {2 * $bump_pitch}] -offset $offset -nets $net
   }
 }
-# One narrower M8 strap a strip for the rail whose bump row lies farthest from
-# it: VSS along the middle of the north strip, VDD along the south strip. The
-# VSS rows of bumps lie 24 to 47 um below the north strip, where the clock
-# gates' delay lines sit (the cluster's worst drop, 4.4% on VSS at the north
-# strip's clock buffers straight above a VSS bump, in a trial of this grid on
-# the C5 layout); the strap joins the M7 straps there to the M9 straps above
-# the bumps. They carry no bump: the bump record takes the crossings of M9
-# with M8 straps of the mesh's width only.
-set strap_width 1.2
-set north_middle [expr {($row_top + $core_y1) / 2 - $strap_width / 2 - $core_y0}]
-add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $bump_pitch -offset $north_middle -number_of_straps 1 -nets VSS
-set south_middle [expr {($core_y0 + $row_bottom) / 2 - $strap_width / 2 - $core_y0}]
-add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $bump_pitch -offset $south_middle -number_of_straps 1 -nets VDD
+
+# M8 straps of both rails across the whole core, 4 um apart and alternating,
+# because each rail's current runs up to a pitch along M8 to the nearest
+# column of its own bumps
+set mesh_step 4.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch [expr {2 * $mesh_step}] -offset 2.0 -nets VSS
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch [expr {2 * $mesh_step}] -offset [expr {2.0 + $mesh_step}] -nets VDD
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -91,4 +80,4 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells igr_port -ha
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # The bump record (power.sources of the sign-off configuration) is taken from
-# this grid's straps by flow/bumps.tcl
+# this grid's M9 straps at the same sites by flow/bumps.tcl

@@ -21,7 +21,8 @@ port-shift-ir: build/scan/igr_port_activity/shift.vcd
 
 # The partitions draw their own shift power, which the partition's report
 # gives, so run port-shift-ir first. The bumps are those of the grid's record
-# (SHIFT_IR_SOURCES=record), or its own top strap crossings (crossings).
+# (SHIFT_IR_SOURCES=record), or the bump sites worked out afresh on the
+# database's grid (sites).
 SHIFT_IR_SOURCES ?= record
 cluster-shift-ir: build/scan/igr_cluster_activity/shift.vcd
 	THREADS=$(IR_THREADS) $(SHIFT_IR) igr_cluster --odb $(SHIFT_IR_ODB_igr_cluster) --sources $(SHIFT_IR_SOURCES)

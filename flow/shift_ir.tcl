@@ -87,8 +87,8 @@ if {[info exists ::env(IDEAL_PIN_MASTERS)]} {
 source flow/bump_points.tcl
 
 # List a net's feed points: the bump record's, each of which must lie on the
-# net's own top straps, or five points along each top strap over its crossing
-# with a strap of the layer below, as a 16 um pad there would feed it
+# net's own top straps, or those of the bump sites worked out afresh on this
+# database's grid
 proc feed_points {net} {
   set points {}
   if {$::env(SOURCES) eq "record"} {
@@ -114,8 +114,8 @@ proc feed_points {net} {
     }
     return $points
   }
-  global supply_pin_layer
-  return [crossing_points $net $supply_pin_layer]
+  global supply_pin_layer bump_pitch bump_pad
+  return [bump_feed_points $net $supply_pin_layer $bump_pitch $bump_pad]
 }
 
 # Feed each net at its bumps, each point a square of SOURCE_SIZE um on the top

@@ -185,8 +185,8 @@ def main():
     parser.add_argument("--bumps", help="bump record of the cluster (default signoff/igr_cluster.bumps.toml, which sign-off reads)")
     parser.add_argument("--partition-report", default="build/igr_port/reports/shift_ir.json",
                         help="partition's own shift IR report, for its power at the cluster")
-    parser.add_argument("--sources", choices=["record", "crossings"], default="record",
-                        help="cluster feed points: the bump record's, or the grid's own top strap crossings")
+    parser.add_argument("--sources", choices=["record", "sites"], default="record",
+                        help="cluster feed points: the bump record's, or the bump sites worked out afresh on the database's grid")
     parser.add_argument("--source-size", type=float, default=1.6, help="side of each bump feed point's square, um")
     parser.add_argument("--work", help="scratch folder (default build/ir/DESIGN)")
     parser.add_argument("--report", help="result (default build/DESIGN/reports/shift_ir.json)")

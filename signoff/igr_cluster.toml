@@ -133,8 +133,15 @@ from = ["u_port*.cfg_rdata"]
 to = ["cfg_rdata"]
 reason = "bits 24 to 31 of each partition's read data are tied low inside the partition (its sign-off lists them as constant outputs), so its timing view has no arc for them and they never change"
 
+# Power over the workload's measurement window: the 3,000 cycles after the
+# ports' bring-up and 600 cycles of warm-up, with every port in 1x at line
+# rate, minimum-size packets and a read every cycle. Bring-up takes longer or
+# shorter as the RTL's latency changes, so the window's times are the figures
+# that the run itself prints at its start and end.
 [power]
 workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 # Coverage exclusions: code that no legal input reaches
 [[coverage.exclude]]

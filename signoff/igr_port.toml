@@ -66,8 +66,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after synthesis"
 
+# Power over the workload's measurement window: the 3,000 cycles after the
+# ports' bring-up and 600 cycles of warm-up, with every port in 1x at line
+# rate, minimum-size packets and a read every cycle. Bring-up takes longer or
+# shorter as the RTL's latency changes, so the window's times are the figures
+# that the run itself prints at its start and end.
 [power]
 workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 # Register bits that the map leaves out
 [[allow]]
