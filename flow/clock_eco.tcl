@@ -422,6 +422,154 @@ if {[info exists clock_slew_limit_ss_ps]} {
 }
 puts "clock_eco: $clock_slew_splits leaf buffer copies and $clock_slew_upsized larger leaf buffers for the clock slew"
 
+# Registers on port paths far from the mean clock arrival. Sign-off holds
+# them within 5% of the period of the mean at every corner, and a scan chain's
+# first flop (its scan input from a pin) can sit on any leaf (P16: 55 ps
+# after the mean at SS). Such a register's clock pin moves to the nearest leaf
+# net whose loads arrive near the mean; no cell is added.
+proc leaf_nets {} {
+  global block
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    dict set leaves [$net getName] $loads
+  }
+  return $leaves
+}
+proc pin_arrival {iterm scene} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  sta::redirect_string_begin
+  report_arrival -scene $scene $pin
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      return $late
+    }
+  }
+  return ""
+}
+set port_register_moves 0
+if {[info exists port_register_rule]} {
+  dict with port_register_rule {}
+  set registers [all_registers -edge_triggered]
+  set clock_pins [get_pins -of_objects $registers -filter "is_register_clock==1"]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ne "clk"} {
+      lappend inputs $port
+    }
+  }
+  set at_ports [concat \
+    [get_cells -of_objects [get_fanout -from $inputs -endpoints_only -flat]] \
+    [get_cells -of_objects [get_fanin -to [all_outputs] -startpoints_only -flat]]]
+  set port_cells {}
+  foreach cell $at_ports {
+    dict set port_cells [get_full_name $cell] 1
+  }
+  set leaves [leaf_nets]
+  foreach scene [list $slow $fast] {
+    set total 0.0
+    set count 0
+    foreach pin $clock_pins {
+      set arrival [pin_arrival [sta::sta_to_db_pin $pin] $scene]
+      if {$arrival eq ""} continue
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+    dict set mean $scene [expr {$total / $count}]
+  }
+  # Mean arrival of each leaf net's loads at both corners
+  set leaf_arrival {}
+  dict for {net_name loads} $leaves {
+    set values {}
+    foreach scene [list $slow $fast] {
+      set total 0.0
+      foreach iterm $loads {
+        set total [expr {$total + [pin_arrival $iterm $scene]}]
+      }
+      lappend values [expr {$total / [llength $loads]}]
+    }
+    dict set leaf_arrival $net_name $values
+  }
+  set report [open $build/reports/clock_eco_port_registers.txt w]
+  puts $report [format "mean clock arrival %.1f ps at %s, %.1f ps at %s; %d port registers" \
+    [dict get $mean $slow] [string toupper $slow] [dict get $mean $fast] [string toupper $fast] [dict size $port_cells]]
+  dict for {cell_name unused} $port_cells {
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL"} continue
+    set clock_iterm ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked] || [[$iterm getMTerm] getName] in {CLK clk}} {
+        set clock_iterm $iterm
+      }
+    }
+    if {$clock_iterm eq "" || [$clock_iterm getNet] eq "NULL"} continue
+    set offsets {}
+    foreach scene [list $slow $fast] {
+      set arrival [pin_arrival $clock_iterm $scene]
+      if {$arrival eq ""} {
+        set offsets {}
+        break
+      }
+      lappend offsets [expr {$arrival - [dict get $mean $scene]}]
+    }
+    if {$offsets eq ""} continue
+    lassign $offsets offset_slow offset_fast
+    if {abs($offset_slow) <= $limit && abs($offset_fast) <= $limit} continue
+    # Nearest leaf net whose loads arrive within the window of the mean
+    lassign [load_point $clock_iterm] x y
+    set own [[$clock_iterm getNet] getName]
+    set best ""
+    set best_distance 1e12
+    dict for {net_name loads} $leaves {
+      if {$net_name eq $own} continue
+      lassign [dict get $leaf_arrival $net_name] leaf_slow leaf_fast
+      if {abs($leaf_slow - [dict get $mean $slow]) > $window} continue
+      if {abs($leaf_fast - [dict get $mean $fast]) > $window} continue
+      foreach iterm $loads {
+        lassign [load_point $iterm] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net_name
+        }
+      }
+    }
+    set distance_um [expr {$best_distance / double($dbu)}]
+    if {$best eq "" || $distance_um > $radius} {
+      set line [format "%s %+.1f ps at %s, %+.1f ps at %s: no leaf within %.0f um and %.0f ps of the mean" \
+        $cell_name $offset_slow [string toupper $slow] $offset_fast [string toupper $fast] $radius $window]
+      puts "clock_eco: $line"
+      puts $report $line
+      continue
+    }
+    [$clock_iterm getNet] setDoNotTouch 0
+    set target [$block findNet $best]
+    $target setDoNotTouch 0
+    $clock_iterm disconnect
+    $clock_iterm connect $target
+    incr port_register_moves
+    lassign [dict get $leaf_arrival $best] leaf_slow leaf_fast
+    set line [format "%s %+.1f ps at %s, %+.1f ps at %s: clock pin from %s to %s (loads %+.1f and %+.1f ps), nearest load %.1f um" \
+      $cell_name $offset_slow [string toupper $slow] $offset_fast [string toupper $fast] $own $best \
+      [expr {$leaf_slow - [dict get $mean $slow]}] [expr {$leaf_fast - [dict get $mean $fast]}] $distance_um]
+    puts "clock_eco: $line"
+    puts $report $line
+  }
+  close $report
+}
+puts "clock_eco: $port_register_moves port registers moved to another leaf"
+
 # The chains that the settings give, one SRAM at a time, with the SRAMs'
 # margins before and after on the extracted wires (the chains' own short nets
 # counted at their pin loads until they are routed)

@@ -60,3 +60,12 @@ set route_attempts 6
 # (flow/clock_eco.tcl): with it, P13's and P14's routing stuck at 20 and 19
 # markers between VDD and the trunk nets on M1 and M2
 set eco_route_default_rule 1
+
+# Registers on port paths more than `limit` ps from the mean clock arrival at
+# SS or FF move to the nearest leaf net within `radius` um whose loads average
+# within `window` ps of the mean at both corners. Sign-off allows 48.5 ps (5%
+# of the period) at every corner; the stage reads the ECO's own extraction,
+# so it keeps 13.5 ps of that for the final routes.
+set port_register_rule {
+  limit 35.0 window 10.0 radius 40.0
+}
