@@ -54,7 +54,10 @@ frequency follows from the lane rate, as derived in `Lane and write rates`_.
 Modes
 -----
 
-The mode is set by two pins and selected in the constraints by case analysis.
+The mode is set by two pins. The func and capture constraints hold them by case analysis. The
+shift constraints leave them free and time them from the tester's launch at the start of slot 4,
+as the integration notes give it, so that their paths into the test controller and the scan
+enables are checked.
 
 =========== ============= ==========
 Mode        ``test_mode`` ``scan_en``
@@ -112,8 +115,10 @@ slots 0 and 1 (launch and capture) and then stay closed. They stay closed until 
 at 1 at the end of a later slot 4. Test mode entered with ``scan_en`` at 0 therefore passes no
 pulse until the first shift. Because
 every chain shifts on an edge that ends one of the slots 0 to 3, every ``scan_in`` changed in slot
-4 is stable at every capturing edge, and every ``scan_out`` is stable in slot 4. Chain 33 on ``clk_fabric`` is
-the one exception, and is timed from ``clk_fabric`` itself.
+4 is stable at every capturing edge, and every ``scan_out`` is stable in slot 4. The shift
+constraints time each ``scan_in`` from the tester's launch at the start of slot 4 to the edge that
+shifts its chain, and each ``scan_out`` from that edge to the tester's strobe at the end of slot 4.
+Chain 33 on ``clk_fabric`` is the one exception, and is timed from ``clk_fabric`` itself.
 
 SRAM clocks
 -----------

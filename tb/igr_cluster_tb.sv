@@ -1848,6 +1848,8 @@ module igr_cluster_tb;
 
   task automatic run_descriptors();
     tb_packet first;
+    tb_packet chains [$];
+    tb_packet followers [$];
     int bank;
     int hits;
     int forced_before;
@@ -1878,29 +1880,62 @@ module igr_cluster_tb;
     bring_up(8'hFF);
     cycles(200);
 
-    // Port 4: a long stall overflows the descriptor queue, with chains of up to three blocks
+    // Port 4: a long stall overflows the descriptor queue. Its packets of one credit fill the
+    // 32 entries and the two at the cluster pins with a little over 34 of the 72 blocks the pair can hold, so
+    // the chains below still find their credits.
     maybe_counter[4] = CNT_DESC_DROP;
     tx[4].outcome_default = MAYBE;
+    tx[4].generate_on(0, 1, 2, 15, -1);
     foreach (tx[4].queue[0][0][k]) tx[4].queue[0][0][k].outcome = MAYBE;
     xb[4].desc_mode = READY_HOLD;
-    cycles(200);
+    value = 0;
+    for (int k = 0; k < 40 && value[15:0] == 0; k++) begin
+      cycles(20);
+      reg_read(port_base(4) + COUNTERS + 4 * CNT_DESC_DROP, value);
+    end
+    if (value[15:0] == 0) fail("port 4: the descriptor queue never overflowed");
 
     // Port 4: three-block chains dropped just ahead of one-word packets, so each second drop
-    // waits behind the walk of the chain before it
+    // waits behind the walk of the chain before it. A chain of five credits starts only once
+    // the pair holds its reserve of six, so the one-word packet never waits for a credit.
     for (int k = 0; k < 4; k++) begin
+      tx[4].stopped = 1;
+      for (int t = 0; t < 300 && (tx[4].rows[0].size() != 0 || tx[4].avail(0, 0) < tx[4].reserve()); t++)
+        cycles(1);
       for (int j = 0; j < 2; j++) begin
         tb_packet packet;
-        packet = data_packet(0, 16'h4A00 + 2 * k + j, j == 0 ? 95 : 2, k);
+        packet = data_packet(0, 16'h4A00 + 2 * k + j, j == 0 ? 79 : 2, k);
         packet.charge_vl = 0;
         packet.outcome = MAYBE;
         tx[4].directed[0].push_back(packet);
+        if (j == 0) chains.push_back(packet);
+        else followers.push_back(packet);
       end
+      tx[4].stopped = 0;
+      for (int t = 0; t < 100 && followers[k].t_end < 0; t++) cycles(1);
     end
-    cycles(400);
+    if (tx[4].directed[0].size() != 0) fail("port 4: chains still wait for credits with descriptors held");
+    cycles(100);
+    reg_read(port_base(4) + COUNTERS + 4 * CNT_DESC_DROP, value);
+    $display("[%0d] port 4: %0d packets sent while descriptors were held, %0d of them taken, %0d dropped",
+             cycle, xb[4].maybe_sent, xb[4].maybe_delivered, int'(value[15:0]));
+    foreach (chains[k]) begin
+      $display("[%0d] port 4: chain %04h ended at %0d, its one-word packet started at %0d", cycle,
+               chains[k].dlid, chains[k].t_end, followers[k].t_start);
+    end
     xb[4].desc_mode = READY_ALWAYS;
     cycles(100);
     tx[4].outcome_default = STORED;
+    tx[4].generate_on(0, 1, 2, 95, -1);
     if (xb[4].maybe_sent == xb[4].maybe_delivered) fail("port 4: the descriptor queue never overflowed");
+    foreach (chains[k]) begin
+      if (chains[k].delivered) fail($sformatf("port 4: chain %04h was stored, not dropped", chains[k].dlid));
+      if (followers[k].delivered)
+        fail($sformatf("port 4: one-word packet %04h was stored, not dropped", followers[k].dlid));
+      if (followers[k].t_start > chains[k].t_end + 2)
+        fail($sformatf("port 4: one-word packet %04h started %0d cycles after the end of its chain",
+                       followers[k].dlid, followers[k].t_start - chains[k].t_end));
+    end
 
     // Port 6: reads of an idle port come back after six cycles
     tx[6].generate_on(0, 1, 2, 2, 1);

@@ -118,6 +118,7 @@ Changes since the freeze, each with its reason:
 | `07e4441` | the framing and malformed events of a cycle summed into a register before the counter adds them | setup -51.1 ps at SS on the partition's counter after the change above (P13) |
 | `0de0ae8` | the test controller's slot count in two copies with one value: the enable flops decode the early copy, the phase marker's func flop its own late copy | shift-mode setup -53.1 ps at SS from the slot count, which stood with the registers, into gate 7's enable flop 400 um away and about 400 ps earlier in the tree (C18) |
 | `a593f7d` | the partition's framing and malformed sums without a reset (their event registers are reset, and a core reset lasts at least 8 cycles) | setup -18.5 ps at SS from the reset input into the sums on the reset's longest wire (SO22) |
+| `3dcbeb8` | reassembly: 5 words a subport, a word only into a free entry, packets aborted before the parser takes a word dropped like runts, unused parser slots to the next subport with a word, aborted packets' bytes counted 8 a data block, a data block after an end in its row counted; the AHB request toggle and fields kept through a fabric reset; a 32-entry descriptor queue; the length assertion only below 255 words | directed bench cases of each fault: 1x link packets back to back overflowed reassembly and lost packet starts, a fabric reset during a port access gave the next access the old response, two eight-cycle descriptor stalls dropped packets, a packet cut after one block was charged to VL 0, a data block after an end in its row went uncounted, a packet over 8,192 words fired the length assertion |
 
 ## Building
 
