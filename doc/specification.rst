@@ -1202,12 +1202,14 @@ C5, for the same die). Starting utilization counts standard cells and macros ove
 before port buffers and repair. A later RTL change needs a reason from a report, a review or a
 failing test, and must keep this outline. The partition's floorplan therefore takes the frozen
 core height instead of sizing it again from the netlist: sized again after the framing change to
-the deskew and reassembly units, the core came out one row (0.27 um) taller.
+the deskew and reassembly units, the core came out one row (0.27 um) taller. The starting utilization
+must stay below the global placement's density target of 60%; the repairs of ``3dcbeb8`` (more
+reassembly words and a deeper descriptor queue) raised it to 58.4%.
 
 ================ ==================== ==================== =====================
 Level            Die, um              Core, um             Starting utilization
 ================ ==================== ==================== =====================
-``igr_port``     121.230 x 333.720    116.910 x 329.400    53.4%
+``igr_port``     121.230 x 333.720    116.910 x 329.400    53.4% (58.4% on ``3dcbeb8``)
 ``igr_cluster``  1,041.822 x 363.420  1,037.502 x 359.100  87.4%
 ================ ==================== ==================== =====================
 

@@ -104,7 +104,7 @@ needs a reason from a report, a review or a failing test, and keeps the outline.
 
 | Level | Die, um | Core, um | Starting utilization |
 |---|---|---|---|
-| `igr_port` | 121.230 x 333.720 | 116.910 x 329.400 | 53.4% at the freeze, 53.0% on the RTL of `4f17e1a` |
+| `igr_port` | 121.230 x 333.720 | 116.910 x 329.400 | 53.4% at the freeze, 53.0% on the RTL of `4f17e1a`, 58.4% on `3dcbeb8` (below the placement density target of 60%) |
 | `igr_cluster` | 1,041.822 x 363.420 | 1,037.502 x 359.100 | 87.4% |
 
 Changes since the freeze, each with its reason:
