@@ -1155,7 +1155,9 @@ top, own logic      14,000       8,243 (flat, run C1)
 The unit figures come from each unit synthesized alone (Yosys and ABC at 969.697 ps on the RVT
 SS views), the partition and top figures from the flow's flat synthesis.
 
-The partition is 2.2 times the plan. The storage that the plan fixes comes to about 15,100 flops:
+The partition is 2.2 times the plan at its first synthesis, and 2.7 times (65,187 cells, run P17)
+on the repairs of ``3dcbeb8``, which added two reassembly words a subport and 16 descriptor
+entries. The storage that the plan fixes comes to about 15,100 flops:
 the write queue (8 x 256 bits), the descriptor queue (32 x 43), the request FIFO (12 x 23), the
 read path (2 x 256), the reassembly words (4 subports x 5 x 256), the deskew FIFOs (4 lanes x
 ``DESKEW_DEPTH`` x 67), the parser's two 256-bit stages and the credit state of 32 pairs. ASAP7

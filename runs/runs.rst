@@ -5,7 +5,8 @@ Every run that decided something, newest last. Timing is setup at SS with 5% OCV
 clock's setup uncertainty; up to placement with ideal clocks and placement parasitics, after it
 with the built tree, and from P6 on with extracted wires. Hold is the worst at FF. The flow's
 own mode leaves ``scan_en`` free, so its setup figures after the tree are those of the
-scan-enable tree, which sign-off holds still in every mode.
+scan-enable tree, which sign-off holds still in func and capture and times from the tester's
+slot 4 in shift.
 
 .. list-table::
    :header-rows: 1
@@ -676,6 +677,16 @@ scan-enable tree, which sign-off holds still in every mode.
      -
      - partition pins 313.5 to 316.4 ps; 3,299 global-route hold buffers on a reference chosen
        before the wires
+   * - P17
+     - ``igr_port`` on the repaired RTL (``3dcbeb8``), shift constraints of ``5810b6b``,
+       clock ECO port-register step
+     - global route
+     - -117.5 (flow mode)
+     - -36,520
+     - -22.9
+     - 0
+     -
+     - starting utilization 58.4%, 65,187 synthesis cells, 15,349 flops; wire 935,301 um
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -711,4 +722,5 @@ planned clock spine, routed, with flat timing* and *P14: the partition on the co
 to GDS* (with SO22, its sign-off, and P15, the partition without the sums' reset, stopped at
 detailed routing) and *C20: the cluster on P14, with the test controller's shift side early and
 the ECO stages reading as sign-off reads* (with trial T6); then *R1: make signoff from a clean
-checkout (P16, C21, SO24), with trial T7*.
+checkout (P16, C21, SO24), with trial T7*; then *P17: the partition on the repaired RTL, with
+trial T8*.

@@ -16,20 +16,26 @@ spine in the north strip, the buffers of the lane and credit pins in the thin so
 
 ## Status
 
-Release 1.0 is **not signed off**, and `v1.0` is not tagged. `make signoff` has run once from a
-clean checkout (run R1, commit `94ff0cc`, resumed on `b49057c` after the partition's FAIL had
-stopped it; see *R1* in `runs/`). Partition figures come from its build P16 and sign-off SO24.
-Cluster figures still come from C20 and SO23 (on P14, flow and RTL of `162587c`) until R1's
-cluster, C21, is signed off.
+Release 1.0 is **not signed off**, and `v1.0` is not tagged. The RTL changed at `3dcbeb8`
+(repairs of reassembly, the fabric-reset handshake, the descriptor queue and the length
+assertion, each with a bench test that failed before it), the shift constraints at `5810b6b`
+and the cluster's grid and bumps at `1155fd5`, so **no layout of the current design has been
+signed off**. The partition's first build on them, P17, reached detailed routing in this
+checkout (record *P17* in `runs/`); the cluster has not been built on them.
+
+The figures in the table below are of the design before those changes: the partition's from
+P16 and SO24 (commit `94ff0cc`), the cluster's from C20 and SO23 (`162587c`). They show what
+the flow reached then and are not sign-off figures of the current RTL.
 
 - Partition (SO24): setup and hold met in func, capture and shift at SS, TT and FF (+2.77 ps
   setup at SS, +7.67 ps hold at FF), IR 0.470% against 0.5%, routing and DRC clean, 25 checks
-  pass. The port skew limit (48.5 ps) is missed by 6.7 ps at one register, the head of a scan
-  chain on a late leaf, so the verdict is SIGNOFF FAIL (the figures record and a stale pending
-  row, both mended since, failed too).
+  pass; port skew missed by 6.7 ps at one scan-chain head.
+- Partition on the current RTL (P17, not signed off): starting utilization 58.4% of the frozen
+  outline (53.4% before), setup -117.5 ps at SS after the global route's repair in the flow's
+  own mode, at the SRAMs' write data, the reassembly words and the credit unit.
 - Cluster (SO23 on C20): setup and hold met in every mode and corner, routing and DRC clean, IR
-  0.71% against 1.9%; clock slew and port skew open. C21 keeps each gated clock's registers over
-  its partition, which on trial T7 brought every gated net of the tree within 97 um.
+  0.71% against 1.9% (on the old bumps, twice a rail what the chip can place); clock slew and
+  port skew open.
 - Flat timing across both levels (S6, on C20 and P14): within 5 ps of its bounds.
 
 ## Targets and results
@@ -79,9 +85,41 @@ check of each port's gated edges in the bench (seen failing on the mutant, not y
 sign-off's mutation check); `make signoff` running every level and own check whatever a
 level's verdict.
 
+Closed on the current commit, in RTL, bench, constraints and documents (none of it is yet
+judged by sign-off on a layout):
+- the six repairs of `3dcbeb8`, each with a bench test seen failing on the RTL before it
+  (`reasm_link_burst`, `reasm_cut_packets`, `ahb_reset_cut`, `desc_double_stall`,
+  `abort_credit_vl`, `framing_after_end`, `runaway_length`), the bench's 12 runs passing at the
+  partition and the cluster, mutants 93.3% (28 of 30, control 19 of 20); the specification's
+  rate derivation (link and cut packets) and descriptor-queue depth;
+- the scan pins, `scan_en` and `test_mode` timed in shift from the tester's clock at slot 4,
+  with the integration notes giving the tester the launch and strobe that are timed (read on
+  the partition's tree database of a build of `a791084`: `scan_out` +49.5 ps at SS, the rest
+  with wide margins; not read on any cluster layout);
+- the hand-off constraints written per mode and corner by `write_sdc` and read alone in a fresh
+  timer by `make handoff` (its self-test fails a bad pin and a sourced file; not yet run on a
+  final database);
+- the cluster's bumps on a 50 um array of 147 sites in alternating rail columns, with the grid's
+  top straps under them (the record's check fails the old grid);
+- power at both levels over the workload's measurement window, read from the figures the run
+  prints.
+
 Open (each in `signoff/pending` where sign-off judges it):
-- the partition's port skew at one scan-chain head, 55.2 ps against 48.5 ps (SO24); scan
-  stitching picks chain heads by location alone;
+- a layout of both levels on the current RTL, constraints and grid, and its sign-off: P17 reads
+  setup -117.5 ps at SS after the global route's repair (flow mode), with the cells spread
+  evenly at 1.6 points under the placement density target; a denser placement (trial T8, 0.66)
+  cut the wire by 5% but read worse before repair (record *P17*);
+- with the new shift constraints, `scan_en` into the far gate enable registers of the cluster
+  is estimated at about -110 ps at SS from C21's flow-mode reading (not measured);
+- the cluster's IR in func and shift on the new bumps, and both levels' power over the window;
+- reassembly still drops a packet when all four 1x subports send only link packets, or packets
+  cut after five data blocks, at line rate for about 1,000 cycles (specification, *Lane and
+  write rates*), counted in `CNT_MALFORMED`;
+- three mutants survive the bench (CI on the current commit): `~room_below` stuck at 1 and
+  `eligible[1]` stuck at 0 in `igr_vlbm_credit`, and `input_valid` stuck at 1 in the overrun term
+  of `igr_vlbm`; each still needs a test that kills it;
+- the partition's port skew at one scan-chain head, 55.2 ps against 48.5 ps (SO24); the clock
+  ECO now moves such a register to a leaf on time, read on a tree database only;
 - the cluster's clock slew and port skew (SO23 on C20; C21 carries the fix, not yet signed off),
   flat timing within 5 ps of its bounds (S6), the cluster's shift-mode IR;
 - C21 was built before the global-route stage read its constraints after the wires, so it
@@ -90,7 +128,12 @@ Open (each in `signoff/pending` where sign-off judges it):
 - one whole `make signoff` from a clean checkout without a stop, and release 1.0;
 - the threshold-swap and slew ECO stages still time both corners in one session.
 
-Noticed and left alone: the partition's insertion delay (374 ps at SS) is now the larger part of
+Noticed and left alone: a data block after an SDP in the SDP's own row, and an SDP after an end
+block in the end block's row, are still not examined (only a data block after an end is); the
+one-bank case of the descriptor-queue derivation assumes a packet's end reaches the buffer a
+fixed time after its lane block, which the shared parser slots vary by a few cycles (32
+entries cover up to 5 cycles of it, not proved); the flow's SRAM write-data paths fan one
+multiplexer out to four SRAMs in two bank rows, which P17 places south of the lower row; the partition's insertion delay (374 ps at SS) is now the larger part of
 the lanes' clock path; the saturation run does not saturate the buffer (333 to 566 words a
 thousand cycles); some framing cases (an invalid header between packets, an end block outside a
 packet) are not defined by the specification; `make chain-table-check` needs built netlists and
