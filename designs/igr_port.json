@@ -62,7 +62,7 @@
       "+test=pool,abort_credit_vl",
       "+test=errors,reasm_cut_packets",
       "+test=descriptors,desc_double_stall",
-      "+test=scan"
+      "+test=scan,reasm_link_rate"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2828,6 +2828,188 @@ module igr_cluster_tb;
     end_run();
   endtask
 
+  // Tests of the 1x line rate
+
+  // Packets per subport in each phase, about 4,000, 8,000 and 4,000 cycles
+  localparam int LINK_PHASE_PACKETS = 1000;
+  localparam int MIXED_PHASE_PACKETS = 2000;
+  localparam int CUT_PHASE_PACKETS = 500;
+
+  int rate_dlid [PORTS];
+
+  function automatic string counter_name(int index);
+    string names [8] = '{"CNT_VCRC", "CNT_MALFORMED", "CNT_FRAMING", "CNT_VL15_DROP", "CNT_DESC_DROP",
+                         "CNT_STRAY_RELEASE", "CNT_FORCED_WRITE", "CNT_PACKETS"};
+    return names[index];
+  endfunction
+
+  // 1x on every port, every VL, MTU 256, pool caps 8 to 40. Each lane is valid in 25 cycles and
+  // idle in the next 8, so every 33 cycles hold exactly 25 blocks, the most that the lanes allow.
+  // The transmitter sends an AM row on all four lanes in place of every 1024th valid row, in
+  // the middle of a packet too. Each link packet moves FCTBS on by one, so a pair whose last
+  // link packet took no effect holds one credit less than its reserve at rest.
+  task automatic setup_line_rate();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 2, {8'h0, 8'(8 + 32 * p / 7), 16'h01FF});
+      tx[p].bursty = 1;
+      tx[p].burst_phase = 4 * p;
+      tx[p].fc_step = 1;
+      rate_dlid[p] = 16'h6000;
+    end
+  endtask
+
+  // Queue packets back to back on a subport: link packets of VL 0 to 7 in turn, or packets cut
+  // after 5 data blocks by the next SDP. With `data` set, a 10-byte data packet of a random VL
+  // within its credits comes as every 36th to 60th packet. The cut packets carry VL15, because
+  // the partner cannot know whether the port counted a cut packet on its pair, and VL15 has no
+  // credits. A run of cut packets ends with a data packet, so that an SDP cuts each of them.
+  function automatic void queue_line_rate(int port, int subport, int count, bit data, bit cut);
+    int next_data;
+    int vl;
+    vl = 0;
+    next_data = $urandom_range(60, 36);
+    for (int k = 1; k <= count; k++) begin
+      tb_packet packet;
+      if (data && (k == next_data || (cut && k == count))) begin
+        packet = credited_packet($urandom_range(7, 0), rate_dlid[port]++, 2, k);
+        next_data = k + $urandom_range(60, 36);
+      end else if (cut) begin
+        packet = data_packet(15, rate_dlid[port]++, 100, k);
+        packet.data = new[40](packet.data);
+        packet.flags = FLAG_NO_END;
+        packet.outcome = DROP_FRAMING;
+        expect_count[port][CNT_FRAMING]++;
+      end else begin
+        packet = link_packet(vl);
+        vl = (vl + 1) % 8;
+      end
+      tx[port].directed[subport].push_back(packet);
+    end
+  endfunction
+
+  // Print CNT_MALFORMED of every port each 1,000 cycles until the transmitters are idle
+  task automatic watch_line_rate(string phase, int timeout);
+    longint start;
+    longint next_report;
+    bit busy;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 4; s++) tx[p].credit_wait[s] = 0;
+    end
+    start = cycle;
+    next_report = cycle + 1000;
+    do begin
+      cycles(1);
+      if (cycle >= next_report) begin
+        string line;
+        logic [31:0] value;
+        line = "";
+        for (int p = 0; p < PORTS; p++) begin
+          reg_read(port_base(p) + COUNTERS + 4 * CNT_MALFORMED, value);
+          line = {line, $sformatf(" %0d", value[15:0])};
+        end
+        $display("[%0d] phase %s, %0d cycles in: CNT_MALFORMED of ports 0 to 7:%s", cycle, phase,
+                 cycle - start, line);
+        next_report += 1000;
+      end
+      busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!tx[p].idle()) busy = 1;
+      end
+    end while (busy && cycle - start < timeout);
+    if (busy) fail($sformatf("phase %s: transmitters still busy after %0d cycles", phase, timeout));
+
+    // A packet held for credits would leave its lane below line rate
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 4; s++) begin
+        if (tx[p].credit_wait[s] != 0)
+          fail($sformatf("phase %s: port %0d subport %0d waited for credits in %0d rows, below line rate",
+                         phase, p, s, tx[p].credit_wait[s]));
+      end
+    end
+    $display("[%0d] phase %s sent in %0d cycles", cycle, phase, cycle - start);
+  endtask
+
+  // Credits, counters and descriptors of every port at rest after a phase. A miss is reported
+  // in the phase that made it, and the counts are then taken as read and the lost packets
+  // dropped from the scoreboard, so that end_run and the next phase do not report it again.
+  task automatic check_line_rate(string phase);
+    settle(4000);
+    for (int p = 0; p < PORTS; p++) begin
+      int values [8];
+      longint lost [$];
+      check_reserves(p, $sformatf("after phase %s", phase));
+      read_counters(p, values);
+      for (int i = 0; i < 6; i++) begin
+        if (values[i] != expect_count[p][i]) begin
+          fail($sformatf("phase %s: port %0d: %s reads %0d, expected %0d", phase, p, counter_name(i),
+                         values[i], expect_count[p][i]));
+          expect_count[p][i] = values[i];
+        end
+      end
+      if (values[CNT_PACKETS] != xb[p].desc_since_core)
+        fail($sformatf("phase %s: port %0d: CNT_PACKETS reads %0d, %0d descriptors taken", phase, p,
+                       values[CNT_PACKETS], xb[p].desc_since_core));
+
+      // Good packets without a descriptor
+      foreach (xb[p].expected[index]) begin
+        tb_packet packet;
+        packet = xb[p].expected[index];
+        if (packet.outcome != STORED) continue;
+        if (lost.size() < 3)
+          fail($sformatf("phase %s: port %0d: good packet never offered, subport %0d DLID %04h VL %0d, %0d bytes, end block at cycle %0d",
+                         phase, p, packet.subport, packet.dlid, packet.vl, packet.size(), packet.t_end));
+        lost.push_back(index);
+      end
+      if (lost.size() > 3)
+        fail($sformatf("phase %s: port %0d: %0d good packets never offered in all", phase, p, lost.size()));
+      foreach (lost[k]) xb[p].expected.delete(lost[k]);
+      $display("[%0d] phase %s: port %0d at rest: %0d descriptors, %0d lost, CNT_MALFORMED %0d, CNT_FRAMING %0d",
+               cycle, phase, p, xb[p].desc_count, lost.size(), values[CNT_MALFORMED], values[CNT_FRAMING]);
+    end
+  endtask
+
+  // Link packets back to back at the 1x line rate on all four subports of every port, from the
+  // first link packets on (phase A), the same with a 10-byte data packet as every 36th to 60th
+  // packet (B), and packets cut by an SDP after 5 data blocks with data packets likewise (C).
+  // Each phase is checked at rest. Link packets and cut packets commit one word in three blocks,
+  // slightly more than a subport's parser slots, and still no good packet may be lost and no
+  // packet counted as malformed.
+  task automatic run_reasm_link_rate();
+    watchdog = 30000;
+    power_on();
+    setup_line_rate();
+
+    // Phase A
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 4; s++) queue_line_rate(p, s, LINK_PHASE_PACKETS, 0, 0);
+    end
+    $display("[%0d] phase A: %0d link packets queued on every subport", cycle, LINK_PHASE_PACKETS);
+    bring_up(8'hFF);
+    watch_line_rate("A", 12000);
+    check_line_rate("A");
+
+    // Phase B
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 4; s++) queue_line_rate(p, s, MIXED_PHASE_PACKETS, 1, 0);
+    end
+    $display("[%0d] phase B: %0d link and data packets queued on every subport", cycle,
+             MIXED_PHASE_PACKETS);
+    watch_line_rate("B", 12000);
+    check_line_rate("B");
+
+    // Phase C
+    for (int p = 0; p < PORTS; p++) begin
+      for (int s = 0; s < 4; s++) queue_line_rate(p, s, CUT_PHASE_PACKETS, 1, 1);
+    end
+    $display("[%0d] phase C: %0d cut and data packets queued on every subport", cycle,
+             CUT_PHASE_PACKETS);
+    watch_line_rate("C", 12000);
+    check_line_rate("C");
+
+    for (int p = 0; p < PORTS; p++) tx[p].fc_step = 0;
+    end_run();
+  endtask
+
   // Everything that one test leaves behind, before the next test of a run powers on
   function automatic void bench_reset();
     outputs_judged = 0;
@@ -2935,6 +3117,7 @@ module igr_cluster_tb;
       "abort_credit_vl": run_abort_credit_vl();
       "framing_after_end": run_framing_after_end();
       "runaway_length": run_runaway_length();
+      "reasm_link_rate": run_reasm_link_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
