@@ -398,7 +398,9 @@ cycle, so two 2x subports that lose alignment in one row add 2.
 
 A data packet shorter than 10 bytes is dropped by reassembly as malformed and never reaches the
 parser. Neither does a packet aborted before the parser has taken any of its words, which
-reassembly drops with its framing error counted once, at the fault.
+reassembly drops with its framing error counted once, at the fault. Reassembly offers a packet's
+first word to the parser only once the packet's second word is committed or the packet has ended,
+so every packet cut after 1 to 8 data blocks is dropped in this way.
 
 
 Packets
@@ -496,7 +498,9 @@ Reassembly        ``igr_reasm``     removes framing, joins each subport's blocks
                                     before the parser takes a word of them
 Header parser     ``igr_parse``     one parser shared by the subports in time slots, reads VL,
                                     PktLen and DLID, checks VCRC and the packet, takes link
-                                    packets out of the stream
+                                    packets out of the stream, with a side path that takes a
+                                    link packet from the head of another subport in the same
+                                    cycle
 VL buffer manager ``igr_vlbm``      allocates and links blocks, frees them, keeps credits and
                                     the shared pool, drives the credit output
 Buffer            ``igr_buf``       four data banks, write queue, bank arbitration, read engine,
@@ -988,37 +992,44 @@ so no size does worse. In 2x mode a subport writes at most one word in two rows 
 cycle for the port), and in 4x at most n words in n + 1 rows (below 0.76). AM rows lower all of
 these slightly. Writes therefore stay below one a cycle at line rate in every mode.
 
-Reassembly holds each subport's words until the parser takes them, one word a cycle. The parser
-gives each cycle to the subport that owns its slot if that subport has a word, and otherwise to
-the next subport in round-robin order that has one. A subport therefore gets all of its own slots
-and also the slots that the others leave unused.
+Reassembly holds each subport's words until the parser takes them. The parser's main path takes
+one word a cycle. It gives each cycle to the subport that owns its slot if that subport has a
+word, and otherwise to the next subport in round-robin order that has one. A subport therefore
+gets all of its own slots and also the slots that the others leave unused. In the same cycle the
+side path takes one link packet, a single word that starts with an SLP, from the head of another
+subport, in the same round-robin order. Both paths have three stages from the queue to the
+manager, so a link packet and the end of a data packet of one subport reach the manager in lane
+order, and the manager takes an update from each path in one cycle. The two updates belong to
+different subports, and therefore to different pairs.
 
-A 1x subport at line rate commits at most one word in three lane blocks, which is
-25/33 / 3 = 0.2525 words a cycle against its own 0.25 slots. Two kinds of traffic reach that rate.
-Back-to-back link packets make one word of an SLP, one data block and an EOP, and packets cut by a
-start block after 5 data blocks make two words in six blocks when the parser has already taken
-their first word. Data packets commit at most 0.22 words a cycle, as in the table. A packet cut
-after 1 to 4 data blocks costs no slot, because its first word is committed only at the block
-after its fourth data block, and reassembly drops an aborted packet of which the parser has taken
-no word, as it drops a runt. In 2x a subport commits at most one word in two rows (0.38 a cycle)
-against 0.5 slots, and in 4x at most one word a row against one slot a cycle.
+A packet's first word is offered only once its second word is committed or the packet has ended.
+A packet cut after d data blocks costs d + 1 lane blocks, and with d up to 8 the parser has taken
+none of its words, so reassembly drops it whole, as it drops a runt. With d = 4n + 1 and n at
+least 2 it writes n + 1 words, and the most is 3 words in 10 lane blocks (n = 2).
+
+The words that only the main path can take are therefore those of data packets and of packets cut
+after 9 data blocks or more. In 1x they come at no more than 4 x 25/33 x 3/10 = 0.91 a cycle for
+the port (0.87 for whole packets, as in the table), and at no more than 0.227 a cycle from one
+subport, against the 0.25 of its own slots. Link packets add one word in three lane blocks, so a
+1x subport commits at most 25/33 / 3 = 0.2525 words a cycle, and the four subports together 1.01.
+The two paths take up to two words a cycle, and a link packet at a subport's head goes on the side
+path unless the main path takes it first or another subport's link packet is chosen. In 2x a
+subport commits at most one word in two rows (0.38 a cycle) against 0.5 slots, and in 4x at most
+one word a row against one slot a cycle.
 
 Each subport has 5 entries (``ENTRIES``), the word under assembly included. A new word needs a free
 entry, and the word that the parser takes in the same cycle is not counted as free. With its own
-slots alone, a 1x subport that receives 25 blocks in 25 cycles commits at most 9 words in them,
-the first of which can end a link packet begun earlier. Its slot takes at least 6 of them, so at
-most 3 words wait while a fourth is under assembly. Over each further 33 cycles the subport
-commits at most 8.33 words against 8.25 slots of its own, and the fifth entry holds that excess
-until another subport leaves a slot unused.
+slots alone, a 1x subport at line rate keeps at most 3 data words waiting while a fourth is under
+assembly. The worst case is 38-byte packets, whose words are offered two at a time, 8 of them in
+22 cycles against at least 5 slots. Its link packets leave on either path.
 
-The four 1x subports together can commit 4 x 0.2525 = 1.01 words a cycle (1.009 with AM rows)
-when every one of them sends nothing but link packets, or packets cut after 5 data blocks, at line
-rate. The parser then falls behind by about one word in 110, and the queues fill after about
-1,000 cycles. From then on, a word that finds no free entry drops its packet and is counted in
-``CNT_MALFORMED``. If the parser has taken no word of the packet, its words are removed from the
-queue, and otherwise the last word held ends it as aborted. No held word is overwritten, and a
-link packet lost in this way is made good by the partner's next link packet for the same VL. This
-is the only traffic at a legal lane rate that loses a word.
+A word that finds no free entry drops its packet and is counted in ``CNT_MALFORMED``. If the
+parser has taken no word of the packet, its words are removed from the queue, and otherwise the
+last word held ends it as aborted. No held word is overwritten. At a legal lane rate this does
+not happen in any mode. The testbench's ``reasm_link_rate`` test holds all four 1x subports of
+every port at line rate with link packets alone, with data packets among them, and with packets
+cut after 5 data blocks among data packets, and checks that every good packet is stored and
+offered, that every pair's credits follow its last link packet and that ``CNT_MALFORMED`` stays 0.
 
 In 4x mode the partition also accepts a block on every lane in every cycle, which the saturation
 run uses. Writes then reach at most n words in n + 1 rows of one cycle each, and with n at most

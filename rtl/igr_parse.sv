@@ -24,13 +24,13 @@ module igr_parse
   output logic [15:0]   pw_dlid,
   output logic          pw_good,
   output logic [12:0]   pw_len,
-  output logic          fc_valid,
-  output logic [1:0]    fc_subport,
-  output logic [3:0]    fc_vl,
-  output logic [11:0]   fc_fctbs,
+  output logic [1:0]    fc_valid,
+  output logic [3:0]    fc_subport,
+  output logic [7:0]    fc_vl,
+  output logic [23:0]   fc_fctbs,
   output logic          ev_vcrc_bad,
   output logic          ev_malformed,
-  output logic          ev_framing
+  output logic [1:0]    ev_framing
 );
 
   // CRC-16 over one word, bit 0 of byte 0 first
@@ -94,6 +94,15 @@ module igr_parse
   localparam logic [10:0] MIN_PKTLEN = 11'((MIN_PACKET_BYTES - 2 + 3) / 4);
   localparam logic [10:0] MAX_PKTLEN = 11'((MAX_PACKET_BYTES - 2) / 4);
 
+  // LPCRC of a link packet's first four bytes
+  function automatic logic [15:0] link_crc(input logic [31:0] bytes);
+    link_crc = CRC_INIT;
+    for (int i = 0; i < 32; i++) begin
+      link_crc = (link_crc >> 1) ^ ((link_crc[0] ^ bytes[i]) ? CRC_REFLECTED_POLY : 16'h0000);
+    end
+    link_crc = ~link_crc;
+  endfunction
+
   function automatic logic [3:0] rotate_slot(input logic [3:0] owner, input int steps);
     logic [7:0] twice;
     twice = {owner, owner};
@@ -125,7 +134,22 @@ module igr_parse
     end
   end
 
-  assign rw_pop = pick;
+  // Take a link packet at the head of another subport on the side path. Four
+  // 1x subports can deliver slightly more than one word a cycle when they
+  // carry only link packets, which the slots alone cannot keep up with.
+  logic [3:0] link_ready;
+  logic [3:0] link_pick;
+
+  always_comb begin
+    link_ready = rw_valid & rw_link & rw_sop & rw_eop & ~pick;
+    link_pick = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (|(link_ready & rotate_slot(slot, i)))
+        link_pick = rotate_slot(slot, i);
+    end
+  end
+
+  assign rw_pop = pick | link_pick;
 
   // Mark each subport's bytes before its end
   logic [31:0] byte_valid [SUBPORTS];
@@ -174,16 +198,16 @@ module igr_parse
     if (rst) begin
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= |rw_pop;
+      s1_valid <= |pick;
     end
   end
 
   always_ff @(posedge clk) begin
     s1_subport <= {pick[3] | pick[2], pick[3] | pick[1]};
-    s1_sop <= |(rw_sop & rw_pop);
-    s1_eop <= |(rw_eop & rw_pop);
-    s1_link <= |(rw_link & rw_pop);
-    s1_abort <= |(rw_abort & rw_pop);
+    s1_sop <= |(rw_sop & pick);
+    s1_eop <= |(rw_eop & pick);
+    s1_link <= |(rw_link & pick);
+    s1_abort <= |(rw_abort & pick);
     s1_bytes <= word_bytes;
     s1_data <= slot_data;
   end
@@ -321,22 +345,104 @@ module igr_parse
   assign fc_good = link_end && link_ok;
   assign link_bad = link_end && !link_ok;
 
+  // Side path for link packets, as many stages as the main path, so that a
+  // link packet keeps its lane order against the ends of its subport's packets
+  logic        l1_valid;
+  logic [1:0]  l1_subport;
+  logic        l1_abort;
+  logic        l1_six;
+  logic [47:0] l1_data;
+  logic [47:0] link_head;
+  logic [5:0]  link_bytes;
+
+  always_comb begin
+    link_head = '0;
+    link_bytes = '0;
+    for (int s = 0; s < SUBPORTS; s++) begin
+      link_head = link_head | (rw_data[256*s +: 48] & {48{link_pick[s]}});
+      link_bytes = link_bytes | (rw_bytes[6*s +: 6] & {6{link_pick[s]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_valid <= 1'b0;
+    end else begin
+      l1_valid <= |link_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l1_subport <= {link_pick[3] | link_pick[2], link_pick[3] | link_pick[1]};
+    l1_abort <= |(rw_abort & link_pick);
+    l1_six <= link_bytes == 6'd6;
+    l1_data <= link_head;
+  end
+
+  // Judge the link packet like the main path
+  logic        l2_valid;
+  logic        l2_ok;
+  logic        l2_vl15;
+  logic [1:0]  l2_subport;
+  logic [3:0]  l2_vl;
+  logic [11:0] l2_fctbs;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_valid <= 1'b0;
+    end else begin
+      l2_valid <= l1_valid && !l1_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_ok <= l1_six && link_crc(l1_data[31:0]) == l1_data[47:32] && l1_data[7:5] == 3'd0;
+    l2_vl15 <= l1_data[23:20] == 4'd15;
+    l2_subport <= l1_subport;
+    l2_vl <= l1_data[23:20];
+    l2_fctbs <= {l1_data[3:0], l1_data[15:8]};
+  end
+
+  logic        side_valid;
+  logic        side_framing;
+  logic [1:0]  side_subport;
+  logic [3:0]  side_vl;
+  logic [11:0] side_fctbs;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_valid <= 1'b0;
+      side_framing <= 1'b0;
+    end else begin
+      side_valid <= l2_valid && !l2_vl15 && l2_ok;
+      side_framing <= l2_valid && !l2_vl15 && !l2_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_subport <= l2_subport;
+    side_vl <= l2_vl;
+    side_fctbs <= l2_fctbs;
+  end
+
   // Output register
   logic [1:0] out_subport;
+  logic       main_fc;
+  logic       main_framing;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pw_valid <= 1'b0;
-      fc_valid <= 1'b0;
+      main_fc <= 1'b0;
       ev_vcrc_bad <= 1'b0;
       ev_malformed <= 1'b0;
-      ev_framing <= 1'b0;
+      main_framing <= 1'b0;
     end else begin
       pw_valid <= s2_valid && !link_current;
-      fc_valid <= fc_good;
+      main_fc <= fc_good;
       ev_vcrc_bad <= vcrc_bad;
       ev_malformed <= malformed;
-      ev_framing <= link_bad;
+      main_framing <= link_bad;
     end
   end
 
@@ -354,8 +460,10 @@ module igr_parse
   assign pw_subport = out_subport;
   assign pw_vl = pw_data[7:4];
   assign pw_dlid = {pw_data[23:16], pw_data[31:24]};
-  assign fc_subport = out_subport;
-  assign fc_vl = pw_data[23:20];
-  assign fc_fctbs = {pw_data[3:0], pw_data[15:8]};
+  assign fc_valid = {side_valid, main_fc};
+  assign fc_subport = {side_subport, out_subport};
+  assign fc_vl = {side_vl, pw_data[23:20]};
+  assign fc_fctbs = {side_fctbs, pw_data[3:0], pw_data[15:8]};
+  assign ev_framing = {side_framing, main_framing};
 
 endmodule

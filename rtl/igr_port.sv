@@ -147,13 +147,13 @@ module igr_port #(
   logic [15:0]  pw_dlid;
   logic         pw_good;
   logic [12:0]  pw_len;
-  logic         fc_valid;
-  logic [1:0]   fc_subport;
-  logic [3:0]   fc_vl;
-  logic [11:0]  fc_fctbs;
+  logic [1:0]   fc_valid;
+  logic [3:0]   fc_subport;
+  logic [7:0]   fc_vl;
+  logic [23:0]  fc_fctbs;
   logic         parse_ev_vcrc_bad;
   logic         parse_ev_malformed;
-  logic         parse_ev_framing;
+  logic [1:0]   parse_ev_framing;
 
   igr_parse u_parse (
     .clk          (clk),

@@ -22,7 +22,7 @@ module igr_port_regs
   input  logic [8:0]  free_blocks,
   input  logic        ev_vcrc_bad,
   input  logic [5:0]  ev_malformed,
-  input  logic [8:0]  ev_framing,
+  input  logic [9:0]  ev_framing,
   input  logic        ev_vl15_drop,
   input  logic        ev_desc_drop,
   input  logic        ev_stray_release,
@@ -162,7 +162,7 @@ module igr_port_regs
   // Register the event pulses
   logic       vcrc_event;
   logic [5:0] malformed_events;
-  logic [8:0] framing_events;
+  logic [9:0] framing_events;
   logic       vl15_drop_event;
   logic       desc_drop_event;
   logic       stray_release_event;
@@ -173,7 +173,7 @@ module igr_port_regs
     if (rst) begin
       vcrc_event <= 1'b0;
       malformed_events <= 6'd0;
-      framing_events <= 9'd0;
+      framing_events <= 10'd0;
       vl15_drop_event <= 1'b0;
       desc_drop_event <= 1'b0;
       stray_release_event <= 1'b0;
@@ -193,7 +193,7 @@ module igr_port_regs
 
   // The events of a cycle that come several at a time are summed into a
   // register of their own, and the counter adds the registered sum a cycle
-  // later. Summed and added in one cycle, the nine framing events and the
+  // later. Summed and added in one cycle, nine framing events and the
   // 16-bit add took 962 ps at SS between registers placed apart, and missed
   // setup by 51.1 ps (run P13).
   //

@@ -162,6 +162,7 @@ module igr_reasm
     logic [COUNT_BITS-1:0] dropped_count;
     logic                  starts;
     logic                  error;
+    logic                  hold_first;
 
     always_comb begin
       // Select the lanes of this subport
@@ -381,7 +382,12 @@ module igr_reasm
       end
     end
 
-    assign rw_valid[s] = stored != '0;
+    // Offer a packet's first word only once its second word is committed or the
+    // packet has ended. A packet cut before its ninth data block then never
+    // takes a parser slot, because reassembly drops it whole.
+    assign hold_first = in_packet && !taken && open_count == COUNT_BITS'(1);
+
+    assign rw_valid[s] = stored != '0 && !(hold_first && stored == COUNT_BITS'(1));
     assign rw_data[256*s +: 256] = head_data;
     assign rw_bytes[6*s +: 6] = head_bytes;
     assign rw_sop[s] = |(head_slot & word_sop);

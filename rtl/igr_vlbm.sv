@@ -15,10 +15,10 @@ module igr_vlbm
   input  logic [15:0]  pw_dlid,
   input  logic         pw_good,
   input  logic [12:0]  pw_len,
-  input  logic         fc_valid,
-  input  logic [1:0]   fc_subport,
-  input  logic [3:0]   fc_vl,
-  input  logic [11:0]  fc_fctbs,
+  input  logic [1:0]   fc_valid,
+  input  logic [3:0]   fc_subport,
+  input  logic [7:0]   fc_vl,
+  input  logic [23:0]  fc_fctbs,
   input  logic [1:0]   mode,
   input  logic [7:0]   vl_enable,
   input  logic [2:0]   mtu,
@@ -165,10 +165,10 @@ module igr_vlbm
   logic [5:0]        input_bytes;
   logic [255:0]      input_data;
   logic              input_end;
-  logic              input_fc_valid;
-  logic [1:0]        input_fc_subport;
-  logic [3:0]        input_fc_vl;
-  logic [11:0]       input_fc_fctbs;
+  logic [1:0]        input_fc_valid;
+  logic [3:0]        input_fc_subport;
+  logic [7:0]        input_fc_vl;
+  logic [23:0]       input_fc_fctbs;
   logic [1:0]        input_pref;
 
   // Flow-control packets take the same stage, so they keep their order
@@ -176,7 +176,7 @@ module igr_vlbm
   always_ff @(posedge clk) begin
     if (rst) begin
       input_valid <= 1'b0;
-      input_fc_valid <= 1'b0;
+      input_fc_valid <= 2'b00;
     end else begin
       input_valid <= pw_valid;
       input_fc_valid <= fc_valid;

@@ -9,10 +9,10 @@ module igr_vlbm_credit
   input  logic [7:0]  vl_enable,
   input  logic [2:0]  mtu,
   input  logic [7:0]  pool_cap,
-  input  logic        fc_valid,
-  input  logic [1:0]  fc_subport,
-  input  logic [3:0]  fc_vl,
-  input  logic [11:0] fc_fctbs,
+  input  logic [1:0]  fc_valid,
+  input  logic [3:0]  fc_subport,
+  input  logic [7:0]  fc_vl,
+  input  logic [23:0] fc_fctbs,
   input  logic [4:0]  sop_pair,
   input  logic [4:0]  read_pair,
   input  logic        word_end,
@@ -109,7 +109,7 @@ module igr_vlbm_credit
   logic [31:0]       release_hot;
   logic [31:0]       free_hot;
   logic [31:0]       pointer_hot;
-  logic [31:0]       fc_hot;
+  logic [1:0][31:0]  fc_hot;
   logic [6:0]        sop_read_credits;
   logic [6:0]        word_read_credits;
   logic [11:0]       word_read_abr;
@@ -119,9 +119,10 @@ module igr_vlbm_credit
   logic [8:0]        pointer_excess;
   logic [11:0]       pointer_abr;
   logic [4:0]        pointer;
-  logic [4:0]        fc_pair;
-  logic              fc_write;
-  logic              fc_defer;
+  logic [1:0][4:0]   fc_pair;
+  logic [1:0][11:0]  fc_value;
+  logic [1:0]        fc_write;
+  logic [1:0]        fc_defer;
 
   always_comb begin
     sop_hot = 32'd1 << sop_pair;
@@ -130,9 +131,12 @@ module igr_vlbm_credit
     release_hot = 32'd1 << release_pair;
     free_hot = 32'd1 << free_pair;
     pointer_hot = 32'd1 << pointer;
-    fc_pair = {fc_subport, fc_vl[2:0]};
-    fc_hot = 32'd1 << fc_pair;
-    fc_write = fc_valid & ~fc_vl[3] & pair_enabled[fc_pair];
+    for (int f = 0; f < 2; f++) begin
+      fc_pair[f] = {fc_subport[2*f +: 2], fc_vl[4*f +: 3]};
+      fc_value[f] = fc_fctbs[12*f +: 12];
+      fc_hot[f] = 32'd1 << fc_pair[f];
+      fc_write[f] = fc_valid[f] & ~fc_vl[4*f+3] & pair_enabled[fc_pair[f]];
+    end
     sop_read_credits = 7'd0;
     word_read_credits = 7'd0;
     word_read_abr = 12'd0;
@@ -177,6 +181,7 @@ module igr_vlbm_credit
   logic [6:0]        end_credits_new;
   logic [11:0]       end_abr_new;
   logic              end_abr_write;
+  logic [1:0]        fc_on_end;
   logic [8:0]        end_excess_new;
   logic [8:0]        end_excess_alone;
   logic [8:0]        end_excess_freed;
@@ -210,7 +215,10 @@ module igr_vlbm_credit
 
     end_credits_new = base_credits - end_consumed;
     end_abr_new = base_abr_fresh ? base_abr : base_abr + end_k;
-    end_abr_write = end_write & ~(fc_write & (fc_pair == end_pair));
+    for (int f = 0; f < 2; f++) begin
+      fc_on_end[f] = fc_write[f] & (fc_pair[f] == end_pair);
+    end
+    end_abr_write = end_write & ~|fc_on_end;
     end_excess_alone = base_excess + {3'd0, end_kept} - {2'd0, end_consumed};
     end_excess_freed = base_excess + {3'd0, end_kept} - {2'd0, end_consumed} - 9'd1;
     end_excess_new = release_into_end ? end_excess_freed : end_excess_alone;
@@ -235,23 +243,26 @@ module igr_vlbm_credit
   //
   // A flow-control packet for the pair in the cycle of a packet's last word
   // already counts that packet, so its FCTBS is written by the end-of-packet
-  // port in place of adding the packet's credits.
+  // port in place of adding the packet's credits. The two flow-control ports
+  // carry packets of different subports, so they never meet on one pair.
   logic [6:0]        arrive_credits;
   logic              word_end_here;
   logic              word_apply;
   logic              word_release;
-  logic              word_fc;
+  logic [1:0]        word_fc;
 
   function automatic logic hit(input logic valid, input logic [4:0] pair, input logic [4:0] target);
     hit = valid & (pair == target);
   endfunction
 
   always_comb begin
-    fc_defer = fc_write & word_end & (fc_pair == word_pair);
+    for (int f = 0; f < 2; f++) begin
+      fc_defer[f] = fc_write[f] & word_end & (fc_pair[f] == word_pair);
+      word_fc[f] = hit(fc_write[f] & ~fc_defer[f], fc_pair[f], word_pair);
+    end
     word_end_here = hit(end_write, end_pair, word_pair);
     word_apply = hit(apply_valid, apply_pair, word_pair);
     word_release = hit(release_write & ~release_into_end, release_pair, word_pair);
-    word_fc = hit(fc_write & ~fc_defer, fc_pair, word_pair);
     word_credits = arrive_credits - (word_end_here ? end_consumed : 7'd0);
     word_has_credit = word_end_here ? (arrive_credits != end_consumed) : (arrive_credits != 7'd0);
   end
@@ -294,9 +305,11 @@ module igr_vlbm_credit
     end else begin
       base_credits <= word_read_credits;
     end
-    base_abr_fresh <= fc_defer;
-    if (fc_defer || word_fc) begin
-      base_abr <= fc_fctbs;
+    base_abr_fresh <= |fc_defer;
+    if (fc_defer[0] || word_fc[0]) begin
+      base_abr <= fc_value[0];
+    end else if (fc_defer[1] || word_fc[1]) begin
+      base_abr <= fc_value[1];
     end else if (word_end_here && end_abr_write) begin
       base_abr <= end_abr_new;
     end else begin
@@ -320,11 +333,13 @@ module igr_vlbm_credit
         end else if (apply_valid && apply_pair == 5'(p)) begin
           credits[p] <= apply_credits_new;
         end
-        if (fc_write && fc_hot[p]) begin
+        if ((fc_write[0] && fc_hot[0][p]) || (fc_write[1] && fc_hot[1][p])) begin
           seen[p] <= 1'b1;
         end
-        if (fc_write && ~fc_defer && fc_hot[p]) begin
-          abr[p] <= fc_fctbs;
+        if (fc_write[0] && ~fc_defer[0] && fc_hot[0][p]) begin
+          abr[p] <= fc_value[0];
+        end else if (fc_write[1] && ~fc_defer[1] && fc_hot[1][p]) begin
+          abr[p] <= fc_value[1];
         end else if (end_abr_write && end_hot[p]) begin
           abr[p] <= end_abr_new;
         end
