@@ -2,7 +2,7 @@
 LENTICEL-IGR integration notes
 ===============================
 
-The cluster (``igr_cluster``) is a hard block of 1,041.8 x 363.4 um (frozen outline) that
+The cluster (``igr_cluster``) is a hard block of 1,041.8 x 398.0 um that
 receives eight ports of the switch. Its lanes and credits face the SerDes on the south edge, and
 its crossbar ports and AHB slave face the spine on the north edge. You place it with its south
 edge toward the SerDes of its eight ports. The ports, registers and protocols are specified in
@@ -210,18 +210,18 @@ Power
 =====
 
 The cluster has one supply, VDD (0.7 V nominal, 0.63 V at the SS corner), and ground VSS. Its power pins are
-M9 straps under 147 bump sites on a 50 um grid over the whole cluster. The sites form 21 columns
-of 7, centred on the die, and the columns alternate between VSS and VDD from the west. You place
+M9 straps under 168 bump sites on a 50 um grid over the whole cluster. The sites form 21 columns
+of 8, centred on the die, and the columns alternate between VSS and VDD from the west. You place
 a bump on every site.
 
 ====== ======= ===== ==================================
 Rail   Columns Sites Column centres (um)
 ====== ======= ===== ==================================
-VSS    11      77    x = 20.911 + 100 k, k = 0 to 10
-VDD    10      70    x = 70.911 + 100 k, k = 0 to 9
+VSS    11      88    x = 20.911 + 100 k, k = 0 to 10
+VDD    10      80    x = 70.911 + 100 k, k = 0 to 9
 ====== ======= ===== ==================================
 
-The rows lie at y = 31.710 + 50 j um (j = 0 to 6) from the die's south-west corner, and each pad
+The rows lie at y = 23.990 + 50 j um (j = 0 to 7) from the die's south-west corner, and each pad
 is 16 um square.
 
 Static IR is at most 3% per rail at 1.25 times the functional peak, which is 2.4% at the

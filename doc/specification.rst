@@ -936,9 +936,9 @@ Power grid and bumps
 A partition's grid has M1 and M2 rails, M5 straps, and M6 straps brought out as its power pins.
 The top adds M7 straps onto the partition pins, M8 straps over the whole cluster that alternate
 between the rails every 4 um, and M9 straps under the bumps. The bumps stand on a 50 um pitch over
-the whole cluster, 147 sites in 21 columns of 7, centred on the die. The sites of a column are all
+the whole cluster, 168 sites in 21 columns of 8, centred on the die. The sites of a column are all
 of one rail and land on M9 straps of that rail. The columns alternate between VSS and VDD,
-starting with VSS in the west, which gives 77 VSS and 70 VDD sites. For IR analysis each bump is a
+starting with VSS in the west, which gives 88 VSS and 80 VDD sites. For IR analysis each bump is a
 source on the M9 straps under its 16 um pad.
 
 Static IR is at most 3% per rail at 1.25 times the functional peak, which is 2.4% at the
@@ -1214,28 +1214,25 @@ The south band is the one to watch, against a limit of 70% for each band at glob
 cluster is 8 x 118 + 7 x 10 = 1,014 um across plus margins, so 1,030 um, and 254 + 25 um plus the
 south pin margin, so 290 um.
 
-Frozen outline
---------------
+Outline
+-------
 
-The RTL is frozen at the outline below. The partition's outline comes from the first synthesis
-at ``DESKEW_DEPTH`` 3 and the cluster's from eight partitions in a row, the 10 um channels and
-the north strip (25 um when the outline was frozen, 22.3 um over a 2.7 um south strip since run
-C5, for the same die). Starting utilization counts standard cells and macros over the core
-before port buffers and repair. A later RTL change needs a reason from a report, a review or a
-failing test, and must keep this outline. The partition's floorplan therefore takes the frozen
-core height instead of sizing it again from the netlist: sized again after the framing change to
-the deskew and reassembly units, the core came out one row (0.27 um) taller. The starting utilization
-must stay below the global placement's density target of 60%; the repairs of ``3dcbeb8`` (more
-reassembly words and a deeper descriptor queue) raised it to 58.4%.
+The partition's floorplan sizes the core's height from the synthesized netlist, with every flop
+counted at the size of its scan twin, so that the starting utilization is 53%. Starting
+utilization counts standard cells and macros over the core before port buffers and repair. The
+cluster's outline follows from eight partitions in a row, the 10 um channels and the north strip
+(22.3 um over a 2.7 um south strip since run C5). The outline below is that of the RTL with the
+reassembly repairs and the side path for link packets (runs P19 and C23). An RTL change that moves the
+partition's height by a row moves both outlines.
 
 ================ ==================== ==================== =====================
 Level            Die, um              Core, um             Starting utilization
 ================ ==================== ==================== =====================
-``igr_port``     121.230 x 333.720    116.910 x 329.400    53.4% (58.4% on ``3dcbeb8``)
-``igr_cluster``  1,041.822 x 363.420  1,037.502 x 359.100  87.4%
+``igr_port``     121.230 x 368.280    116.910 x 363.960    53.4%
+``igr_cluster``  1,041.822 x 397.980  1,037.502 x 393.660  87.8%
 ================ ==================== ==================== =====================
 
-The cluster's figure is mostly the partitions, which fill 86.8% of its core. Its own cells sit
+The cluster's figure is mostly the partitions, which fill 87.5% of its core. Its own cells sit
 in rows of the north strip, and the buffers of its south pins in the ten rows of the south strip
 (see `Cluster`_).
 

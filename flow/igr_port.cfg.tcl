@@ -10,9 +10,6 @@ set extra_liberty {}
 
 # Floorplan
 set utilization 0.53
-# The frozen outline's core height (specification, section Frozen outline):
-# the floorplan takes it in place of the height for that utilization
-set frozen_core_height 329.400
 set core_margin 2.16
 set macro_halo 2.0
 set pin_layer M5

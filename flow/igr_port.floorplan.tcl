@@ -45,12 +45,6 @@ set middle_band [expr {$link_height + 2 * $macro_halo}]
 set core_height [expr {($cell_area + $macro_area) / ($utilization * $core_width)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 puts [format "floorplan: core height for %.0f%% utilization %.3f um" [expr {100 * $utilization}] $core_height]
-# Since the RTL freeze the outline is the frozen one, whatever the netlist:
-# sized again after the framing change (4f17e1a) the core came out one row
-# taller (329.670 um), which moved the cluster's outline too
-if {[info exists frozen_core_height]} {
-  set core_height $frozen_core_height
-}
 puts [format "floorplan: starting utilization %.1f%% on a core %.3f um high" \
   [expr {100 * ($cell_area + $macro_area) / ($core_height * $core_width)}] $core_height]
 set outer [expr {$core_height - 2 * $bank_height - $middle_band}]

@@ -8,9 +8,7 @@ import re
 import sys
 
 UTILIZATION = 0.53
-# The outline is frozen, so a later RTL change moves the starting utilization;
-# it must stay under the global placement's density target
-UTILIZATION_MAX = 0.60
+UTILIZATION_TOLERANCE = 0.01
 BAND_DENSITY_MAX = 0.70
 STREET_MIN_UM = 12.0
 STREET_MAX_UM = 30.0
@@ -37,8 +35,8 @@ class Check:
 def utilization(check, report):
     start = report["start"]
     value = (start["cell_area_um2"] + start["macro_area_um2"]) / start["core_area_um2"]
-    check.expect("starting utilization", value < UTILIZATION_MAX,
-                 f"{100 * value:.1f}% of the core (below {100 * UTILIZATION_MAX:.0f}%)")
+    check.expect("starting utilization", abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"{100 * value:.1f}% of the core (target {100 * UTILIZATION:.0f}%)")
     setting = report["settings"]["utilization"]
     check.expect("utilization setting", setting == UTILIZATION, f"{setting}")
 
