@@ -2695,11 +2695,19 @@ module igr_cluster_tb;
   // Packets on subport 3 cut after one data block of a VL 1 header, each port in its own way.
   // The cut must leave VL 0's credit limit at FCTBS plus its reserve, and the partner must be
   // able to use exactly those credits.
+  // On subport 2, VL 1 packets cut by an SDP or an SLP after 5 to 8 data blocks are dropped
+  // whole by reassembly, so its credit limit must not move until a VL 1 link packet comes. A
+  // packet cut after 12 data blocks has its first word taken by the parser, so it must raise
+  // the limit by its 2 credits.
   task automatic run_abort_credit_vl();
     string ways [PORTS] = '{"by an SDP", "by an SLP", "by an EBP with count 0", "by an EOP with count 0",
                             "by an EOP with sync header 00 and count 0", "by an SDP", "by an SLP",
                             "by an EBP with count 0"};
     int sent [PORTS];
+    int held [PORTS];
+    int spent [PORTS];
+    int long_credits;
+    logic [31:0] value;
     watchdog = 15000;
     power_on();
     for (int p = 0; p < PORTS; p++) setup_port(p, 2, 32'h0028_0203);
@@ -2733,6 +2741,70 @@ module igr_cluster_tb;
                tx[p].avail(3, 0), tx[p].avail(3, 1));
       check_reserves(p, $sformatf("after a VL 1 packet cut %s", ways[p]));
     end
+
+    // Cut VL 1 packets on subport 2 after 5 to 8 data blocks, by a VL 0 data or link packet
+    for (int p = 0; p < PORTS; p++) begin
+      tx[p].hold_limit(2, 1, 1);
+      held[p] = tx[p].limit[2][1];
+      spent[p] = 0;
+      for (int blocks = 5; blocks <= 8; blocks++) begin
+        for (int way = 0; way < 2; way++) begin
+          tb_packet cut;
+          cut = credited_packet(1, 16'h5E00 + 2 * blocks + way, 30, blocks);
+          cut.data = new[8 * blocks](cut.data);
+          cut.flags = FLAG_NO_END;
+          cut.outcome = DROP_FRAMING;
+          tx[p].directed[2].push_back(cut);
+          spent[p] += cut.credits();
+          expect_count[p][CNT_FRAMING]++;
+          if (way == 0) tx[p].directed[2].push_back(credited_packet(0, 16'h5E40 + blocks, 3, blocks));
+          else tx[p].directed[2].push_back(link_packet(0));
+        end
+      end
+    end
+    $display("[%0d] VL 1 packets cut after 5 to 8 data blocks queued on subport 2 of every port", cycle);
+    settle(2000);
+
+    // Check the held limits, the partner's credits and one framing error a cut
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_base(p) + COUNTERS + 4 * CNT_FRAMING, value);
+      if (value[15:0] != expect_count[p][CNT_FRAMING])
+        fail($sformatf("port %0d: CNT_FRAMING %0d after the cuts on subport 2, expected %0d", p,
+                       value[15:0], expect_count[p][CNT_FRAMING]));
+      if (tx[p].limit[2][1] != held[p] || tx[p].avail(2, 1) != tx[p].reserve() - spent[p])
+        fail($sformatf("port %0d: subport 2 VL 1 limit %0d and %0d credits after 8 cuts, expected %0d and %0d",
+                       p, tx[p].limit[2][1], tx[p].avail(2, 1), held[p], tx[p].reserve() - spent[p]));
+      $display("[%0d] port %0d: subport 2 VL 1 limit %0d after 8 cuts, partner holds %0d credits", cycle, p,
+               tx[p].limit[2][1], tx[p].avail(2, 1));
+      tx[p].hold_limit(2, 1, 0);
+    end
+
+    // Cut one VL 1 packet on subport 2 after 12 data blocks
+    for (int p = 0; p < PORTS; p++) begin
+      tb_packet cut;
+      cut = credited_packet(1, 16'h5E20, 30, p);
+      cut.data = new[96](cut.data);
+      cut.flags = FLAG_NO_END;
+      cut.outcome = DROP_FRAMING;
+      long_credits = cut.credits();
+      tx[p].directed[2].push_back(cut);
+      expect_count[p][CNT_FRAMING]++;
+      if (p % 2 == 0) tx[p].directed[2].push_back(credited_packet(0, 16'h5E50, 3, p));
+      else tx[p].directed[2].push_back(link_packet(0));
+    end
+    settle(2000);
+    for (int p = 0; p < PORTS; p++) begin
+      if (tx[p].limit[2][1] != ((held[p] + long_credits) & 4095))
+        fail($sformatf("port %0d: subport 2 VL 1 limit %0d after a cut after 12 data blocks, expected %0d", p,
+                       tx[p].limit[2][1], (held[p] + long_credits) & 4095));
+      $display("[%0d] port %0d: subport 2 VL 1 limit %0d after a cut after 12 data blocks", cycle, p,
+               tx[p].limit[2][1]);
+      tx[p].directed[2].push_back(link_packet(1));
+    end
+
+    // Resynchronize subport 2 VL 1 with its link packet
+    settle(2000);
+    for (int p = 0; p < PORTS; p++) check_reserves(p, "after the VL 1 link packet on subport 2");
 
     // Use every VL 0 credit that the partner holds, with nothing read
     for (int p = 0; p < PORTS; p++) begin

@@ -715,6 +715,8 @@ package igr_tb_pkg;
     bit overrun[4][8];
     bit limit_unchecked[4][8];
     longint limit_time[4][8];
+    bit limit_held[4][8];
+    int held_limit[4][8];
     bit cred_stream;
     int valid_pairs;
 
@@ -778,6 +780,12 @@ package igr_tb_pkg;
       return (limit[subport][vl] - fctbs[subport][vl]) & 4095;
     endfunction
 
+    // Hold a pair's limit where it stands, which only a link packet for the pair may move
+    function void hold_limit(int subport, int vl, bit hold);
+      limit_held[subport][vl] = hold;
+      held_limit[subport][vl] = limit[subport][vl];
+    endfunction
+
     function int avail_sum();
       int total;
       total = 0;
@@ -824,6 +832,7 @@ package igr_tb_pkg;
         link_queue[s].delete();
         for (int v = 0; v < 8; v++) begin
           limit_valid[s][v] = 0;
+          limit_held[s][v] = 0;
           fc_sent[s][v] = 0;
           overrun[s][v] = 0;
           if (fctbs_after_reset >= 0) fctbs[s][v] = fctbs_after_reset;
@@ -964,6 +973,7 @@ package igr_tb_pkg;
           fctbs[subport][packet.fc_vl] = (fctbs[subport][packet.fc_vl] + fc_step) & 4095;
         link_bytes(packet, packet.fc_vl, fctbs[subport][packet.fc_vl], packet.fc_op);
         fc_sent[subport][packet.fc_vl] = 1;
+        limit_held[subport][packet.fc_vl] = 0;
       end else if (!packet.link) begin
         if (packet.charge_vl >= 0) begin
           if (!may_send_within(subport, packet)) overrun[subport][packet.charge_vl] = 1;
@@ -997,6 +1007,11 @@ package igr_tb_pkg;
           if (limit_valid[s][v] && !limit_unchecked[s][v] && ((cred_limit - limit[s][v]) & 12'hFFF) >= 2048)
             fail($sformatf("port %0d: credit limit of subport %0d VL %0d fell from %0d to %0d", port,
                            s, v, limit[s][v], cred_limit));
+          if (limit_held[s][v] && cred_limit != held_limit[s][v]) begin
+            fail($sformatf("port %0d: credit limit of subport %0d VL %0d moved from %0d to %0d with no link packet",
+                           port, s, v, held_limit[s][v], cred_limit));
+            held_limit[s][v] = cred_limit;
+          end
           limit[s][v] = cred_limit;
           limit_valid[s][v] = 1;
           limit_time[s][v] = cycle;
