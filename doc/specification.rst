@@ -398,9 +398,11 @@ cycle, so two 2x subports that lose alignment in one row add 2.
 
 A data packet shorter than 10 bytes is dropped by reassembly as malformed and never reaches the
 parser. Neither does a packet aborted before the parser has taken any of its words, which
-reassembly drops with its framing error counted once, at the fault. Reassembly offers a packet's
-first word to the parser only once the packet's second word is committed or the packet has ended,
-so every packet cut after 1 to 8 data blocks is dropped in this way.
+reassembly drops with its framing error counted once, at the fault. A word is committed when the
+block after its last data block arrives and shows whether the word ends the packet. Reassembly
+offers a packet's first word to the parser only once the packet's second word is committed or the
+packet has ended, so every packet aborted after 1 to 8 data blocks, by a start block, an EBP, a bad
+end block, an invalid sync header or a loss of alignment, is dropped in this way.
 
 
 Packets

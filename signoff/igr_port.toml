@@ -101,7 +101,7 @@ reason = "igr_port_regs refuses every VL_CFG or CTRL write whose reserves exceed
 [[coverage.exclude]]
 module = "igr_vlbm_credit"
 text = ["end_abr_new = base_abr_fresh ?"]
-reason = "the parser's output register holds either a data word or a flow-control packet in a cycle, so a flow-control packet never meets a packet's last word at the input stage and base_abr_fresh stays 0"
+reason = "in each cycle the parser hands the input stage either a data word or a flow-control packet from its main path, and at most a flow-control packet of another subport from its side path, so a flow-control packet never meets a last word of its own pair at the input stage and base_abr_fresh stays 0"
 
 [[coverage.exclude]]
 module = "igr_vlbm_credit"
