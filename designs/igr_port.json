@@ -55,7 +55,7 @@
       "+test=saturation,runaway_length",
       "+test=reset_core",
       "+test=reset_fabric,ahb_reset_cut",
-      "+test=reset_port",
+      "+test=reset_port,overrun_behind",
       "+test=skew,framing_after_end",
       "+test=max_packets,reasm_link_burst",
       "+test=drain",

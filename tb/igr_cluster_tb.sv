@@ -2900,6 +2900,77 @@ module igr_cluster_tb;
     end_run();
   endtask
 
+  // A one-word packet right behind a packet of the same pair, in 4x with every lane valid in every
+  // cycle and 0, 1 or 2 idle rows between the two. The pair holds its MTU 256 reserve of 6
+  // credits. When the first packet uses all 6, the second finds no credit and must be dropped as
+  // an overrun and counted in CNT_MALFORMED. When the first uses 5, the second must be stored.
+  task automatic run_overrun_behind();
+    logic [31:0] value;
+    int dlid;
+    watchdog = 12000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 0, 32'h0000_0101);
+      tx[p].saturate = 1;
+    end
+    bring_up(8'hFF);
+    cycles(50);
+    dlid = 16'h7000;
+    for (int gap = 0; gap <= 2; gap++) begin
+      for (int spare = 0; spare <= 1; spare++) begin
+        bit marker_near;
+
+        // Start clear of an alignment marker row, which would widen the gap
+        do begin
+          cycles(1);
+          marker_near = 0;
+          for (int p = 0; p < PORTS; p++) begin
+            if (tx[p].am_countdown < 64) marker_near = 1;
+          end
+        end while (marker_near);
+
+        // Queue the pair of packets on every port
+        for (int p = 0; p < PORTS; p++) begin
+          tb_packet first;
+          tb_packet second;
+          int credits;
+          credits = tx[p].reserve() - spare;
+          first = credited_packet(0, dlid, 16 * credits - 1, gap);
+          second = credited_packet(0, dlid + 1, 2, gap);
+          second.idle_rows = gap;
+          second.flags = FLAG_NO_CREDIT_CHECK;
+          if (spare == 0) begin
+            second.outcome = DROP_MALFORMED;
+            expect_count[p][CNT_MALFORMED]++;
+          end
+          if (tx[p].avail(0, 0) != tx[p].reserve())
+            fail($sformatf("port %0d: %0d credits before the packets, reserve is %0d", p, tx[p].avail(0, 0),
+                           tx[p].reserve()));
+          tx[p].directed[0].push_back(first);
+          tx[p].directed[0].push_back(second);
+        end
+        $display("[%0d] %0d-credit packet then a one-word packet %0d idle rows behind it queued on every port",
+                 cycle, tx[0].reserve() - spare, gap);
+        settle(2000);
+
+        // Check the count of overruns and the credits back at the reserve
+        for (int p = 0; p < PORTS; p++) begin
+          reg_read(port_base(p) + COUNTERS + 4 * CNT_MALFORMED, value);
+          if (value[15:0] != expect_count[p][CNT_MALFORMED])
+            fail($sformatf("port %0d: CNT_MALFORMED %0d after a one-word packet %0d idle rows behind a %0d-credit packet, expected %0d",
+                           p, value[15:0], gap, tx[p].reserve() - spare, expect_count[p][CNT_MALFORMED]));
+          if (spare == 1 && xb[p].expected.exists(xb[p].key(0, dlid + 1)))
+            fail($sformatf("port %0d: no descriptor for the one-word packet %0d idle rows behind a %0d-credit packet",
+                           p, gap, tx[p].reserve() - spare));
+        end
+        for (int p = 0; p < PORTS; p++)
+          check_reserves(p, $sformatf("after a one-word packet %0d idle rows behind", gap));
+        dlid += 2;
+      end
+    end
+    end_run();
+  endtask
+
   // Tests of the 1x line rate
 
   // Packets per subport in each phase, about 4,000, 8,000 and 4,000 cycles
@@ -3189,6 +3260,7 @@ module igr_cluster_tb;
       "abort_credit_vl": run_abort_credit_vl();
       "framing_after_end": run_framing_after_end();
       "runaway_length": run_runaway_length();
+      "overrun_behind": run_overrun_behind();
       "reasm_link_rate": run_reasm_link_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase

@@ -113,6 +113,7 @@ package igr_tb_pkg;
     int model_fctbs = -1;
     int flags;
     int cut;
+    int idle_rows;
     int outcome = STORED;
     longint t_start;
     longint t_end = -1;
@@ -241,7 +242,9 @@ package igr_tb_pkg;
     if ((packet.flags & FLAG_STRAY_IN_ROW) != 0 && stream.size() % width != 0)
       stream.push_back({SYNC_DATA, 64'hDDDD_DDDD_DDDD_DDDD});
 
-    // Start row, then the stream padded to whole rows
+    // Idle rows ahead of the packet, then its start row and the stream padded to whole rows
+    for (int i = 0; i < packet.idle_rows * width; i++) rows.push_back(IDLE_BLOCK);
+    end_row += packet.idle_rows;
     rows.push_back({SYNC_CONTROL, 56'h0, packet.link ? BLOCK_SLP : BLOCK_SDP});
     for (int i = 1; i < width; i++) rows.push_back(IDLE_BLOCK);
     while (stream.size() % width != 0) stream.push_back(IDLE_BLOCK);
