@@ -716,6 +716,26 @@ slot 4 in shift.
      -
      -
      - placement estimates of the wires; six of nine gate enable registers under 0 in shift
+   * - P19
+     - ``igr_port`` on ``5fe9f2e`` (side path for link packets), core sized for 53% again
+     - P19_STAGE
+     - P19_WNS
+     - P19_TNS
+     - P19_HOLD
+     - 0
+     - P19_DRC
+     - starting utilization 53.4%, die 121.230 x 368.280 um; registers at 551.8 ps at SS after
+       the tree (P18: 476.0)
+   * - C23
+     - ``igr_cluster`` trial on P19's tree views, die 1,041.822 x 397.980 um
+     - global route
+     - -186.2 (shift, ``scan_en``)
+     -
+     -
+     -
+     -
+     - placement estimates of the wires; six of nine gate enable registers under 0 in shift;
+       168 bump sites
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -753,4 +773,5 @@ detailed routing) and *C20: the cluster on P14, with the test controller's shift
 the ECO stages reading as sign-off reads* (with trial T6); then *R1: make signoff from a clean
 checkout (P16, C21, SO24), with trial T7*; then *P17: the partition on the repaired RTL, with
 trial T8*; then *M3: the partition's three surviving mutants*; then *P18: the partition with the
-mode copy, with trials T10 and C22*.
+mode copy, with trials T10 and C22*; then *P19: the partition on the side path for link packets,
+sized for 53% again, with trial C23*.

@@ -1,0 +1,77 @@
+P19: the partition on the side path for link packets, sized for 53% again, with trial C23
+=========================================================================================
+
+The partition on the RTL of ``5fe9f2e`` (the parser's side path for link packets and the
+first-word hold in reassembly) and the floorplan of ``4b7852f``, which sizes the core's height
+for the specification's 53% starting utilization from the netlist instead of keeping the
+frozen height. ``make port-views THREADS=8`` in the main checkout, whose build folder held
+P18's databases, so every stage ran again from synthesis (started 05:27 UTC).
+
+The floorplan gives a die of 121.230 x 368.280 um and a core of 116.910 x 363.960 um (P18:
+333.720 um and 329.400 um high), 44,646 um2 against the specification's ceiling of 46,800 um2.
+The floorplan check passes 52 of 52 items, the starting utilization at 53.4% of the core::
+
+    check_floorplan: ok   starting utilization: 53.4% of the core (target 53%)
+    check_floorplan: ok   south band density: 42.5% of 12982 um2
+    check_floorplan: ok   bank_row_0 band density: 57.2% of 3177 um2
+    check_floorplan: 52 passed, 0 failed
+
+P19 by stage
+------------
+
+=====================  ===========  ==========  ===========================================
+Stage                  Setup, ps    Hold, ps    Notes
+=====================  ===========  ==========  ===========================================
+placement              +8.5                     ideal clocks; 56% placed; four chains of
+                                                3,866 and 3,867 flops
+tree                   -10.9        +13.3       flow mode; 6,038 hold buffers; registers at
+                                                551.8 ps at SS (P18: 476.0), SRAMs 84.0 ps
+                                                ahead
+global route, before   -202.3       -43.6
+global route, after    -51.4        +8.4        TNS -6,739 ps (P18: -654), 965 endpoints
+                                                under 0 by the repair's count; 1,603 slew
+                                                buffers, 196 timing buffers, 47 hold
+                                                buffers; wire 907,408 um
+ROUTE_ROWS
+=====================  ===========  ==========  ===========================================
+
+At the global route the worst paths end at the SRAMs' write data (``u_buf.gen_bank[3].u_high``,
+``wd_in``), which the clock ECO's SRAM chains serve after routing. With placement estimates
+of the wires, 76 endpoints miss, led by ``lk_rd_valid`` (-36.9 ps), the descriptor registers
+``desc_subport``, ``desc_block``, ``desc_bytes`` and ``desc_dlid`` (-28.6 to -19 ps), the lane
+registers ``u_deskew.pin_data`` (-21.5 ps) and the credit unit's ``excess``. The taller core
+lengthens the paths between the middle band and the north band, and the clock's insertion
+delay rose by about 76 ps with it.
+
+.. image:: images/p19_igr_port_global.png
+   :width: 240
+
+*P19 after the global route's repair.*
+
+ROUTE_TEXT
+
+Trial C23: the cluster on P19's tree views
+------------------------------------------
+
+The cluster in a checkout of its own (a copy of the main checkout's files at ``4b7852f`` with
+P19's build folder copied beside it), on views written from P19's tree database
+(``VIEW_SOURCE=6_cts``), with the partition's register clock read from that database with
+placement estimates of the wires (452.3 ps at SS and 280.5 ps at FF, against C22's 399.9 and
+250.0), to the global route at ``THREADS=6``. Its floorplan gives the die of 1,041.822 x 397.980
+um, and its grid the bump record of 168 sites on the 50 um array (21 columns of 8, 88 VSS and
+80 VDD), which ``signoff/igr_cluster.bumps.toml`` now holds. In the flow's own mode the tree
+stage read -465.0 ps of setup and the global route -332.5 ps after repair (hold -14.4 ps), on the
+scan-enable tree that the flow leaves free.
+
+In shift at SS, with the shift constraints and placement estimates of the wires, ``scan_en``
+misses setup into six of the nine gate enable registers, as on C22::
+
+    u_test.gen_gate[0].u_gate.en$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L) 4288.04 4474.24 -186.20 (VIOLATED)
+    u_test.gen_gate[7].u_gate.en$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L) 4300.74 4475.88 -175.14 (VIOLATED)
+    u_test.gen_gate[6].u_gate.en$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L) 4300.15 4390.42  -90.27 (VIOLATED)
+    u_test.gen_gate[1].u_gate.en$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L) 4286.64 4370.34  -83.71 (VIOLATED)
+    u_test.gen_gate[8].u_gate.en$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L) 4175.15 4214.94  -39.78 (VIOLATED)
+    u_test.gen_gate[5].u_gate.en$_DFF_P_/D (DFFHQNx1_ASAP7_75t_L) 4307.55 4336.34  -28.79 (VIOLATED)
+
+``u_port0/scan_en`` meets by 157.8 ps and ``scan_out`` by at least 97.9 ps (``scan_out[29]``).
+The trial was not routed.

@@ -1,8 +1,8 @@
 # LENTICEL-IGR
 
 LENTICEL-IGR is the ingress cluster of a 40-port InfiniBand HDR switch, built in ASAP7 at a
-1.03125 GHz core clock. One cluster (`igr_cluster`, 1,042 x 363 um) places eight copies of a
-hardened port partition (`igr_port`, 121 x 334 um) in a row under a strip of shared logic. A
+1.03125 GHz core clock. One cluster (`igr_cluster`, 1,042 x 398 um) places eight copies of a
+hardened port partition (`igr_port`, 121 x 368 um) in a row under a strip of shared logic. A
 partition takes four lanes of 64b/66b blocks, runs them as one 4x, two 2x or four 1x subports,
 checks and stores each packet in its own 256-block buffer (eight 256x128 SRAMs and a 256x32 link
 SRAM), returns credits for nine VLs a subport, and serves the crossbar one 256-bit word a cycle.
@@ -18,14 +18,18 @@ spine in the north strip, the buffers of the lane and credit pins in the thin so
 
 Release 1.0 is **not signed off**, and `v1.0` is not tagged. The RTL changed at `3dcbeb8`
 (repairs of reassembly, the fabric-reset handshake, the descriptor queue and the length
-assertion, each with a bench test that failed before it) and at `65f9b4a` (the mode copy beside
-the receive units), the shift constraints at `5810b6b` and the cluster's grid and bumps at
-`1155fd5`, so **no layout of the current design has been signed off**. The partition's build on
-them, P18, read -105.0 ps of setup at SS after the global route's repair in the flow's own mode
-(P17, before the mode copy: -117.5 ps, with 3,441 endpoints under the repair's margin against
-62) and had not converged in detailed routing when this commit was made (1,610 violations
-after the router's ninth round; record *P18* in `runs/`). The cluster
-was built only as trial C22 on P18's tree views, to the global route.
+assertion), at `65f9b4a` (the mode copy beside the receive units) and at `5fe9f2e` (the
+parser's side path for link packets and the first-word hold in reassembly, so that no good
+packet is lost at a legal lane rate), each with a bench test that failed before it; the shift
+constraints changed at `5810b6b`, the cluster's grid and bumps at `1155fd5`, and the floorplan
+at `4b7852f`, which sizes the partition for the specification's 53% starting utilization again
+(121.230 x 368.280 um; the cluster 1,041.822 x 397.980 um). **No layout of the current design
+has been signed off.** The partition's build on
+them, P19, read -51.4 ps of setup at SS after the global route's repair in the flow's own mode
+(TNS -6,739 ps, most of it at the SRAMs' write data, which the clock ECO's SRAM chains take
+up after routing) and was in detailed routing when this commit was made (41,011 violations
+after the router's first round; record *P19* in `runs/`). The cluster was built only as
+trial C23 on P19's tree views, to the global route.
 
 The figures in the table below are of the design before those changes: the partition's from
 P16 and SO24 (commit `94ff0cc`), the cluster's from C20 and SO23 (`162587c`). They show what
@@ -34,10 +38,9 @@ the flow reached then and are not sign-off figures of the current RTL.
 - Partition (SO24): setup and hold met in func, capture and shift at SS, TT and FF (+2.77 ps
   setup at SS, +7.67 ps hold at FF), IR 0.470% against 0.5%, routing and DRC clean, 25 checks
   pass; port skew missed by 6.7 ps at one scan-chain head.
-- Partition on the current RTL (P18, not signed off): starting utilization 58.5% of the frozen
-  outline (53.4% before), setup -105.0 ps at SS after the global route's repair in the flow's
-  own mode, at the SRAMs' write data (which the clock ECO's SRAM chains take up after routing)
-  and in the buffer manager (-76.3 ps); hold +6.1 ps at FF.
+- Partition on the current RTL (P19, not signed off): starting utilization 53.4%, setup
+  -51.4 ps at SS after the global route's repair in the flow's own mode, at the SRAMs' write
+  data (which the clock ECO's SRAM chains take up after routing); hold +8.4 ps at FF.
 - Cluster (SO23 on C20): setup and hold met in every mode and corner, routing and DRC clean, IR
   0.71% against 1.9% (on the old bumps, twice a rail what the chip can place); clock slew and
   port skew open.
@@ -61,9 +64,11 @@ the flow reached then and are not sign-off figures of the current RTL.
 | Static IR, partition 0.5%, cluster 1.9% (func, 1.25 times the workload peak) | partition 0.470%; cluster 0.71% (SO23) | SO24; SO23 | met |
 | Static IR in shift | partition 0.182%; cluster not run on C20 | S6 | partition met; cluster not run on C20 |
 | Shift simulation through every chain, final netlists | partition 4 chains pass; cluster 34 chains pass (3,661 shift cycles) | S6 | partition met; cluster met |
-| Coverage at least 90%, mutants | partition coverage and mutants (93.3%) pass | SO24 | met |
+| Coverage at least 90%, mutants | coverage passes at both levels; mutants 28 of 30 and control 19 of 20 at the partition (18 of 20 on `79cbf36`, before `overrun_behind`) | `signoff --only` on `79cbf36` and `af52708` | met |
 | `read_words_per_kcycle`, a read every cycle | 1000; forced writes 0 in the workload and saturation runs | bench on `0de0ae8` | met |
-| Frozen outline | partition 121.230 x 333.720 um, cluster 1,041.822 x 363.420 um | P14, C20 | met |
+| Starting utilization 53% in each partition | 53.4% of the core (floorplan check: 53% within one point) | P19 | met |
+| Die area at most 46,800 um2 (partition) and 433,100 um2 (cluster) | 121.230 x 368.280 um = 44,646 um2; 1,041.822 x 397.980 um = 414,624 um2 | P19, C23 | met (layout not signed off) |
+| No good packet lost at a legal lane rate | `reasm_link_rate`: four 1x subports of every port at line rate with link packets alone, with data packets and with cut packets, `CNT_MALFORMED` 0, every good packet offered | bench on `af52708` | met |
 
 ## What is closed and what is open
 
@@ -92,6 +97,22 @@ level's verdict.
 
 Closed on the current commit, in RTL, bench, constraints and documents (none of it is yet
 judged by sign-off on a layout):
+- no good packet lost at a legal lane rate (`5fe9f2e`): the parser's side path takes a link
+  packet from the head of another subport in the cycle that its slot gives to one subport,
+  with a second flow-control port into the credit unit at the same stage, so that each
+  subport's lane order holds; reassembly offers a packet's first word only once its second
+  word is committed or the packet has ended, so a packet aborted after 1 to 8 data blocks
+  takes no parser slot. `reasm_link_rate` failed on the RTL before it (`CNT_MALFORMED` 29 to
+  31 with link packets alone, good data packets never offered among them) and passes after;
+  `abort_credit_vl` checks that packets cut after 5 to 8 data blocks leave their pair's
+  credit limit alone (seen failing with the hold removed on a scratch copy); the
+  specification's rate derivation covers both paths, and the stated loss is gone;
+- the floorplan at the specification's 53% starting utilization (`4b7852f`), the check held
+  to 53% within one point again, both outlines, the bump array (168 sites) and the locked
+  die-area limits following;
+- the surviving mutant of the credit test at a packet's end (`arrive_credits != end_consumed`
+  stuck at 1), now caught by `overrun_behind` (a one-word packet 0 to 2 rows behind a packet
+  that used its pair's last credit);
 - the six repairs of `3dcbeb8`, each with a bench test seen failing on the RTL before it
   (`reasm_link_burst`, `reasm_cut_packets`, `ahb_reset_cut`, `desc_double_stall`,
   `abort_credit_vl`, `framing_after_end`, `runaway_length`), the bench's 12 runs passing at the
@@ -103,8 +124,8 @@ judged by sign-off on a layout):
 - the scan pins, `scan_en` and `test_mode` timed in shift from the tester's clock at slot 4,
   with the integration notes giving the tester the launch and strobe that are timed (read on
   the partition's tree database of a build of `a791084`: `scan_out` +49.5 ps at SS, the rest
-  with wide margins; on the cluster, read only on trial C22, where `scan_en` misses, as listed
-  below);
+  with wide margins; on the cluster, read only on trials C22 and C23, where `scan_en` misses,
+  as listed below, and `scan_out` meets by 97.9 ps on C23);
 - the hand-off constraints written per mode and corner by `write_sdc` and read alone in a fresh
   timer by `make handoff` (its self-test fails a bad pin and a sourced file; not yet run on a
   final database);
@@ -114,25 +135,17 @@ judged by sign-off on a layout):
   prints.
 
 Open (each in `signoff/pending` where sign-off judges it):
-- a layout of both levels on the current RTL, constraints and grid, and its sign-off: P18 reads
-  setup -105.0 ps at SS after the global route's repair (flow mode), -76.3 ps of it on buffer
-  manager registers that no later stage is known to recover, and its detailed routing had
-  not converged at this commit (1,610 violations after nine rounds on M2 to M5, where they
-  gather not yet read; record *P18*); the cluster was not built on it beyond trial C22;
+- a layout of both levels on the current RTL, constraints and grid, and its sign-off: P19
+  reads setup -51.4 ps at SS after the global route's repair (flow mode) and was in detailed
+  routing at this commit (record *P19*); the cluster was not built on it beyond trial C23;
 - `scan_en` into the far gate enable registers of the cluster misses setup in shift at SS:
-  -177.4 ps at gate 0 and -168.9 ps at gate 7 (six of nine registers under 0), read on trial
-  C22 (the cluster on P18's tree views, placement estimates of the wires); the path crosses
+  -186.2 ps at gate 0 and -175.1 ps at gate 7 (six of nine registers under 0), read on trial
+  C23 (the cluster on P19's tree views, placement estimates of the wires; C22 on P18 read
+  -177.4 ps); the path crosses
   about 450 um in a budget of 335 ps, so the design or the tester's protocol must change, for
   example by moving the enable registers beside the controller and giving their long wire to
   the gates a whole cycle (not tried);
 - the cluster's IR in func and shift on the new bumps, and both levels' power over the window;
-- reassembly still drops a packet when all four 1x subports send only link packets, or packets
-  cut after five data blocks, at line rate for about 1,000 cycles (specification, *Lane and
-  write rates*), counted in `CNT_MALFORMED`: four 1x lanes can deliver 1.01 one-word link
-  packets a cycle against the parser's one word; one way out, not tried, is a second parser
-  path that takes a link packet from the head of another subport's queue in the same cycle,
-  with a second flow-control input to the credit unit at the same pipeline stage, so that each
-  subport's order is kept;
 - three mutants survive the bench: `~room_below` stuck at 1 and `eligible[1]` stuck at 0 in
   `igr_vlbm_credit`, and `input_valid` stuck at 1 in the overrun term of `igr_vlbm`; record *M3*
   argues that no legal input shows any of them (a k-induction proof for the second, monitors
@@ -164,17 +177,21 @@ packet) are not defined by the specification; `make chain-table-check` needs bui
 is not in CI; the flow's own mode (test pins free) puts hold buffers on a few input paths that
 cost setup at SS (port 0's descriptor inputs in trial T6), which the ECO stages recovered.
 
-## RTL freeze
+## Outline and RTL changes
 
-The RTL is frozen with this outline (specification, section *Frozen outline*); a later change
-needs a reason from a report, a review or a failing test, and keeps the outline.
+The partition's floorplan sizes its core for the specification's 53% starting utilization from
+the synthesized netlist (specification, section *Outline*), and the cluster's outline follows
+from the partition's. An RTL change needs a reason from a report, a review or a failing test.
 
 | Level | Die, um | Core, um | Starting utilization |
 |---|---|---|---|
-| `igr_port` | 121.230 x 333.720 | 116.910 x 329.400 | 53.4% at the freeze, 53.0% on the RTL of `4f17e1a`, 58.4% on `3dcbeb8`, 58.5% on `65f9b4a` (below the placement density target of 60%) |
-| `igr_cluster` | 1,041.822 x 363.420 | 1,037.502 x 359.100 | 87.4% |
+| `igr_port` | 121.230 x 368.280 | 116.910 x 363.960 | 53.4% (P19) |
+| `igr_cluster` | 1,041.822 x 397.980 | 1,037.502 x 393.660 | 87.8% (C23) |
 
-Changes since the freeze, each with its reason:
+The outline was frozen at 121.230 x 333.720 um from the first synthesis until `4b7852f`, which
+held the repaired RTL at 58.5% of the core (P18).
+
+Changes since the first freeze, each with its reason:
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -187,6 +204,8 @@ Changes since the freeze, each with its reason:
 | `a593f7d` | the partition's framing and malformed sums without a reset (their event registers are reset, and a core reset lasts at least 8 cycles) | setup -18.5 ps at SS from the reset input into the sums on the reset's longest wire (SO22) |
 | `3dcbeb8` | reassembly: 5 words a subport, a word only into a free entry, packets aborted before the parser takes a word dropped like runts, unused parser slots to the next subport with a word, aborted packets' bytes counted 8 a data block, a data block after an end in its row counted; the AHB request toggle and fields kept through a fabric reset; a 32-entry descriptor queue; the length assertion only below 255 words | directed bench cases of each fault: 1x link packets back to back overflowed reassembly and lost packet starts, a fabric reset during a port access gave the next access the old response, two eight-cycle descriptor stalls dropped packets, a packet cut after one block was charged to VL 0, a data block after an end in its row went uncounted, a packet over 8,192 words fired the length assertion |
 | `65f9b4a` | deskew, reassembly and the parser read `unit_mode`, a copy of `CTRL.MODE` registered beside them, with an assertion that the copy equals the mode while the units run | the partition's reassembly words missed setup by 44.6 ps at SS after the global route's repair on paths that start at the mode register in the north band (P17) |
+| `5fe9f2e` | the parser's side path takes a link packet from the head of another subport in the same cycle, with two flow-control ports into the credit unit; reassembly offers a packet's first word only once its second is committed or the packet has ended | `reasm_link_rate`: with link packets back to back on all four 1x subports at line rate, reassembly overflowed on every port (`CNT_MALFORMED` 29 to 31), and with data packets among them good packets were never offered |
+| `4b7852f` | the partition's core height sized for 53% again; both outlines follow | the frozen outline held the repaired RTL at 58.5%, against the specification's 53% |
 
 ## Building
 
