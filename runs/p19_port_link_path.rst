@@ -32,7 +32,6 @@ global route, after    -51.4        +8.4        TNS -6,739 ps (P18: -654), 965 e
                                                 under 0 by the repair's count; 1,603 slew
                                                 buffers, 196 timing buffers, 47 hold
                                                 buffers; wire 907,408 um
-ROUTE_ROWS
 =====================  ===========  ==========  ===========================================
 
 At the global route the worst paths end at the SRAMs' write data (``u_buf.gen_bank[3].u_high``,
@@ -48,7 +47,15 @@ delay rose by about 76 ps with it.
 
 *P19 after the global route's repair.*
 
-ROUTE_TEXT
+Detailed routing started at 07:04 UTC at ``THREADS=8``. Its first round took 38 minutes
+(peak 31.6 GB) and left 41,011 violations (P18: 40,351), most on M2 and M3::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0      0    524      0    270      0     76      0
+    EOL                  0      0   2142      0    906      0    201      0     32      0      1
+    Metal Spacing       67      0    941      0   3391      0    193      0     48      0     15
+    Short                0      1   3793    229   2140     37    295     28    281     12     84
+    eolKeepOut           0      0  12427      0   2890      0   1038      0    156      0      3
 
 Trial C23: the cluster on P19's tree views
 ------------------------------------------

@@ -718,12 +718,12 @@ slot 4 in shift.
      - placement estimates of the wires; six of nine gate enable registers under 0 in shift
    * - P19
      - ``igr_port`` on ``5fe9f2e`` (side path for link packets), core sized for 53% again
-     - P19_STAGE
-     - P19_WNS
-     - P19_TNS
-     - P19_HOLD
+     - global route (detailed routing under way)
+     - -51.4 (flow mode)
+     - -6,739
+     - +8.4
      - 0
-     - P19_DRC
+     -
      - starting utilization 53.4%, die 121.230 x 368.280 um; registers at 551.8 ps at SS after
        the tree (P18: 476.0)
    * - C23
