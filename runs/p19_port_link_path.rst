@@ -1,5 +1,5 @@
-P19: the partition on the side path for link packets, sized for 53% again, with trial C23
-=========================================================================================
+P19: the partition on the side path for link packets, sized for 53% again, with trials T11 and C23
+==================================================================================================
 
 The partition on the RTL of ``5fe9f2e`` (the parser's side path for link packets and the
 first-word hold in reassembly) and the floorplan of ``4b7852f``, which sizes the core's height
@@ -47,15 +47,72 @@ delay rose by about 76 ps with it.
 
 *P19 after the global route's repair.*
 
-Detailed routing started at 07:04 UTC at ``THREADS=8``. Its first round took 38 minutes
-(peak 31.6 GB) and left 41,011 violations (P18: 40,351), most on M2 and M3::
+Detailed routing started at 07:04 UTC at ``THREADS=8`` and follows P18's course closely:
 
-    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
-    CutSpcTbl            0      0      0      0      0    524      0    270      0     76      0
-    EOL                  0      0   2142      0    906      0    201      0     32      0      1
-    Metal Spacing       67      0    941      0   3391      0    193      0     48      0     15
-    Short                0      1   3793    229   2140     37    295     28    281     12     84
-    eolKeepOut           0      0  12427      0   2890      0   1038      0    156      0      3
+=======  ===========  ===========  =========
+Round    Violations   P18          Minutes
+=======  ===========  ===========  =========
+0        41,011       40,351       38
+1        9,801        10,243       41
+2        8,708        8,758        28
+3        2,212        2,526        17
+4        1,520        1,983        7
+5        1,364        1,804        8
+6        1,198        1,739        8
+7        1,065        1,672        8
+8        1,026        1,610        8
+9        660                       8
+=======  ===========  ===========  =========
+
+P18 ran at ``THREADS=12`` from the same global-route settings. From round 5 on the router used
+about two of its eight threads (15 minutes of processor time in 8 minutes), so the remaining
+violations sit in a few regions. The router writes where they are only at its end. Round 3's
+count by kind::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     86      0     62      0      3      0
+    EOL                  0     83      0     83      0     39      0     17      0      0
+    Metal Spacing        3     42      0    195      0     23      0     16      0      0
+    Short                0    161     20    233      8     87      1     36      0      1
+    eolKeepOut           0    372      0    282      0    255      0     78      0      0
+
+The first round alone left as many violations as P18's, at 53.4% instead of 58.5%, so
+utilization is not the cause. Counted on the global route's database in bins of 10 x 10 um,
+the densest bins are the pin streets between the bank macros (x 20 to 40 um beside bank 0 and
+bank 2, x 90 um beside bank 1), with up to 1,707 signal pins and 72% of the bin in cells,
+against about 1,200 pins a bin in the south band. The four street regions (2 x 2 x 23 x 84
+um) hold 23,698 cells: 17,151 logic cells, 5,400 buffers and 1,147 hold buffers, where the
+specification's estimate was 3,000. Besides the write queue's 1,240 data registers, which
+belong there, the streets hold 747 registers of the credit unit (``u_vlbm.u_credit``), 438 of
+the descriptor queue (``u_buf.u_desc``) and 180 of the allocator, which the plan puts in the
+middle and north bands. P16, which routed clean, had about 3,000 fewer flops (12,465 in its
+chains against 15,465) before the repairs of ``3dcbeb8`` deepened the reassembly queues and the
+descriptor queue.
+
+Trial T11: the credit unit between the bank rows
+------------------------------------------------
+
+To judge at placement whether the streets can be emptied of logic that belongs elsewhere,
+trial T11 set the flow's option ``place_middle_registers`` to ``u_vlbm.u_credit.*`` (the
+whole width as its span) in a checkout of its own with P19's databases up to scan, at
+``THREADS=6``. The option moved 1,179 registers into the band between the bank rows (y 200.6 to
+242.6 um) and placed the rest again around them. Counted on the placed databases:
+
+=============================  ============  ============
+Placed database                P19           T11
+=============================  ============  ============
+setup, ideal clocks            +8.5 ps       +5.2 ps
+street logic cells             17,149        15,814
+credit unit registers there    747           0
+allocator registers there      180           318
+descriptor registers there     438           253
+densest 10 um bin, pins        1,595         1,706
+=============================  ============  ============
+
+The streets lose 8% of their logic, but the densest bins move into the middle band beside
+the link macro (x 20 to 40 um, y 200 to 240 um), which grows denser than P19's streets were,
+and setup at placement is 3.3 ps worse. T11 is therefore not taken into the settings. It was
+not routed.
 
 Trial C23: the cluster on P19's tree views
 ------------------------------------------

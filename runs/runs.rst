@@ -718,7 +718,7 @@ slot 4 in shift.
      - placement estimates of the wires; six of nine gate enable registers under 0 in shift
    * - P19
      - ``igr_port`` on ``5fe9f2e`` (side path for link packets), core sized for 53% again
-     - global route (detailed routing under way)
+     - global route (detailed routing at 660 violations after ten rounds at the commit)
      - -51.4 (flow mode)
      - -6,739
      - +8.4
@@ -726,6 +726,16 @@ slot 4 in shift.
      -
      - starting utilization 53.4%, die 121.230 x 368.280 um; registers at 551.8 ps at SS after
        the tree (P18: 476.0)
+   * - T11
+     - ``igr_port`` trial: the credit unit's registers held between the bank rows
+     - placement
+     - +5.2
+     - 0
+     -
+     -
+     -
+     - street logic 15,814 cells (P19: 17,149); densest bin moves into the middle band; not
+       taken
    * - C23
      - ``igr_cluster`` trial on P19's tree views, die 1,041.822 x 397.980 um
      - global route
@@ -774,4 +784,4 @@ the ECO stages reading as sign-off reads* (with trial T6); then *R1: make signof
 checkout (P16, C21, SO24), with trial T7*; then *P17: the partition on the repaired RTL, with
 trial T8*; then *M3: the partition's three surviving mutants*; then *P18: the partition with the
 mode copy, with trials T10 and C22*; then *P19: the partition on the side path for link packets,
-sized for 53% again, with trial C23*.
+sized for 53% again, with trials T11 and C23*.

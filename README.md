@@ -27,9 +27,9 @@ at `4b7852f`, which sizes the partition for the specification's 53% starting uti
 has been signed off.** The partition's build on
 them, P19, read -51.4 ps of setup at SS after the global route's repair in the flow's own mode
 (TNS -6,739 ps, most of it at the SRAMs' write data, which the clock ECO's SRAM chains take
-up after routing) and was in detailed routing when this commit was made (41,011 violations
-after the router's first round; record *P19* in `runs/`). The cluster was built only as
-trial C23 on P19's tree views, to the global route.
+up after routing), and its detailed routing had not converged when this commit was made (660
+violations after ten rounds of the router, against P18's 1,610 after nine; record *P19* in
+`runs/`). The cluster was built only as trial C23 on P19's tree views, to the global route.
 
 The figures in the table below are of the design before those changes: the partition's from
 P16 and SO24 (commit `94ff0cc`), the cluster's from C20 and SO23 (`162587c`). They show what
@@ -136,8 +136,14 @@ judged by sign-off on a layout):
 
 Open (each in `signoff/pending` where sign-off judges it):
 - a layout of both levels on the current RTL, constraints and grid, and its sign-off: P19
-  reads setup -51.4 ps at SS after the global route's repair (flow mode) and was in detailed
-  routing at this commit (record *P19*); the cluster was not built on it beyond trial C23;
+  reads setup -51.4 ps at SS after the global route's repair (flow mode), and its detailed
+  routing had not converged at this commit (660 violations after ten rounds, against P18's
+  1,610 after nine at 58.5%); the densest regions are the pin streets between the bank
+  macros, which hold 23,698 cells (the specification estimated 3,000), among them 747 registers of the credit unit and 438 of the
+  descriptor queue that the plan puts in the middle and north bands (record *P19*, with trial
+  T11 on keeping the credit unit between the bank rows); the cluster was not built on it
+  beyond trial C23, so IR in func and shift, power over the window, the scan pins in shift and
+  the hand-off constraints on final databases are not run at either level;
 - `scan_en` into the far gate enable registers of the cluster misses setup in shift at SS:
   -186.2 ps at gate 0 and -175.1 ps at gate 7 (six of nine registers under 0), read on trial
   C23 (the cluster on P19's tree views, placement estimates of the wires; C22 on P18 read
@@ -161,7 +167,12 @@ Open (each in `signoff/pending` where sign-off judges it):
 - one whole `make signoff` from a clean checkout without a stop, and release 1.0;
 - the threshold-swap and slew ECO stages still time both corners in one session.
 
-Noticed and left alone: a data block after an SDP in the SDP's own row, and an SDP after an end
+Noticed and left alone: a packet that reassembly drops (a runt, or one aborted after 1 to 8
+data blocks) leaves the partner that many credits short on its pair until the pair's next link
+packet, and the specification sets no rate for link packets; whether a packet cut after exactly
+9 data blocks reaches the manager depends on when the parser takes its first word, which the
+specification does not bound; the packet-check table's overrun row does not point to the
+per-word credit rule in *Packet ends and frees*; a data block after an SDP in the SDP's own row, and an SDP after an end
 block in the end block's row, are still not examined (only a data block after an end is); the
 one-bank case of the descriptor-queue derivation assumes a packet's end reaches the buffer a
 fixed time after its lane block, which the shared parser slots vary by a few cycles (32
