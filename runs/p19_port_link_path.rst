@@ -62,9 +62,25 @@ Round    Violations   P18          Minutes
 7        1,065        1,672        8
 8        1,026        1,610        8
 9        660                       8
+10       428                       9
+11       326                       10
+12       153                       10
+13       151                       10
+14       150                       11
 =======  ===========  ===========  =========
 
-P18 ran at ``THREADS=12`` from the same global-route settings. From round 5 on the router used
+P18 ran at ``THREADS=12`` from the same global-route settings. From round 12 on the count stayed at about
+150, each round on a single thread. The router was still running its 16th round when this
+record was written, and its marker report (written only at its end) was not read. Round 14's
+count by kind, all on M2 to M5::
+
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      9      0      4      0
+    EOL                  6      0      8      0      4      0      0
+    Metal Spacing        5      0     20      0      1      0      0
+    Short                7      1     13      0      1      0      2
+    eolKeepOut          27      0     27      0     15      0      0
+ From round 5 on the router used
 about two of its eight threads (15 minutes of processor time in 8 minutes), so the remaining
 violations sit in a few regions. The router writes where they are only at its end. Round 3's
 count by kind::
@@ -88,6 +104,11 @@ the descriptor queue (``u_buf.u_desc``) and 180 of the allocator, which the plan
 middle and north bands. P16, which routed clean, had about 3,000 fewer flops (12,465 in its
 chains against 15,465) before the repairs of ``3dcbeb8`` deepened the reassembly queues and the
 descriptor queue.
+
+Not yet run on P19: the ECO stages, the final stage, the views and sign-off, and the cluster
+on the final views. The next routing of this design should write the router's marker report
+at each round (``detailed_route -drc_report_iter_step``), so that the regions that hold the
+last violations can be read while it runs.
 
 Trial T11: the credit unit between the bank rows
 ------------------------------------------------

@@ -718,7 +718,7 @@ slot 4 in shift.
      - placement estimates of the wires; six of nine gate enable registers under 0 in shift
    * - P19
      - ``igr_port`` on ``5fe9f2e`` (side path for link packets), core sized for 53% again
-     - global route (detailed routing at 660 violations after ten rounds at the commit)
+     - global route (detailed routing at about 150 violations in rounds 12 to 14 at the commit)
      - -51.4 (flow mode)
      - -6,739
      - +8.4

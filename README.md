@@ -27,8 +27,8 @@ at `4b7852f`, which sizes the partition for the specification's 53% starting uti
 has been signed off.** The partition's build on
 them, P19, read -51.4 ps of setup at SS after the global route's repair in the flow's own mode
 (TNS -6,739 ps, most of it at the SRAMs' write data, which the clock ECO's SRAM chains take
-up after routing), and its detailed routing had not converged when this commit was made (660
-violations after ten rounds of the router, against P18's 1,610 after nine; record *P19* in
+up after routing), and its detailed routing had not converged when this commit was made (about
+150 violations in the router's rounds 12 to 14, against P18's 1,610 after nine; record *P19* in
 `runs/`). The cluster was built only as trial C23 on P19's tree views, to the global route.
 
 The figures in the table below are of the design before those changes: the partition's from
@@ -137,8 +137,8 @@ judged by sign-off on a layout):
 Open (each in `signoff/pending` where sign-off judges it):
 - a layout of both levels on the current RTL, constraints and grid, and its sign-off: P19
   reads setup -51.4 ps at SS after the global route's repair (flow mode), and its detailed
-  routing had not converged at this commit (660 violations after ten rounds, against P18's
-  1,610 after nine at 58.5%); the densest regions are the pin streets between the bank
+  routing had not converged at this commit (about 150 violations in rounds 12 to 14, against
+  P18's 1,610 after nine at 58.5%); the densest regions are the pin streets between the bank
   macros, which hold 23,698 cells (the specification estimated 3,000), among them 747 registers of the credit unit and 438 of the
   descriptor queue that the plan puts in the middle and north bands (record *P19*, with trial
   T11 on keeping the credit unit between the bank rows); the cluster was not built on it
