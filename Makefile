@@ -136,7 +136,9 @@ build/%/stamps/cts.sha: FORCE
 build/%/stamps/global.sha: FORCE
 	@$(STAMP) $@ flow/global_route.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/route.sha: FORCE
-	@$(STAMP) $@ flow/route.tcl flow/$*.route.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+	@$(STAMP) $@ flow/route.tcl flow/$*.route.tcl $(wildcard flow/$*.droute.tcl) flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+build/%/stamps/route_fix.sha: FORCE
+	@$(STAMP) $@ flow/route_fix.tcl flow/$*.route.tcl $(wildcard flow/$*.droute.tcl) flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/eco.sha: FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/eco_apply.tcl flow/$*.eco.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/clock_eco.sha: FORCE
@@ -172,8 +174,10 @@ build/%/6_cts.odb: build/%/5_place.odb build/%/stamps/cts.sha $$(VIEWS_$$*)
 	$(call run,$(OPENROAD) flow/cts.tcl,6_cts)
 build/%/7_2_repair.odb: build/%/6_cts.odb build/%/stamps/global.sha
 	$(call run,$(OPENROAD) flow/global_route.tcl,7_global)
-build/%/7_route.odb: build/%/7_2_repair.odb build/%/stamps/route.sha
+build/%/7_1_droute.odb: build/%/7_2_repair.odb build/%/stamps/route.sha
 	$(call run,$(OPENROAD) flow/route.tcl,7_route)
+build/%/7_route.odb: build/%/7_1_droute.odb build/%/stamps/route_fix.sha
+	$(call run,$(OPENROAD) flow/route_fix.tcl,7_route_fix)
 build/%/7_3_eco.odb: build/%/7_route.odb build/%/stamps/eco.sha
 	$(call run,$(OPENROAD) flow/eco.tcl,7_eco)
 	$(call run,$(OPENROAD) flow/eco_apply.tcl,7_eco_apply)
