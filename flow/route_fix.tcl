@@ -16,6 +16,9 @@ if {[file exists flow/$design.droute.tcl]} {
 if {![info exists route_fix_rounds]} {
   set route_fix_rounds 3
 }
+if {![info exists route_fix_end_iter]} {
+  set route_fix_end_iter 20
+}
 if {![info exists route_fix_margin_um]} {
   set route_fix_margin_um 1.0
 }
@@ -40,7 +43,8 @@ proc read_markers {path} {
     }
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> names]} {
       set nets {}
-      foreach name $names {
+      foreach name [regexp -all -inline {\S+} $names] {
+        set name [string map {\\ {}} $name]
         if {[string match net:* $name]} {
           lappend nets [string range $name 4 end]
         } elseif {![string match *:* $name]} {
@@ -142,7 +146,7 @@ for {set round 1} {[llength $markers] > 0 && $round <= $route_fix_rounds} {incr 
   check_placement -verbose
   global_connect
   set round_report $build/reports/route_fix_drc_$round.rpt
-  detailed_route -output_drc $round_report -verbose 1
+  detailed_route -output_drc $round_report -droute_end_iter $route_fix_end_iter -verbose 1
   set markers [read_markers $round_report]
   set line "round $round: $destroyed nets routed again, [llength $markers] markers left"
   puts "route_fix: $line"
