@@ -5,8 +5,11 @@
 # one thread). Each round of this stage takes the nets named by a marker and
 # every signal net with a pin on a cell inside the marker's box grown by a
 # margin, destroys their wires, plans them again with the incremental global
-# router and routes them with a fresh start. The cells stay where they are. With no markers the
-# routed database passes through unchanged.
+# router and routes them with a fresh start. Where a level sets a spread
+# margin, the cells within it of a marker get a site of padding on each side
+# and are legalised again with the cells around them free and every other
+# cell locked, and the nets of every cell that moved are routed again too.
+# With no markers the routed database passes through unchanged.
 
 source flow/corners.tcl
 source flow/$design.route.tcl
@@ -18,6 +21,12 @@ if {![info exists route_fix_rounds]} {
 }
 if {![info exists route_fix_end_iter]} {
   set route_fix_end_iter 20
+}
+if {![info exists route_fix_spread_um]} {
+  set route_fix_spread_um 0
+}
+if {![info exists route_fix_free_um]} {
+  set route_fix_free_um 5.0
 }
 if {![info exists route_fix_margin_um]} {
   set route_fix_margin_um 1.0
@@ -80,6 +89,35 @@ proc bin_cells {} {
     }
   }
 }
+proc cells_in_box {x1 y1 x2 y2} {
+  global dbu cell_bins
+  set step [expr {5 * $dbu}]
+  set found [dict create]
+  for {set i [expr {$x1 / $step}]} {$i <= $x2 / $step} {incr i} {
+    for {set j [expr {$y1 / $step}]} {$j <= $y2 / $step} {incr j} {
+      if {![dict exists $cell_bins "$i,$j"]} continue
+      foreach inst [dict get $cell_bins "$i,$j"] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x1 || [$box xMin] > $x2 || [$box yMax] < $y1 || [$box yMin] > $y2} continue
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        # The clock tree's cells (those that drive a clock net) stay where the
+        # tree put them
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            set on_clock 1
+          }
+        }
+        if {$on_clock} continue
+        dict set found [$inst getName] $inst
+      }
+    }
+  }
+  return $found
+}
 proc nets_in_box {x1 y1 x2 y2} {
   global dbu cell_bins
   set step [expr {5 * $dbu}]
@@ -131,6 +169,57 @@ for {set round 1} {[llength $markers] > 0 && $round <= $route_fix_rounds} {incr 
     }
   }
   global_route -start_incremental
+
+  # Spread the cells at the markers
+  set moved 0
+  if {$route_fix_spread_um > 0} {
+    set spread_margin [expr {round($route_fix_spread_um * $dbu)}]
+    set free_margin [expr {round($route_fix_free_um * $dbu)}]
+    set padded [dict create]
+    set free [dict create]
+    foreach marker $markers {
+      lassign $marker kind nets x1 y1 x2 y2 layer
+      set bx1 [expr {round($x1 * $dbu)}]
+      set by1 [expr {round($y1 * $dbu)}]
+      set bx2 [expr {round($x2 * $dbu)}]
+      set by2 [expr {round($y2 * $dbu)}]
+      set padded [dict merge $padded [cells_in_box [expr {$bx1 - $spread_margin}] [expr {$by1 - $spread_margin}] \
+        [expr {$bx2 + $spread_margin}] [expr {$by2 + $spread_margin}]]]
+      set free [dict merge $free [cells_in_box [expr {$bx1 - $free_margin}] [expr {$by1 - $free_margin}] \
+        [expr {$bx2 + $free_margin}] [expr {$by2 + $free_margin}]]]
+    }
+    set before [dict create]
+    dict for {name inst} $free {
+      dict set before $name [$inst getLocation]
+    }
+    dict for {name inst} $padded {
+      dpl::set_padding_inst $inst 1 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $free [$inst getName]]} continue
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    dict for {name inst} $free {
+      if {[$inst getLocation] eq [dict get $before $name]} continue
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set chosen [$net getName] 1
+      }
+    }
+    puts "route_fix: round $round: [dict size $padded] cells padded, [dict size $free] free, $moved moved"
+  }
+
   set destroyed 0
   foreach name [dict keys $chosen] {
     set net [$block findNet $name]
@@ -148,7 +237,7 @@ for {set round 1} {[llength $markers] > 0 && $round <= $route_fix_rounds} {incr 
   set round_report $build/reports/route_fix_drc_$round.rpt
   detailed_route -output_drc $round_report -droute_end_iter $route_fix_end_iter -verbose 1
   set markers [read_markers $round_report]
-  set line "round $round: $destroyed nets routed again, [llength $markers] markers left"
+  set line "round $round: $moved cells moved, $destroyed nets routed again, [llength $markers] markers left"
   puts "route_fix: $line"
   puts $summary $line
 }
