@@ -138,7 +138,7 @@ build/%/stamps/global.sha: FORCE
 build/%/stamps/route.sha: FORCE
 	@$(STAMP) $@ flow/route.tcl flow/$*.route.tcl $(wildcard flow/$*.droute.tcl) flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/route_fix.sha: FORCE
-	@$(STAMP) $@ flow/route_fix.tcl flow/$*.route.tcl $(wildcard flow/$*.droute.tcl) flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
+	@$(STAMP) $@ flow/route_fix.tcl flow/$*.route.tcl $(wildcard flow/$*.droute.tcl) $(wildcard flow/$*.route_fix.tcl) flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/eco.sha: FORCE
 	@$(STAMP) $@ flow/eco.tcl flow/eco_apply.tcl flow/$*.eco.tcl flow/$*.cfg.tcl flow/$*.backend.tcl $(BACKEND) $(wildcard flow/sdc/$*.*)
 build/%/stamps/clock_eco.sha: FORCE

@@ -16,6 +16,9 @@ source flow/$design.route.tcl
 if {[file exists flow/$design.droute.tcl]} {
   source flow/$design.droute.tcl
 }
+if {[file exists flow/$design.route_fix.tcl]} {
+  source flow/$design.route_fix.tcl
+}
 if {![info exists route_fix_rounds]} {
   set route_fix_rounds 3
 }
