@@ -31,6 +31,9 @@ if {![info exists route_fix_spread_um]} {
 if {![info exists route_fix_free_um]} {
   set route_fix_free_um 5.0
 }
+if {![info exists route_fix_congestion_iterations]} {
+  set route_fix_congestion_iterations 5
+}
 if {![info exists route_fix_margin_um]} {
   set route_fix_margin_um 1.0
 }
@@ -233,7 +236,12 @@ for {set round 1} {[llength $markers] > 0 && $round <= $route_fix_rounds} {incr 
       incr destroyed
     }
   }
-  global_route -end_incremental -congestion_report_file $build/reports/route_fix_congestion_$round.rpt
+  # The spot stays over the global router's capacity whatever it does: a few
+  # rounds of its congestion repair, then the guides as they stand (P20's
+  # first try ran 35 minutes in the global router's maze rounds on one thread
+  # and was stopped)
+  global_route -end_incremental -allow_congestion -congestion_iterations $route_fix_congestion_iterations \
+    -congestion_report_file $build/reports/route_fix_congestion_$round.rpt
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
