@@ -31,6 +31,9 @@ if {![info exists route_fix_spread_um]} {
 if {![info exists route_fix_free_um]} {
   set route_fix_free_um 5.0
 }
+if {![info exists route_attempts]} {
+  set route_attempts 6
+}
 if {![info exists route_fix_congestion_iterations]} {
   set route_fix_congestion_iterations 5
 }
@@ -58,8 +61,8 @@ proc read_markers {path} {
     }
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> names]} {
       set nets {}
+      # Names as the database holds them, escapes included
       foreach name [regexp -all -inline {\S+} $names] {
-        set name [string map {\\ {}} $name]
         if {[string match net:* $name]} {
           lappend nets [string range $name 4 end]
         } elseif {![string match *:* $name]} {
@@ -246,7 +249,40 @@ for {set round 1} {[llength $markers] > 0 && $round <= $route_fix_rounds} {incr 
   check_placement -verbose
   global_connect
   set round_report $build/reports/route_fix_drc_$round.rpt
-  detailed_route -output_drc $round_report -droute_end_iter $route_fix_end_iter -verbose 1
+  # A stop at a pin without an access point frees that pin's net and runs the
+  # router again, as in the slew and hold ECOs (P20's first round stopped at
+  # the scan enable pin of a flop that the spreading moved)
+  set log_file $build/logs/7_route_fix.log
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $round_report -droute_end_iter $route_fix_end_iter -verbose 1} message]} break
+    if {![string match *DRT-1231* $message] || $attempt >= $route_attempts} {
+      error "route_fix: detailed routing stopped in round $round, attempt $attempt: $message"
+    }
+    set source [open $log_file]
+    set text [read $source]
+    close $source
+    set freed 0
+    set pins {}
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    foreach pin [lsort -unique $pins] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+        puts "route_fix: round $round, attempt $attempt stopped at $pin without an access point; net [[$iterm getNet] getName] to route again"
+      }
+    }
+    if {$freed == 0} {
+      error "route_fix: detailed routing stopped with DRT-1231 and no net left to free: $message"
+    }
+  }
   set markers [read_markers $round_report]
   set line "round $round: $moved cells moved, $destroyed nets routed again, [llength $markers] markers left"
   puts "route_fix: $line"
