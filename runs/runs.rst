@@ -746,6 +746,29 @@ slot 4 in shift.
      -
      - placement estimates of the wires; six of nine gate enable registers under 0 in shift;
        168 bump sites
+   * - P20
+     - ``igr_port``: P19 from its global route, detailed routing to a round limit of 14 with
+       the marker report every round, then the route repair stage
+     - route repair (running at the commit)
+     - -51.4 (flow mode, global route)
+     - -6,739
+     - +8.4
+     - 0
+     - 5 (first repair round, router pass 8)
+     - 150 markers at the router's limit (3 h 12 min at ``THREADS=12``), all in one spot of
+       about 9 x 14 um beside the read-data pins of the north bank row's west macro
+   * - T12
+     - ``igr_port`` trial: the pin streets held to 40% by partial blockages during global
+       placement
+     - global route
+     - -66.9 (flow mode)
+     - -167
+     - -2.6
+     - 0
+     -
+     - street cells 10,912 after the tree (P19: 22,119); 4,278 pins in P20's marker spot
+       (P19: 7,349); global-route wire 960,638 um (P19: 907,408); tree +0.7 ps;
+       not routed
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -784,4 +807,5 @@ the ECO stages reading as sign-off reads* (with trial T6); then *R1: make signof
 checkout (P16, C21, SO24), with trial T7*; then *P17: the partition on the repaired RTL, with
 trial T8*; then *M3: the partition's three surviving mutants*; then *P18: the partition with the
 mode copy, with trials T10 and C22*; then *P19: the partition on the side path for link packets,
-sized for 53% again, with trials T11 and C23*.
+sized for 53% again, with trials T11 and C23*; then *P20: the partition's detailed routing to a
+round limit, the route repair stage, and trial T12*.

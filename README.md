@@ -24,12 +24,17 @@ packet is lost at a legal lane rate), each with a bench test that failed before 
 constraints changed at `5810b6b`, the cluster's grid and bumps at `1155fd5`, and the floorplan
 at `4b7852f`, which sizes the partition for the specification's 53% starting utilization again
 (121.230 x 368.280 um; the cluster 1,041.822 x 397.980 um). **No layout of the current design
-has been signed off.** The partition's build on
-them, P19, read -51.4 ps of setup at SS after the global route's repair in the flow's own mode
-(TNS -6,739 ps, most of it at the SRAMs' write data, which the clock ECO's SRAM chains take
-up after routing), and its detailed routing had not converged when this commit was made (about
-150 violations in the router's rounds 12 to 14, against P18's 1,610 after nine; record *P19* in
-`runs/`). The cluster was built only as trial C23 on P19's tree views, to the global route.
+has been signed off.** The partition's build on them, P19, read -51.4 ps of setup at SS after
+the global route's repair in the flow's own mode (TNS -6,739 ps, most of it at the SRAMs' write
+data, which the clock ECO's SRAM chains take up after routing). P20 routed it again from the
+same databases with the marker report written every round: the router stops at 150 markers
+after 14 rounds (3 h 12 min at `THREADS=12`), all of them in one spot of about 9 x 14 um where
+the read data of the north bank row's west macro leave it for the middle band, and the new
+route repair stage (`flow/route_fix.tcl`, from `d38a25f` to `584bd3a`) spreads the cells there
+and routes their nets again: its first round was still running at this commit, down from 6,592 violations after
+its router's first pass to 5 after the eighth (record *P20* in `runs/`). The ECO stages, the
+final stage, the views and sign-off have not run on it, and the cluster was built only as
+trial C23 on P19's tree views, to the global route.
 
 The figures in the table below are of the design before those changes: the partition's from
 P16 and SO24 (commit `94ff0cc`), the cluster's from C20 and SO23 (`162587c`). They show what
@@ -38,9 +43,11 @@ the flow reached then and are not sign-off figures of the current RTL.
 - Partition (SO24): setup and hold met in func, capture and shift at SS, TT and FF (+2.77 ps
   setup at SS, +7.67 ps hold at FF), IR 0.470% against 0.5%, routing and DRC clean, 25 checks
   pass; port skew missed by 6.7 ps at one scan-chain head.
-- Partition on the current RTL (P19, not signed off): starting utilization 53.4%, setup
+- Partition on the current RTL (P19 and P20, not signed off): starting utilization 53.4%, setup
   -51.4 ps at SS after the global route's repair in the flow's own mode, at the SRAMs' write
-  data (which the clock ECO's SRAM chains take up after routing); hold +8.4 ps at FF.
+  data (which the clock ECO's SRAM chains take up after routing); hold +8.4 ps at FF; detailed
+  routing 150 markers at its round limit, the route repair's first round at 5 after its router's eighth pass, still running at
+  this commit (P20).
 - Cluster (SO23 on C20): setup and hold met in every mode and corner, routing and DRC clean, IR
   0.71% against 1.9% (on the old bumps, twice a rail what the chip can place); clock slew and
   port skew open.
@@ -136,14 +143,21 @@ judged by sign-off on a layout):
 
 Open (each in `signoff/pending` where sign-off judges it):
 - a layout of both levels on the current RTL, constraints and grid, and its sign-off: P19
-  reads setup -51.4 ps at SS after the global route's repair (flow mode), and its detailed
-  routing had not converged at this commit (about 150 violations in rounds 12 to 14, against
-  P18's 1,610 after nine at 58.5%); the densest regions are the pin streets between the bank
-  macros, which hold 23,698 cells (the specification estimated 3,000), among them 747 registers of the credit unit and 438 of the
-  descriptor queue that the plan puts in the middle and north bands (record *P19*, with trial
-  T11 on keeping the credit unit between the bank rows); the cluster was not built on it
-  beyond trial C23, so IR in func and shift, power over the window, the scan pins in shift and
-  the hand-off constraints on final databases are not run at either level;
+  reads setup -51.4 ps at SS after the global route's repair (flow mode); P20's detailed
+  routing stops at 150 markers after 14 rounds, all in one spot of about 9 x 14 um at the
+  south-west corner of the west pin street of the north bank row, where the read-data pins of
+  `u_buf.gen_bank[2].u_high.u_ram` (M4, y 244.6 to 260 um) meet the M6 band kept free for the
+  cluster and the middle band's logic; the route repair stage was still running at this commit, its first round at 5 violations after its
+  router's eighth pass (6,592 after the first, every other marker made by the nets it routes
+  again). Trial T12 (the
+  pin streets held to 40% during global placement) halves the streets' logic and takes 43% of
+  the pins out of that spot, with setup after the tree at +0.7 ps against P19's -10.9 ps;
+  its global route read -66.9 ps of setup (a parser path into `pw_len`), hold -2.6 ps and
+  TNS -167 ps after repair, against P19's -51.4 ps, +8.4 ps and -6,739 ps, with 6% more wire;
+  it was not routed, and the settings do not take it yet. The ECO stages, final stage, views and sign-off have not run on P20, and the
+  cluster was not built on it beyond trial C23, so IR in func and shift, power over the window,
+  the scan pins in shift and the hand-off constraints on final databases are not run at either
+  level (record *P20*);
 - `scan_en` into the far gate enable registers of the cluster misses setup in shift at SS:
   -186.2 ps at gate 0 and -175.1 ps at gate 7 (six of nine registers under 0), read on trial
   C23 (the cluster on P19's tree views, placement estimates of the wires; C22 on P18 read
