@@ -80,11 +80,38 @@ and moved 152 of 1,187 free ones (largest move 0.7 um). Its tries:
   wires and the second attempt went through. The router's passes then left 6,592, 1,109, 721,
   181, 51, 31, 22, 5 and 5 violations (from 16:08 UTC; the first pass over the whole die took
   about 16 minutes and made markers wherever the nets it routes again run, the later ones
-  about 3 minutes each), and it was in its 9th pass when this record was written. Where the 5
-  lie, and the stage's end, are not yet read.
+  about 3 minutes each), and its 9th pass (the router's stubborn-tiles pass) left 0. The stage
+  ended at 17:20 UTC, 53 minutes for its router (peak 37.3 GB), with one round::
 
-Not yet run on P20: the rest of the route repair, the ECO stages, the final stage, the views,
-the GDS and sign-off; the cluster on the final views.
+      detailed routing: 150 markers
+      round 1: 152 cells moved, 852 nets routed again, 0 markers left
+
+  Wire 768,479 um (760,225 um before).
+
+Threshold swaps on the routed wires
+-----------------------------------
+
+The first ECO stage (``7_3_eco``, threshold swaps that keep every wire) read the routed
+database's extracted wires at SS in func::
+
+    eco: before              worst slack max -291.17   worst slack min 2.08
+    eco: 1611 swaps, 0 of them for hold
+    eco: after               worst slack max -68.73    worst slack min 2.08
+
+The worst paths after the swaps end in the credit unit (``eco_setup.rpt``)::
+
+    u_vlbm.freed_vl[1] -> u_vlbm.u_credit.release_base[4]   -68.7
+    u_vlbm.freed_vl[0] -> u_vlbm.u_credit.release_base[1]   -60.0
+    u_vlbm.freed_vl[0] -> u_vlbm.u_credit.release_base[5]   -36.7
+    u_buf.read_bank[0] -> u_buf.gen_bank[3].u_high.u_ram      -1.4
+
+On the first, the capture register's clock arrives at 413.2 ps and the launch register's at
+491.4 ps, and one gate (``_072411_``, OA22x2) takes 257.8 ps of the path's 947 ps; which of the
+two the route repair's moves caused, if any, was not read. The clock ECO (SRAM chains and
+slew) and the hold ECO do not repair setup on such paths.
+
+Not yet run on P20: the end of the clock and hold ECO stages (running when this record was
+written), the final stage, the views, the GDS and sign-off; the cluster on the final views.
 
 Trial T12: the pin streets at 40% during global placement
 ---------------------------------------------------------

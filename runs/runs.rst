@@ -749,12 +749,12 @@ slot 4 in shift.
    * - P20
      - ``igr_port``: P19 from its global route, detailed routing to a round limit of 14 with
        the marker report every round, then the route repair stage
-     - route repair (running at the commit)
-     - -51.4 (flow mode, global route)
-     - -6,739
-     - +8.4
+     - threshold-swap ECO (clock and hold ECOs running at the commit)
+     - -68.7 (func, extracted)
+     -
+     - +2.1
      - 0
-     - 5 (first repair round, router pass 8)
+     - 0 (route repair)
      - 150 markers at the router's limit (3 h 12 min at ``THREADS=12``), all in one spot of
        about 9 x 14 um beside the read-data pins of the north bank row's west macro
    * - T12

@@ -31,9 +31,11 @@ same databases with the marker report written every round: the router stops at 1
 after 14 rounds (3 h 12 min at `THREADS=12`), all of them in one spot of about 9 x 14 um where
 the read data of the north bank row's west macro leave it for the middle band, and the new
 route repair stage (`flow/route_fix.tcl`, from `d38a25f` to `584bd3a`) spreads the cells there
-and routes their nets again: its first round was still running at this commit, down from 6,592 violations after
-its router's first pass to 5 after the eighth (record *P20* in `runs/`). The ECO stages, the
-final stage, the views and sign-off have not run on it, and the cluster was built only as
+and routes their nets again: one round of it (852 nets, 152 cells moved by at most 0.7 um)
+left 0 markers. On the routed wires the threshold-swap ECO took setup at SS from -291.2 ps to
+-68.7 ps (1,611 swaps), the worst paths now from `u_vlbm.freed_vl` into the credit unit's
+`release_base`, whose capture clock comes 78 ps before the launch (record *P20* in `runs/`). The clock and hold ECO
+stages were running at this commit; the final stage, the views and sign-off have not run on it, and the cluster was built only as
 trial C23 on P19's tree views, to the global route.
 
 The figures in the table below are of the design before those changes: the partition's from
@@ -46,8 +48,8 @@ the flow reached then and are not sign-off figures of the current RTL.
 - Partition on the current RTL (P19 and P20, not signed off): starting utilization 53.4%, setup
   -51.4 ps at SS after the global route's repair in the flow's own mode, at the SRAMs' write
   data (which the clock ECO's SRAM chains take up after routing); hold +8.4 ps at FF; detailed
-  routing 150 markers at its round limit, the route repair's first round at 5 after its router's eighth pass, still running at
-  this commit (P20).
+  routing 150 markers at its round limit, 0 markers after one round of the route repair; setup -68.7 ps at SS after the
+  threshold swaps, into the credit unit's `release_base` (P20).
 - Cluster (SO23 on C20): setup and hold met in every mode and corner, routing and DRC clean, IR
   0.71% against 1.9% (on the old bumps, twice a rail what the chip can place); clock slew and
   port skew open.
@@ -147,14 +149,16 @@ Open (each in `signoff/pending` where sign-off judges it):
   routing stops at 150 markers after 14 rounds, all in one spot of about 9 x 14 um at the
   south-west corner of the west pin street of the north bank row, where the read-data pins of
   `u_buf.gen_bank[2].u_high.u_ram` (M4, y 244.6 to 260 um) meet the M6 band kept free for the
-  cluster and the middle band's logic; the route repair stage was still running at this commit, its first round at 5 violations after its
-  router's eighth pass (6,592 after the first, every other marker made by the nets it routes
-  again). Trial T12 (the
+  cluster and the middle band's logic; the route repair stage cleared them in one round (0 markers), and the threshold swaps leave
+  setup at -68.7 ps at SS (`u_vlbm.freed_vl[1]` into `u_vlbm.u_credit.release_base[4]`: the
+  capture clock 78 ps before the launch, one OA22x2 at 257.8 ps), which the later ECO stages do
+  not repair. Trial T12 (the
   pin streets held to 40% during global placement) halves the streets' logic and takes 43% of
   the pins out of that spot, with setup after the tree at +0.7 ps against P19's -10.9 ps;
   its global route read -66.9 ps of setup (a parser path into `pw_len`), hold -2.6 ps and
   TNS -167 ps after repair, against P19's -51.4 ps, +8.4 ps and -6,739 ps, with 6% more wire;
-  it was not routed, and the settings do not take it yet. The ECO stages, final stage, views and sign-off have not run on P20, and the
+  it was not routed, and the settings do not take it yet. The clock and hold ECOs were running at this commit; the final stage, views and
+  sign-off have not run on P20, and the
   cluster was not built on it beyond trial C23, so IR in func and shift, power over the window,
   the scan pins in shift and the hand-off constraints on final databases are not run at either
   level (record *P20*);
