@@ -107,7 +107,12 @@ The worst paths after the swaps end in the credit unit (``eco_setup.rpt``)::
 
 On the first, the capture register's clock arrives at 413.2 ps and the launch register's at
 491.4 ps, and one gate (``_072411_``, OA22x2) takes 257.8 ps of the path's 947 ps; which of the
-two the route repair's moves caused, if any, was not read. The clock ECO (SRAM chains and
+two the route repair's moves caused, if any, was not read. Read from the database
+(``7_3_eco.odb``), the path runs from the west street of the north bank row (``freed_vl[1]`` at
+x 36.7, y 301.3 um) down into the middle band (``free_pair[1]``, 15 pins at y 231 to 243 um),
+through a NAND2x1 in the spot (``_072272_`` at x 30.0, y 244.1 um) that drives 10 pins up to
+y 263 um, to the OA22x2 at y 263.0 um, back down to y 242.7 um and up again to
+``release_base[4]`` at y 277.6 um: about 150 um of wire for registers 25 um apart. The clock ECO (SRAM chains and
 slew) and the hold ECO do not repair setup on such paths.
 
 Not yet run on P20: the end of the clock and hold ECO stages (running when this record was
