@@ -18,25 +18,25 @@ spine in the north strip, the buffers of the lane and credit pins in the thin so
 
 Release 1.0 is **not signed off**, and `v1.0` is not tagged. The RTL changed at `3dcbeb8`
 (repairs of reassembly, the fabric-reset handshake, the descriptor queue and the length
-assertion), at `65f9b4a` (the mode copy beside the receive units) and at `5fe9f2e` (the
-parser's side path for link packets and the first-word hold in reassembly, so that no good
-packet is lost at a legal lane rate), each with a bench test that failed before it; the shift
-constraints changed at `5810b6b`, the cluster's grid and bumps at `1155fd5`, and the floorplan
-at `4b7852f`, which sizes the partition for the specification's 53% starting utilization again
-(121.230 x 368.280 um; the cluster 1,041.822 x 397.980 um). **No layout of the current design
-has been signed off.** The partition's build on them, P19, read -51.4 ps of setup at SS after
-the global route's repair in the flow's own mode (TNS -6,739 ps, most of it at the SRAMs' write
-data, which the clock ECO's SRAM chains take up after routing). P20 routed it again from the
-same databases with the marker report written every round: the router stops at 150 markers
-after 14 rounds (3 h 12 min at `THREADS=12`), all of them in one spot of about 9 x 14 um where
-the read data of the north bank row's west macro leave it for the middle band, and the new
-route repair stage (`flow/route_fix.tcl`, from `d38a25f` to `584bd3a`) spreads the cells there
-and routes their nets again: one round of it (852 nets, 152 cells moved by at most 0.7 um)
-left 0 markers. On the routed wires the threshold-swap ECO took setup at SS from -291.2 ps to
--68.7 ps (1,611 swaps), the worst paths now from `u_vlbm.freed_vl` into the credit unit's
-`release_base`, whose capture clock comes 78 ps before the launch (record *P20* in `runs/`). The clock and hold ECO
-stages were running at this commit; the final stage, the views and sign-off have not run on it, and the cluster was built only as
-trial C23 on P19's tree views, to the global route.
+assertion), at `65f9b4a` (the mode copy beside the receive units) and at `5fe9f2e` (the parser's
+side path for link packets and the first-word hold in reassembly, so that no good packet is lost
+at a legal lane rate), each with a bench test that failed before it; the shift constraints
+changed at `5810b6b`, the cluster's grid and bumps at `1155fd5`, and the floorplan at `4b7852f`,
+which sizes the partition for the specification's 53% starting utilization again (121.230 x
+368.280 um; the cluster 1,041.822 x 397.980 um). **No layout of the current design has been
+signed off.** The partition's build on them, P19, read -51.4 ps of setup at SS after the global
+route's repair in the flow's own mode (TNS -6,739 ps, most of it at the SRAMs' write data, which
+the clock ECO's SRAM chains take up after routing). P20 routed it again from the same databases
+with the marker report written every round: the router stops at 150 markers after 14 rounds (3 h
+12 min at `THREADS=12`), all of them in one spot of about 9 x 14 um where the read data of the
+north bank row's west macro leave it for the middle band, and the new route repair stage
+(`flow/route_fix.tcl`, from `d38a25f` to `584bd3a`) spreads the cells there and routes their
+nets again: one round of it (852 nets, 152 cells moved by at most 0.7 um) left 0 markers. On the
+routed wires the threshold-swap ECO took setup at SS from -291.2 ps to -68.7 ps (1,611 swaps),
+the worst paths now from `u_vlbm.freed_vl` into the credit unit's `release_base`, whose capture
+clock comes 78 ps before the launch (record *P20* in `runs/`). The clock and hold ECO stages
+were running at this commit; the final stage, the views and sign-off have not run on it, and the
+cluster was built only as trial C23 on P19's tree views, to the global route.
 
 The figures in the table below are of the design before those changes: the partition's from
 P16 and SO24 (commit `94ff0cc`), the cluster's from C20 and SO23 (`162587c`). They show what
@@ -48,8 +48,8 @@ the flow reached then and are not sign-off figures of the current RTL.
 - Partition on the current RTL (P19 and P20, not signed off): starting utilization 53.4%, setup
   -51.4 ps at SS after the global route's repair in the flow's own mode, at the SRAMs' write
   data (which the clock ECO's SRAM chains take up after routing); hold +8.4 ps at FF; detailed
-  routing 150 markers at its round limit, 0 markers after one round of the route repair; setup -68.7 ps at SS after the
-  threshold swaps, into the credit unit's `release_base` (P20).
+  routing 150 markers at its round limit, 0 markers after one round of the route repair; setup
+  -68.7 ps at SS after the threshold swaps, into the credit unit's `release_base` (P20).
 - Cluster (SO23 on C20): setup and hold met in every mode and corner, routing and DRC clean, IR
   0.71% against 1.9% (on the old bumps, twice a rail what the chip can place); clock slew and
   port skew open.
@@ -144,24 +144,23 @@ judged by sign-off on a layout):
   prints.
 
 Open (each in `signoff/pending` where sign-off judges it):
-- a layout of both levels on the current RTL, constraints and grid, and its sign-off: P19
-  reads setup -51.4 ps at SS after the global route's repair (flow mode); P20's detailed
-  routing stops at 150 markers after 14 rounds, all in one spot of about 9 x 14 um at the
-  south-west corner of the west pin street of the north bank row, where the read-data pins of
+- a layout of both levels on the current RTL, constraints and grid, and its sign-off: P19 reads
+  setup -51.4 ps at SS after the global route's repair (flow mode); P20's detailed routing stops
+  at 150 markers after 14 rounds, all in one spot of about 9 x 14 um at the south-west corner of
+  the west pin street of the north bank row, where the read-data pins of
   `u_buf.gen_bank[2].u_high.u_ram` (M4, y 244.6 to 260 um) meet the M6 band kept free for the
-  cluster and the middle band's logic; the route repair stage cleared them in one round (0 markers), and the threshold swaps leave
-  setup at -68.7 ps at SS (`u_vlbm.freed_vl[1]` into `u_vlbm.u_credit.release_base[4]`: the
-  capture clock 78 ps before the launch, one OA22x2 at 257.8 ps), which the later ECO stages do
-  not repair. Trial T12 (the
-  pin streets held to 40% during global placement) halves the streets' logic and takes 43% of
-  the pins out of that spot, with setup after the tree at +0.7 ps against P19's -10.9 ps;
-  its global route read -66.9 ps of setup (a parser path into `pw_len`), hold -2.6 ps and
-  TNS -167 ps after repair, against P19's -51.4 ps, +8.4 ps and -6,739 ps, with 6% more wire;
-  it was not routed, and the settings do not take it yet. The clock and hold ECOs were running at this commit; the final stage, views and
-  sign-off have not run on P20, and the
-  cluster was not built on it beyond trial C23, so IR in func and shift, power over the window,
-  the scan pins in shift and the hand-off constraints on final databases are not run at either
-  level (record *P20*);
+  cluster and the middle band's logic; the route repair stage cleared them in one round (0
+  markers), and the threshold swaps leave setup at -68.7 ps at SS (`u_vlbm.freed_vl[1]` into
+  `u_vlbm.u_credit.release_base[4]`: the capture clock 78 ps before the launch, one OA22x2 at
+  257.8 ps), which the later ECO stages do not repair. Trial T12 (the pin streets held to 40%
+  during global placement) halves the streets' logic and takes 43% of the pins out of that spot,
+  with setup after the tree at +0.7 ps against P19's -10.9 ps; its global route read -66.9 ps of
+  setup (a parser path into `pw_len`), hold -2.6 ps and TNS -167 ps after repair, against P19's
+  -51.4 ps, +8.4 ps and -6,739 ps, with 6% more wire; it was not routed, and the settings do not
+  take it yet. The clock and hold ECOs were running at this commit; the final stage, views and
+  sign-off have not run on P20, and the cluster was not built on it beyond trial C23, so IR in
+  func and shift, power over the window, the scan pins in shift and the hand-off constraints on
+  final databases are not run at either level (record *P20*);
 - `scan_en` into the far gate enable registers of the cluster misses setup in shift at SS:
   -186.2 ps at gate 0 and -175.1 ps at gate 7 (six of nine registers under 0), read on trial
   C23 (the cluster on P19's tree views, placement estimates of the wires; C22 on P18 read
@@ -185,26 +184,27 @@ Open (each in `signoff/pending` where sign-off judges it):
 - one whole `make signoff` from a clean checkout without a stop, and release 1.0;
 - the threshold-swap and slew ECO stages still time both corners in one session.
 
-Noticed and left alone: a packet that reassembly drops (a runt, or one aborted after 1 to 8
-data blocks) leaves the partner that many credits short on its pair until the pair's next link
+Noticed and left alone: a packet that reassembly drops (a runt, or one aborted after 1 to 8 data
+blocks) leaves the partner that many credits short on its pair until the pair's next link
 packet, and the specification sets no rate for link packets; whether a packet cut after exactly
 9 data blocks reaches the manager depends on when the parser takes its first word, which the
 specification does not bound; the packet-check table's overrun row does not point to the
-per-word credit rule in *Packet ends and frees*; a data block after an SDP in the SDP's own row, and an SDP after an end
-block in the end block's row, are still not examined (only a data block after an end is); the
-one-bank case of the descriptor-queue derivation assumes a packet's end reaches the buffer a
-fixed time after its lane block, which the shared parser slots vary by a few cycles (32
-entries cover up to 5 cycles of it, not proved); the flow's SRAM write-data paths fan one
-multiplexer out to four SRAMs in two bank rows (holding the write queue between the rows, trial
-T10, read 45 ps worse at placement, so the option `place_middle_registers` is left unset); the
-specification counts a dropped packet's blocks in its pair's blocks in use until the chain is
-walked, while `igr_vlbm_credit` counts them apart and takes them off the pool at the packet's
-end (found by reading for *M3*, not run); the partition's insertion delay (374 ps at SS) is now the larger part of
-the lanes' clock path; the saturation run does not saturate the buffer (333 to 566 words a
-thousand cycles); some framing cases (an invalid header between packets, an end block outside a
-packet) are not defined by the specification; `make chain-table-check` needs built netlists and
-is not in CI; the flow's own mode (test pins free) puts hold buffers on a few input paths that
-cost setup at SS (port 0's descriptor inputs in trial T6), which the ECO stages recovered.
+per-word credit rule in *Packet ends and frees*; a data block after an SDP in the SDP's own row,
+and an SDP after an end block in the end block's row, are still not examined (only a data block
+after an end is); the one-bank case of the descriptor-queue derivation assumes a packet's end
+reaches the buffer a fixed time after its lane block, which the shared parser slots vary by a
+few cycles (32 entries cover up to 5 cycles of it, not proved); the flow's SRAM write-data paths
+fan one multiplexer out to four SRAMs in two bank rows (holding the write queue between the
+rows, trial T10, read 45 ps worse at placement, so the option `place_middle_registers` is left
+unset); the specification counts a dropped packet's blocks in its pair's blocks in use until the
+chain is walked, while `igr_vlbm_credit` counts them apart and takes them off the pool at the
+packet's end (found by reading for *M3*, not run); the partition's insertion delay (374 ps at
+SS) is now the larger part of the lanes' clock path; the saturation run does not saturate the
+buffer (333 to 566 words a thousand cycles); some framing cases (an invalid header between
+packets, an end block outside a packet) are not defined by the specification; `make
+chain-table-check` needs built netlists and is not in CI; the flow's own mode (test pins free)
+puts hold buffers on a few input paths that cost setup at SS (port 0's descriptor inputs in
+trial T6), which the ECO stages recovered.
 
 ## Outline and RTL changes
 
