@@ -115,8 +115,19 @@ y 263 um, to the OA22x2 at y 263.0 um, back down to y 242.7 um and up again to
 ``release_base[4]`` at y 277.6 um: about 150 um of wire for registers 25 um apart. The clock ECO (SRAM chains and
 slew) and the hold ECO do not repair setup on such paths.
 
-Not yet run on P20: the end of the clock and hold ECO stages (running when this record was
-written), the final stage, the views, the GDS and sign-off; the cluster on the final views.
+Clock ECO
+---------
+
+The clock ECO stage (``7_4_clock_eco``, from 17:21 UTC) gave four of the nine SRAMs a clock
+chain (``u_buf.gen_bank[3].u_high.u_ram``: setup at its inputs -1.4 ps as routed, +41.3 ps with
+the chain, hold 62.5 ps), changed 36 cells and took the non-default rule off the clock's trunk
+nets for the routing, so that 83 nets were routed again, the trunks among them. Its router's
+passes left 8,000, 2,476, 1,935, 1,464, 1,381, 1,169 and 1,034 violations by 18:45 UTC, about
+eight minutes a pass after the first, and it was still running when this record was last
+written; where its markers lie was not read (this stage's router writes no report per round).
+
+Not yet run on P20: the end of the clock ECO, the hold ECO, the final stage, the views, the GDS
+and sign-off; the cluster on the final views.
 
 Trial T12: the pin streets at 40% during global placement
 ---------------------------------------------------------

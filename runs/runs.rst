@@ -749,7 +749,8 @@ slot 4 in shift.
    * - P20
      - ``igr_port``: P19 from its global route, detailed routing to a round limit of 14 with
        the marker report every round, then the route repair stage
-     - threshold-swap ECO (clock and hold ECOs running at the commit)
+     - threshold-swap ECO (the clock ECO's router at 1,034 violations after its seventh
+       pass at the commit)
      - -68.7 (func, extracted)
      -
      - +2.1

@@ -34,9 +34,10 @@ north bank row's west macro leave it for the middle band, and the new route repa
 nets again: one round of it (852 nets, 152 cells moved by at most 0.7 um) left 0 markers. On the
 routed wires the threshold-swap ECO took setup at SS from -291.2 ps to -68.7 ps (1,611 swaps),
 the worst paths now from `u_vlbm.freed_vl` into the credit unit's `release_base`, whose capture
-clock comes 78 ps before the launch (record *P20* in `runs/`). The clock and hold ECO stages
-were running at this commit; the final stage, the views and sign-off have not run on it, and the
-cluster was built only as trial C23 on P19's tree views, to the global route.
+clock comes 78 ps before the launch (record *P20* in `runs/`). The clock ECO stage, which routes
+83 nets again (the clock's trunks among them), was at 1,034 violations after its router's
+seventh pass at this commit; the hold ECO, the final stage, the views and sign-off have not run
+on it, and the cluster was built only as trial C23 on P19's tree views, to the global route.
 
 The figures in the table below are of the design before those changes: the partition's from
 P16 and SO24 (commit `94ff0cc`), the cluster's from C20 and SO23 (`162587c`). They show what
@@ -157,17 +158,17 @@ Open (each in `signoff/pending` where sign-off judges it):
   with setup after the tree at +0.7 ps against P19's -10.9 ps; its global route read -66.9 ps of
   setup (a parser path into `pw_len`), hold -2.6 ps and TNS -167 ps after repair, against P19's
   -51.4 ps, +8.4 ps and -6,739 ps, with 6% more wire; it was not routed, and the settings do not
-  take it yet. The clock and hold ECOs were running at this commit; the final stage, views and
-  sign-off have not run on P20, and the cluster was not built on it beyond trial C23, so IR in
-  func and shift, power over the window, the scan pins in shift and the hand-off constraints on
-  final databases are not run at either level (record *P20*);
+  take it yet. The clock ECO's router was at 1,034 violations after its seventh pass at this
+  commit; the hold ECO, the final stage, views and sign-off have not run on P20, and the cluster
+  was not built on it beyond trial C23, so IR in func and shift, power over the window, the scan
+  pins in shift and the hand-off constraints on final databases are not run at either level
+  (record *P20*);
 - `scan_en` into the far gate enable registers of the cluster misses setup in shift at SS:
-  -186.2 ps at gate 0 and -175.1 ps at gate 7 (six of nine registers under 0), read on trial
-  C23 (the cluster on P19's tree views, placement estimates of the wires; C22 on P18 read
-  -177.4 ps); the path crosses
-  about 450 um in a budget of 335 ps, so the design or the tester's protocol must change, for
-  example by moving the enable registers beside the controller and giving their long wire to
-  the gates a whole cycle (not tried);
+  -186.2 ps at gate 0 and -175.1 ps at gate 7 (six of nine registers under 0), read on trial C23
+  (the cluster on P19's tree views, placement estimates of the wires; C22 on P18 read -177.4
+  ps); the path crosses about 450 um in a budget of 335 ps, so the design or the tester's
+  protocol must change, for example by moving the enable registers beside the controller and
+  giving their long wire to the gates a whole cycle (not tried);
 - the cluster's IR in func and shift on the new bumps, and both levels' power over the window;
 - three mutants survive the bench: `~room_below` stuck at 1 and `eligible[1]` stuck at 0 in
   `igr_vlbm_credit`, and `input_valid` stuck at 1 in the overrun term of `igr_vlbm`; record *M3*
