@@ -168,7 +168,10 @@ Open (each in `signoff/pending` where sign-off judges it):
   (the cluster on P19's tree views, placement estimates of the wires; C22 on P18 read -177.4
   ps); the path crosses about 450 um in a budget of 335 ps, so the design or the tester's
   protocol must change, for example by moving the enable registers beside the controller and
-  giving their long wire to the gates a whole cycle (not tried);
+  giving their long wire to the gates a whole cycle (not tried). Read again from C23's shift
+  report: 301.7 ps of gate 0's path are one buffer (`wire10605`, BUFx16f) and its wire, at a
+  slew of 417.8 ps on the placement estimate, so buffering that wire may recover most of the
+  miss; not tried;
 - the cluster's IR in func and shift on the new bumps, and both levels' power over the window;
 - three mutants survive the bench: `~room_below` stuck at 1 and `eligible[1]` stuck at 0 in
   `igr_vlbm_credit`, and `input_valid` stuck at 1 in the overrun term of `igr_vlbm`; record *M3*
