@@ -122,9 +122,9 @@ The clock ECO stage (``7_4_clock_eco``, from 17:21 UTC) gave four of the nine SR
 chain (``u_buf.gen_bank[3].u_high.u_ram``: setup at its inputs -1.4 ps as routed, +41.3 ps with
 the chain, hold 62.5 ps), changed 36 cells and took the non-default rule off the clock's trunk
 nets for the routing, so that 83 nets were routed again, the trunks among them. Its router's
-passes left 8,000, 2,476, 1,935, 1,464, 1,381, 1,169 and 1,034 violations by 18:45 UTC, about
-eight minutes a pass after the first, and it was still running when this record was last
-written; where its markers lie was not read (this stage's router writes no report per round).
+passes left 8,000, 2,476, 1,935, 1,464, 1,381, 1,169, 1,034, 969 and 903 violations by 19:07
+UTC, about eight to ten minutes a pass after the first, and it was still running when this
+record was last written, so its database is not kept; where its markers lie was not read (this stage's router writes no report per round).
 
 Not yet run on P20: the end of the clock ECO, the hold ECO, the final stage, the views, the GDS
 and sign-off; the cluster on the final views.

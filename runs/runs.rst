@@ -749,7 +749,7 @@ slot 4 in shift.
    * - P20
      - ``igr_port``: P19 from its global route, detailed routing to a round limit of 14 with
        the marker report every round, then the route repair stage
-     - threshold-swap ECO (the clock ECO's router at 1,034 violations after its seventh
+     - threshold-swap ECO (the clock ECO's router at 903 violations after its ninth
        pass at the commit)
      - -68.7 (func, extracted)
      -

@@ -35,8 +35,8 @@ nets again: one round of it (852 nets, 152 cells moved by at most 0.7 um) left 0
 routed wires the threshold-swap ECO took setup at SS from -291.2 ps to -68.7 ps (1,611 swaps),
 the worst paths now from `u_vlbm.freed_vl` into the credit unit's `release_base`, whose capture
 clock comes 78 ps before the launch (record *P20* in `runs/`). The clock ECO stage, which routes
-83 nets again (the clock's trunks among them), was at 1,034 violations after its router's
-seventh pass at this commit; the hold ECO, the final stage, the views and sign-off have not run
+83 nets again (the clock's trunks among them), was at 903 violations after its router's
+ninth pass at this commit; the hold ECO, the final stage, the views and sign-off have not run
 on it, and the cluster was built only as trial C23 on P19's tree views, to the global route.
 
 The figures in the table below are of the design before those changes: the partition's from
@@ -158,7 +158,7 @@ Open (each in `signoff/pending` where sign-off judges it):
   with setup after the tree at +0.7 ps against P19's -10.9 ps; its global route read -66.9 ps of
   setup (a parser path into `pw_len`), hold -2.6 ps and TNS -167 ps after repair, against P19's
   -51.4 ps, +8.4 ps and -6,739 ps, with 6% more wire; it was not routed, and the settings do not
-  take it yet. The clock ECO's router was at 1,034 violations after its seventh pass at this
+  take it yet. The clock ECO's router was at 903 violations after its ninth pass at this
   commit; the hold ECO, the final stage, views and sign-off have not run on P20, and the cluster
   was not built on it beyond trial C23, so IR in func and shift, power over the window, the scan
   pins in shift and the hand-off constraints on final databases are not run at either level
