@@ -714,20 +714,22 @@ G becomes max(0, G - k) and U rises by the blocks the packet holds, which is m u
 of blocks. E falls by the k - m credits the packet did not need,
 and the pool rises by whatever part of that fall lay above R. The blocks of a dropped packet stay
 in U until the manager's walk of its chain frees them, so the pool never promises a block that is
-still held.
+still held. A dropped VL15 packet's blocks likewise stay among its subport's VL15 blocks in use
+until the walk frees them.
 
 A block is freed by a read with release set, by the walk of a dropped packet's chain, or by the
 walk after a descriptor-queue overflow. Each free lowers U of the pair by one, and the pool rises
 by whatever part of the fall in E lay above R. Chains are walked in the link macro's free cycles,
 and a walk steps only in cycles with no free from a release read.
 
-A chain dropped by the descriptor queue joins an overflow list kept in the link macro. Adding a
-chain costs one link write into the chain's last block, which then holds a record of the chain it
-interrupts: bits [7:0] the next block, [13:8] the blocks left, [17:14] the VL, [19:18] the
+A dropped packet's chain and a chain dropped by the descriptor queue join one list kept in the
+link macro, newest first. Adding a chain costs one link write into the chain's last block, which
+then holds a record of the chain it interrupts: bits [7:0] the next block, [13:8] the blocks left, [17:14] the VL, [19:18] the
 subport, [20] whether another chain follows and [21] whether the next block is its chain's last.
 Bits [31:22] are 0, and a plain link word has bits [31:8] at 0. Any number of chains can wait,
-and their blocks stay in U until the walk frees them. The buffer gives the manager each dropped
-chain's first and last block (``dq_drop_first``, ``dq_drop_last``).
+and their blocks stay counted until the walk frees them. The buffer gives the manager each chain
+that the descriptor queue drops by its first and last block (``dq_drop_first``,
+``dq_drop_last``).
 
 The manager counts a packet's words modulo 8192, so that ABR, which is kept modulo 4096, rises by
 exactly k for a packet of any length, a runaway far beyond 4224 bytes included.

@@ -355,11 +355,15 @@ module igr_parse
   logic [47:0] link_head;
   logic [5:0]  link_bytes;
 
+  // Zero a link packet's bytes beyond its count, as the main path does
   always_comb begin
     link_head = '0;
     link_bytes = '0;
     for (int s = 0; s < SUBPORTS; s++) begin
-      link_head = link_head | (rw_data[256*s +: 48] & {48{link_pick[s]}});
+      for (int k = 0; k < 6; k++) begin
+        link_head[8*k +: 8] = link_head[8*k +: 8]
+          | (rw_data[256*s + 8*k +: 8] & {8{link_pick[s] && 6'(k) < rw_bytes[6*s +: 6]}});
+      end
       link_bytes = link_bytes | (rw_bytes[6*s +: 6] & {6{link_pick[s]}});
     end
   end

@@ -95,7 +95,6 @@ module igr_vlbm
   logic              word_has_credit;
   logic [3:0]        vl15_take;
   logic [3:0]        vl15_room;
-  logic              pool_open;
   logic [11:0]       credits_total;
 
   // Link port and walker
@@ -105,11 +104,8 @@ module igr_vlbm
   logic [7:0]        chain_next_q;
   logic              walk_free;
   logic [7:0]        walk_block;
-  logic              walk_queued;
   logic [1:0]        walk_subport;
   logic [3:0]        walk_vl;
-  logic              garbage_free;
-  logic [8:0]        garbage_blocks;
   logic              ram_ce;
   logic              ram_we;
   logic [7:0]        ram_addr;
@@ -120,12 +116,12 @@ module igr_vlbm
 
   // End of a packet, handled one cycle after its last word
   logic              end_data;
-  logic              end_vl15;
   logic              end_drop;
   logic [4:0]        end_pair;
+  logic [3:0]        end_vl;
   logic [6:0]        end_consumed;
   logic [11:0]       end_k;
-  logic [5:0]        end_kept;
+  logic [5:0]        end_blocks;
   logic [5:0]        end_dropped;
   logic [7:0]        end_first;
   logic [7:0]        end_last;
@@ -138,7 +134,6 @@ module igr_vlbm
   logic              freed_pair_enabled;
   logic              walked_valid;
   logic [7:0]        walked_block;
-  logic              walked_queued;
   logic [1:0]        walked_subport;
   logic [3:0]        walked_vl;
   logic              walked_pair_enabled;
@@ -295,7 +290,7 @@ module igr_vlbm
     budget = input_sop ? word_credits : pkt_budget[subport];
     credit_ok = input_sop ? word_has_credit : pkt_credit_next[subport];
     kind_ok = (word_kind == KIND_DATA && credit_ok) || word_kind == KIND_VL15;
-    block_ok = offer_valid & ((word_kind != KIND_VL15) | (vl15_room[subport] & pool_open));
+    block_ok = offer_valid & ((word_kind != KIND_VL15) | vl15_room[subport]);
     accept = input_valid & ~was_dropping & kind_ok & (~need_block | block_ok);
     take = accept & need_block;
     chain_write = take & ~input_sop;
@@ -353,17 +348,16 @@ module igr_vlbm
   always_ff @(posedge clk) begin
     if (rst) begin
       end_data <= 1'b0;
-      end_vl15 <= 1'b0;
       end_drop <= 1'b0;
     end else begin
       end_data <= input_end;
-      end_vl15 <= input_valid & input_eop & (word_kind == KIND_VL15);
       end_drop <= input_valid & input_eop & ~store & (take | (blocks_before != 6'd0));
     end
     end_pair <= word_pair;
+    end_vl <= word_vl;
     end_consumed <= consumed;
     end_k <= k;
-    end_kept <= store ? blocks_after : 6'd0;
+    end_blocks <= blocks_after;
     end_dropped <= store ? 6'd0 : blocks_after;
     end_first <= word_first;
     end_last <= chain_last;
@@ -420,11 +414,9 @@ module igr_vlbm
     if (rst) begin
       freed_valid <= 1'b0;
       walked_valid <= 1'b0;
-      walked_queued <= 1'b0;
     end else begin
       freed_valid <= fr_valid;
       walked_valid <= walk_free;
-      walked_queued <= walk_queued;
     end
     freed_block <= fr_block;
     freed_subport <= fr_subport;
@@ -437,7 +429,7 @@ module igr_vlbm
   always_comb begin
     set_valid = freed_valid | walked_valid;
     set_block = freed_valid ? freed_block : walked_block;
-    free_accounted = freed_valid | walked_queued;
+    free_accounted = freed_valid | walked_valid;
     free_pair = freed_valid ? {freed_subport, freed_vl[2:0]} : {walked_subport, walked_vl[2:0]};
     freed_pair_enabled = vl_enable[freed_vl[2:0]] & ({1'b0, freed_subport} < mode_subports(mode));
     walked_pair_enabled = vl_enable[walked_vl[2:0]] & ({1'b0, walked_subport} < mode_subports(mode));
@@ -451,8 +443,8 @@ module igr_vlbm
       release_data <= ~freed_vl[3] & freed_pair_enabled;
       release_vl15 <= freed_vl == 4'd15;
     end else begin
-      release_data <= walked_queued & ~walked_vl[3] & walked_pair_enabled;
-      release_vl15 <= walked_queued & (walked_vl == 4'd15);
+      release_data <= walked_valid & ~walked_vl[3] & walked_pair_enabled;
+      release_vl15 <= walked_valid & (walked_vl == 4'd15);
     end
     release_allocated <= set_allocated;
     release_pair <= free_pair;
@@ -495,22 +487,17 @@ module igr_vlbm
     .word_credits    (word_credits),
     .word_has_credit (word_has_credit),
     .end_data        (end_data),
-    .end_vl15        (end_vl15),
     .end_pair        (end_pair),
     .end_consumed    (end_consumed),
     .end_k           (end_k),
-    .end_kept        (end_kept),
-    .end_dropped     (end_dropped),
+    .end_blocks      (end_blocks),
     .vl15_take       (vl15_take),
     .vl15_room       (vl15_room),
-    .pool_open       (pool_open),
     .free_valid      (free_accounted),
     .free_pair       (free_pair),
     .release_data    (release_counted),
     .release_vl15    (release_vl15_counted),
     .release_pair    (release_pair),
-    .garbage_free    (garbage_free),
-    .garbage_blocks  (garbage_blocks),
     .cred_valid      (cred_valid),
     .cred_subport    (cred_subport),
     .cred_vl         (cred_vl),
@@ -536,6 +523,8 @@ module igr_vlbm
     .drop_first      (end_first),
     .drop_last       (end_last),
     .drop_blocks     (end_dropped),
+    .drop_subport    (end_pair[4:3]),
+    .drop_vl         (end_vl),
     .dq_drop_valid   (dq_drop_valid),
     .dq_drop_first   (dq_drop_first),
     .dq_drop_last    (dq_drop_last),
@@ -545,11 +534,8 @@ module igr_vlbm
     .free_busy       (fr_valid),
     .walk_free       (walk_free),
     .walk_block      (walk_block),
-    .walk_queued     (walk_queued),
     .walk_subport    (walk_subport),
-    .walk_vl         (walk_vl),
-    .garbage_free    (garbage_free),
-    .garbage_blocks  (garbage_blocks)
+    .walk_vl         (walk_vl)
   );
 
   igr_sram_256x32 u_link (
@@ -573,7 +559,7 @@ module igr_vlbm
   logic             reset_seen = 1'b0;
 
   always_comb begin
-    in_progress = end_data ? 9'(end_kept) + 9'(end_dropped) : 9'd0;
+    in_progress = end_data ? 9'(end_blocks) : 9'd0;
     for (int s = 0; s < 4; s++) begin
       if (pkt_active[s] && pkt_kind[s] == KIND_DATA) begin
         in_progress = in_progress + 9'(pkt_blocks[s]);

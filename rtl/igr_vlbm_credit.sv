@@ -19,22 +19,17 @@ module igr_vlbm_credit
   output logic [6:0]  word_credits,
   output logic        word_has_credit,
   input  logic        end_data,
-  input  logic        end_vl15,
   input  logic [4:0]  end_pair,
   input  logic [6:0]  end_consumed,
   input  logic [11:0] end_k,
-  input  logic [5:0]  end_kept,
-  input  logic [5:0]  end_dropped,
+  input  logic [5:0]  end_blocks,
   input  logic [3:0]  vl15_take,
   output logic [3:0]  vl15_room,
-  output logic        pool_open,
   input  logic        free_valid,
   input  logic [4:0]  free_pair,
   input  logic        release_data,
   input  logic        release_vl15,
   input  logic [4:0]  release_pair,
-  input  logic        garbage_free,
-  input  logic [8:0]  garbage_blocks,
   output logic        cred_valid,
   output logic [1:0]  cred_subport,
   output logic [2:0]  cred_vl,
@@ -219,8 +214,8 @@ module igr_vlbm_credit
       fc_on_end[f] = fc_write[f] & (fc_pair[f] == end_pair);
     end
     end_abr_write = end_write & ~|fc_on_end;
-    end_excess_alone = base_excess + {3'd0, end_kept} - {2'd0, end_consumed};
-    end_excess_freed = base_excess + {3'd0, end_kept} - {2'd0, end_consumed} - 9'd1;
+    end_excess_alone = base_excess + {3'd0, end_blocks} - {2'd0, end_consumed};
+    end_excess_freed = base_excess + {3'd0, end_blocks} - {2'd0, end_consumed} - 9'd1;
     end_excess_new = release_into_end ? end_excess_freed : end_excess_alone;
     release_excess_new = release_base + {2'd0, release_grant} - 9'd1;
 
@@ -474,24 +469,20 @@ module igr_vlbm_credit
   logic [6:0]        pool_amount;
   logic              owner_done;
   logic signed [9:0] pool_gain;
-  logic [5:0]        pool_loss;
   logic signed [9:0] pool_kept;
   logic signed [9:0] pool_rest;
-  logic signed [9:0] pool_emptied;
 
   always_comb begin
     grant_live = room_valid & ~room_stale & ~granted(room_pair) & ~apply_hold;
     owner_ok = ~owner_valid | (owner_pair == room_pair);
     pool_positive = ~pool[9] & (pool != 10'sd0);
     pool_covers = pool >= $signed({3'd0, room_amount});
-    do_topup = grant_live & room_below & ~pool[9];
+    do_topup = grant_live & room_below;
     do_pool = grant_live & ~room_below & ~room_zero & owner_ok & pool_positive;
     pool_amount = pool_covers ? room_amount : pool[6:0];
     owner_done = grant_live & owner_valid & (owner_pair == room_pair) & ~room_below & room_zero;
-    pool_loss = (end_data | end_vl15) ? end_dropped : 6'd0;
-    pool_emptied = pool_gain - $signed({4'd0, pool_loss});
-    pool_kept = pool + pool_emptied;
-    pool_rest = pool - $signed({3'd0, room_amount}) + pool_emptied;
+    pool_kept = pool + pool_gain;
+    pool_rest = pool - $signed({3'd0, room_amount}) + pool_gain;
   end
 
   always_ff @(posedge clk) begin
@@ -515,7 +506,7 @@ module igr_vlbm_credit
     end else if (pool_covers) begin
       pool <= pool_rest;
     end else begin
-      pool <= pool_emptied;
+      pool <= pool_gain;
     end
     if (apply_hold) begin
       apply_meets_end <= hit(word_end, word_pair, apply_pair);
@@ -571,7 +562,6 @@ module igr_vlbm_credit
   logic [9:0]        gain_apply_old;
   logic [9:0]        gain_apply_new;
   logic [6:0]        gain_refund;
-  logic              gain_garbage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -582,7 +572,6 @@ module igr_vlbm_credit
       gain_apply_old <= 10'd0;
       gain_apply_new <= 10'd0;
       gain_refund <= 7'd0;
-      gain_garbage <= 1'b0;
       pool_gain <= 10'sd0;
     end else begin
       gain_end_old <= end_write ? end_above_old : 10'd0;
@@ -592,20 +581,18 @@ module igr_vlbm_credit
       gain_apply_old <= apply_alone ? apply_above_old : 10'd0;
       gain_apply_new <= apply_alone ? apply_above_new : 10'd0;
       gain_refund <= (apply_valid && apply_from_pool && !apply_hold) ? apply_amount : 7'd0;
-      gain_garbage <= garbage_free;
       pool_gain <= $signed(gain_end_old - gain_end_new + gain_release_old - gain_release_new
-        + gain_apply_old - gain_apply_new + {3'd0, gain_refund} + {9'd0, gain_garbage});
+        + gain_apply_old - gain_apply_new + {3'd0, gain_refund});
     end
   end
 
-  // VL15 blocks of each subport
+  // Count VL15 blocks of each subport, a dropped packet's until the walk frees them
   always_ff @(posedge clk) begin
     if (rst) begin
       vl15_used <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
         vl15_used[s] <= vl15_used[s] + {1'b0, vl15_take[s]}
-          - ((end_vl15 && end_pair[4:3] == 2'(s)) ? end_dropped[1:0] : 2'd0)
           - ((release_vl15 && release_pair[4:3] == 2'(s) && vl15_used[s] != 2'd0) ? 2'd1 : 2'd0);
       end
     end
@@ -615,7 +602,6 @@ module igr_vlbm_credit
     for (int s = 0; s < 4; s++) begin
       vl15_room[s] = vl15_used[s] != 2'd3;
     end
-    pool_open = ~pool[9];
   end
 
   // Sums for assertions
@@ -648,7 +634,7 @@ module igr_vlbm_credit
       vl15_total = vl15_total + {10'd0, vl15_used[s]};
     end
     pool_book = 13'(pool) + 13'(pool_gain) + $signed({3'd0, gain_end_old}) - $signed({3'd0, gain_end_new})
-      + $signed({3'd0, gain_release_old}) - $signed({3'd0, gain_release_new}) + $signed({12'd0, gain_garbage})
+      + $signed({3'd0, gain_release_old}) - $signed({3'd0, gain_release_new})
       + $signed({3'd0, gain_apply_old}) - $signed({3'd0, gain_apply_new}) + $signed({6'd0, gain_refund})
       + ((apply_valid && apply_from_pool) ? $signed({6'd0, apply_amount}) : 13'sd0);
   end
@@ -666,16 +652,16 @@ module igr_vlbm_credit
       reset_seen <= 1'b1;
     end
     if (reset_seen && !rst) begin
-      assert (!(pool_load && (do_pool || end_data || end_vl15 || pool_gain != 10'sd0)))
+      assert (!(pool_load && (do_pool || end_data || pool_gain != 10'sd0)))
         else $error("pool changes while it loads its start value");
     end
     if (reset_seen && !pool_load) begin
-      assert (entitled_total + vl15_total + {3'd0, garbage_blocks} <= 12'd256)
-        else $error("entitlements %0d, VL15 %0d and dropped %0d exceed the buffer", entitled_total, vl15_total, garbage_blocks);
-      assert (pool_book + $signed({4'd0, garbage_blocks}) >= 13'sd0)
-        else $error("pool negative: %0d", pool_book + $signed({4'd0, garbage_blocks}));
-      assert (pool_book + $signed({4'd0, garbage_blocks}) + $signed({1'b0, above_total}) + $signed({1'b0, reserve_total}) == 13'sd256)
-        else $error("pool bookkeeping off: pool %0d above %0d dropped %0d", pool_book, above_total, garbage_blocks);
+      assert (entitled_total + vl15_total <= 12'd256)
+        else $error("entitlements %0d and VL15 %0d exceed the buffer", entitled_total, vl15_total);
+      assert (pool >= 10'sd0 && pool_book >= 13'sd0)
+        else $error("pool negative: %0d, %0d with returns in flight", pool, pool_book);
+      assert (pool_book + $signed({1'b0, above_total}) + $signed({1'b0, reserve_total}) == 13'sd256)
+        else $error("pool bookkeeping off: pool %0d above %0d", pool_book, above_total);
       for (int p = 0; p < 32; p++) begin
         assert (!(pair_enabled[p] && excess[p] > 9'd255 && (-excess[p]) > {2'd0, reserve}))
           else $error("pair %0d entitlement below zero", p);

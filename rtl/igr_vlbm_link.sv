@@ -18,6 +18,8 @@ module igr_vlbm_link (
   input  logic [7:0]  drop_first,
   input  logic [7:0]  drop_last,
   input  logic [5:0]  drop_blocks,
+  input  logic [1:0]  drop_subport,
+  input  logic [3:0]  drop_vl,
   input  logic        dq_drop_valid,
   input  logic [7:0]  dq_drop_first,
   input  logic [7:0]  dq_drop_last,
@@ -27,11 +29,8 @@ module igr_vlbm_link (
   input  logic        free_busy,
   output logic        walk_free,
   output logic [7:0]  walk_block,
-  output logic        walk_queued,
   output logic [1:0]  walk_subport,
-  output logic [3:0]  walk_vl,
-  output logic        garbage_free,
-  output logic [8:0]  garbage_blocks
+  output logic [3:0]  walk_vl
 );
 
   // Link writes wait here while the buffer reads links
@@ -48,47 +47,33 @@ module igr_vlbm_link (
   logic [1:0]       queue_slot;
   logic [2:0]       queue_pushes;
 
-  // Dropped chains of the stream form one garbage list, newest first. A
-  // chain is put in front by linking its last block to the list head, and
-  // the walker waits for the link write queue to empty before it reads a
-  // link, so every link of a walked chain has landed.
-  logic [7:0]       garbage_saved;
-  logic [8:0]       garbage_count;
-  logic             garbage_any;
-  logic             garbage_many;
-  logic             garbage_in_ram;
-  logic [7:0]       garbage_head;
-
-  // Chains dropped by the descriptor queue form a second list, newest first,
-  // whose blocks are freed with their pair's accounting. A chain is put in
-  // front by writing a record of the chain it interrupts into the link word
-  // of its own last block, so no chain waits in flops. Record fields: [7:0]
-  // next block, [13:8] blocks left, [17:14] VL, [19:18] subport, [20]
-  // another chain follows, [21] the next block is its chain's last.
-  logic             overflow_any;
-  logic [7:0]       overflow_saved;
-  logic             overflow_in_ram;
-  logic             overflow_switch;
-  logic [5:0]       overflow_count;
-  logic             overflow_last;
-  logic             overflow_more;
-  logic [1:0]       overflow_subport;
-  logic [3:0]       overflow_vl;
-  logic [7:0]       overflow_head;
-  logic [5:0]       overflow_left;
-  logic             overflow_end;
-  logic             overflow_next;
-  logic [1:0]       overflow_walk_subport;
-  logic [3:0]       overflow_walk_vl;
-  logic [21:0]      overflow_record;
-  logic             overflow_push;
-  logic             overflow_read;
-
-  logic             turn;
-  logic             garbage_ready;
-  logic             overflow_ready;
-  logic             step_garbage;
-  logic             step_queued;
+  // Dropped chains form one list, newest first, whose blocks are freed with
+  // their pair's accounting: the stream's dropped packets and the chains
+  // dropped by the descriptor queue. A chain is put in front by writing a
+  // record of the chain it interrupts into the link word of its own last
+  // block, so no chain waits in flops. Record fields: [7:0] next block,
+  // [13:8] blocks left, [17:14] VL, [19:18] subport, [20] another chain
+  // follows, [21] the next block is its chain's last.
+  logic             list_any;
+  logic [7:0]       list_saved;
+  logic             list_in_ram;
+  logic             list_switch;
+  logic [5:0]       list_count;
+  logic             list_last;
+  logic             list_more;
+  logic [1:0]       list_subport;
+  logic [3:0]       list_vl;
+  logic [7:0]       list_head;
+  logic [5:0]       list_left;
+  logic             list_end;
+  logic             list_next;
+  logic [1:0]       list_walk_subport;
+  logic [3:0]       list_walk_vl;
+  logic [21:0]      list_record;
+  logic [21:0]      drop_record;
+  logic             dq_push;
+  logic             list_read;
+  logic             walk_ready;
 
   // Answer a buffer link read from a queued write to the same block, newest first
   logic             forward_hit;
@@ -127,37 +112,31 @@ module igr_vlbm_link (
     link_idle = ~lk_rd_valid & (queue_count == 3'd0);
   end
 
-  // Take the overflow list's head from the link read of the last cycle: a
-  // next block inside a chain, or the record that ended the chain before it
+  // Take the list's head from the link read of the last cycle: a next block
+  // inside a chain, or the record that ended the chain before it
   always_comb begin
-    overflow_head = overflow_in_ram ? ram_rdata[7:0] : overflow_saved;
-    overflow_left = overflow_switch ? ram_rdata[13:8] : overflow_count;
-    overflow_walk_vl = overflow_switch ? ram_rdata[17:14] : overflow_vl;
-    overflow_walk_subport = overflow_switch ? ram_rdata[19:18] : overflow_subport;
-    overflow_next = overflow_switch ? ram_rdata[20] : overflow_more;
-    overflow_end = overflow_switch ? ram_rdata[21] : overflow_last;
-    overflow_record = {overflow_end, overflow_next, overflow_walk_subport, overflow_walk_vl, overflow_left, overflow_head};
-    overflow_push = dq_drop_valid & (dq_drop_blocks != 6'd0);
+    list_head = list_in_ram ? ram_rdata[7:0] : list_saved;
+    list_left = list_switch ? ram_rdata[13:8] : list_count;
+    list_walk_vl = list_switch ? ram_rdata[17:14] : list_vl;
+    list_walk_subport = list_switch ? ram_rdata[19:18] : list_subport;
+    list_next = list_switch ? ram_rdata[20] : list_more;
+    list_end = list_switch ? ram_rdata[21] : list_last;
+    list_record = {list_end, list_next, list_walk_subport, list_walk_vl, list_left, list_head};
+    drop_record = {drop_blocks == 6'd1, list_any, drop_subport, drop_vl, drop_blocks, drop_first};
+    dq_push = dq_drop_valid & (dq_drop_blocks != 6'd0);
   end
 
   // Choose a walk step; a block is freed in the cycle its link is read. The
-  // overflow walker waits for an idle link port whenever it may read, which
-  // keeps the link read data off its own ready path.
+  // walker waits for an idle link port whenever it may read, which keeps the
+  // link read data off its own ready path.
   always_comb begin
-    garbage_head = garbage_in_ram ? ram_rdata[7:0] : garbage_saved;
-    overflow_read = overflow_switch | ~overflow_last | overflow_more;
-    garbage_ready = garbage_any & ~drop_valid & ~free_busy & (~garbage_many | link_idle);
-    overflow_ready = overflow_any & ~overflow_push & ~free_busy & (~overflow_read | link_idle);
-    step_garbage = garbage_ready & (~overflow_ready | ~turn);
-    step_queued = overflow_ready & ~step_garbage;
-    walk_read = (step_garbage & garbage_many) | (step_queued & overflow_read);
-    walk_free = step_garbage | step_queued;
-    walk_block = step_garbage ? garbage_head : overflow_head;
-    walk_queued = step_queued;
-    walk_subport = overflow_walk_subport;
-    walk_vl = overflow_walk_vl;
-    garbage_free = step_garbage;
-    garbage_blocks = garbage_count;
+    list_read = list_switch | ~list_last | list_more;
+    walk_ready = list_any & ~drop_valid & ~dq_push & ~free_busy & (~list_read | link_idle);
+    walk_read = walk_ready & list_read;
+    walk_free = walk_ready;
+    walk_block = list_head;
+    walk_subport = list_walk_subport;
+    walk_vl = list_walk_vl;
   end
 
   // Drive the link macro
@@ -174,10 +153,12 @@ module igr_vlbm_link (
     ram_wdata = {10'd0, queue_next[queue_head]};
   end
 
-  // Queue link writes: the stream's next-block link and the two lists' links
+  // Queue link writes: the stream's next-block link and the list records.
+  // A stream drop and a descriptor-queue drop in one cycle both go in front,
+  // the descriptor queue's chain first.
   always_comb begin
-    prepend_write = drop_valid & garbage_any;
-    record_write = overflow_push & overflow_any;
+    prepend_write = drop_valid & list_any;
+    record_write = dq_push & (list_any | drop_valid);
     queue_slot = queue_head + queue_count[1:0];
     queue_pushes = {2'd0, chain_write} + {2'd0, prepend_write} + {2'd0, record_write};
   end
@@ -193,11 +174,11 @@ module igr_vlbm_link (
       end
       if (prepend_write) begin
         queue_block[queue_slot + {1'b0, chain_write}] <= drop_last;
-        queue_next[queue_slot + {1'b0, chain_write}] <= {14'd0, garbage_head};
+        queue_next[queue_slot + {1'b0, chain_write}] <= list_record;
       end
       if (record_write) begin
         queue_block[queue_slot + {1'b0, chain_write} + {1'b0, prepend_write}] <= dq_drop_last;
-        queue_next[queue_slot + {1'b0, chain_write} + {1'b0, prepend_write}] <= overflow_record;
+        queue_next[queue_slot + {1'b0, chain_write} + {1'b0, prepend_write}] <= drop_valid ? drop_record : list_record;
       end
       if (grant_write) begin
         queue_head <= queue_head + 2'd1;
@@ -206,80 +187,54 @@ module igr_vlbm_link (
     end
   end
 
-  // Update the garbage list
+  // Update the list
   always_ff @(posedge clk) begin
     if (rst) begin
-      garbage_saved <= 8'd0;
-      garbage_count <= 9'd0;
-      garbage_any <= 1'b0;
-      garbage_many <= 1'b0;
-      garbage_in_ram <= 1'b0;
-      turn <= 1'b0;
+      list_any <= 1'b0;
+      list_in_ram <= 1'b0;
+      list_switch <= 1'b0;
+    end else if (drop_valid || dq_push) begin
+      list_any <= 1'b1;
+      list_in_ram <= 1'b0;
+      list_switch <= 1'b0;
+    end else if (walk_ready) begin
+      list_any <= ~list_end | list_next;
+      list_in_ram <= ~list_end | list_next;
+      list_switch <= list_end & list_next;
     end else begin
-      if (drop_valid) begin
-        garbage_saved <= drop_first;
-        garbage_count <= garbage_count + {3'd0, drop_blocks};
-        garbage_any <= 1'b1;
-        garbage_many <= garbage_any | (drop_blocks != 6'd1);
-        garbage_in_ram <= 1'b0;
-      end else if (step_garbage) begin
-        garbage_count <= garbage_count - 9'd1;
-        garbage_any <= garbage_many;
-        garbage_many <= garbage_count > 9'd2;
-        garbage_in_ram <= garbage_many;
-      end else begin
-        garbage_saved <= garbage_head;
-        garbage_in_ram <= 1'b0;
-      end
-      if (step_garbage) begin
-        turn <= 1'b1;
-      end else if (step_queued) begin
-        turn <= 1'b0;
-      end
-    end
-  end
-
-  // Update the overflow list
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      overflow_any <= 1'b0;
-      overflow_in_ram <= 1'b0;
-      overflow_switch <= 1'b0;
-    end else if (overflow_push) begin
-      overflow_any <= 1'b1;
-      overflow_in_ram <= 1'b0;
-      overflow_switch <= 1'b0;
-    end else if (step_queued) begin
-      overflow_any <= ~overflow_end | overflow_next;
-      overflow_in_ram <= ~overflow_end | overflow_next;
-      overflow_switch <= overflow_end & overflow_next;
-    end else begin
-      overflow_in_ram <= 1'b0;
-      overflow_switch <= 1'b0;
+      list_in_ram <= 1'b0;
+      list_switch <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (overflow_push) begin
-      overflow_saved <= dq_drop_first;
-      overflow_count <= dq_drop_blocks;
-      overflow_last <= dq_drop_blocks == 6'd1;
-      overflow_more <= overflow_any;
-      overflow_subport <= dq_drop_subport;
-      overflow_vl <= dq_drop_vl;
-    end else if (step_queued) begin
-      overflow_count <= overflow_left - 6'd1;
-      overflow_last <= overflow_left == 6'd2;
-      overflow_more <= overflow_next;
-      overflow_subport <= overflow_walk_subport;
-      overflow_vl <= overflow_walk_vl;
+    if (dq_push) begin
+      list_saved <= dq_drop_first;
+      list_count <= dq_drop_blocks;
+      list_last <= dq_drop_blocks == 6'd1;
+      list_more <= list_any | drop_valid;
+      list_subport <= dq_drop_subport;
+      list_vl <= dq_drop_vl;
+    end else if (drop_valid) begin
+      list_saved <= drop_first;
+      list_count <= drop_blocks;
+      list_last <= drop_blocks == 6'd1;
+      list_more <= list_any;
+      list_subport <= drop_subport;
+      list_vl <= drop_vl;
+    end else if (walk_ready) begin
+      list_count <= list_left - 6'd1;
+      list_last <= list_left == 6'd2;
+      list_more <= list_next;
+      list_subport <= list_walk_subport;
+      list_vl <= list_walk_vl;
     end else begin
-      overflow_saved <= overflow_head;
-      overflow_count <= overflow_left;
-      overflow_last <= overflow_end;
-      overflow_more <= overflow_next;
-      overflow_subport <= overflow_walk_subport;
-      overflow_vl <= overflow_walk_vl;
+      list_saved <= list_head;
+      list_count <= list_left;
+      list_last <= list_end;
+      list_more <= list_next;
+      list_subport <= list_walk_subport;
+      list_vl <= list_walk_vl;
     end
   end
 
@@ -302,8 +257,8 @@ module igr_vlbm_link (
         else $error("link write queue overflow");
       assert (!(dq_drop_valid && dq_drop_blocks == 6'd0))
         else $error("descriptor-queue drop with no block");
-      assert (!(overflow_any && overflow_left == 6'd0))
-        else $error("overflow list holds a chain with no block left");
+      assert (!(list_any && list_left == 6'd0))
+        else $error("drop list holds a chain with no block left");
       assert (!(drop_valid && drop_blocks == 6'd0))
         else $error("dropped chain with no block");
     end

@@ -200,9 +200,7 @@ reaches the buffer a fixed time after its lane block, which the shared parser sl
 few cycles (32 entries cover up to 5 cycles of it, not proved); the flow's SRAM write-data paths
 fan one multiplexer out to four SRAMs in two bank rows (holding the write queue between the
 rows, trial T10, read 45 ps worse at placement, so the option `place_middle_registers` is left
-unset); the specification counts a dropped packet's blocks in its pair's blocks in use until the
-chain is walked, while `igr_vlbm_credit` counts them apart and takes them off the pool at the
-packet's end (found by reading for *M3*, not run); the partition's insertion delay (374 ps at
+unset); the partition's insertion delay (374 ps at
 SS) is now the larger part of the lanes' clock path; the saturation run does not saturate the
 buffer (333 to 566 words a thousand cycles); some framing cases (an invalid header between
 packets, an end block outside a packet) are not defined by the specification; `make
