@@ -45,6 +45,7 @@ set scan_exclude_clocks {}
 
 # Placement
 set place_density 0.60
+set place_street_density 40
 set place_timing_driven 1
 set place_check_setup 1
 

@@ -49,9 +49,34 @@ buffer_ports
 repair_tie_fanout [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 
+# Cap the cell density of the pin streets between facing data macros during
+# global placement. Without it the placer filled them with logic of the
+# middle and north bands, and detailed routing stalled at their mouths.
+set street_blockages {}
+if {[info exists place_street_density]} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $band_macros 0]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  dict for {y macros} $rows {
+    set macros [lsort -integer -index 0 $macros]
+    foreach {left right} $macros {
+      set region [list [expr {[lindex $left 1] / double($dbu)}] [expr {$y / double($dbu)}] \
+        [expr {[lindex $right 0] / double($dbu)}] [expr {[lindex $left 2] / double($dbu)}]]
+      lappend street_blockages [create_blockage -region $region -max_density $place_street_density]
+      puts "place: street $region at most $place_street_density% cells"
+    }
+  }
+}
+
 # Global placement
 set modes [expr {$place_timing_driven ? {-routability_driven -timing_driven} : {-routability_driven}}]
 global_placement -density $place_density {*}$modes
+foreach blockage $street_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 if {[info exists place_gated_groups] && $place_gated_groups} {
   source flow/place_groups.tcl
 }
