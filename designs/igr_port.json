@@ -56,10 +56,10 @@
       "+test=reset_core",
       "+test=reset_fabric,ahb_reset_cut",
       "+test=reset_port,overrun_behind",
-      "+test=skew,framing_after_end",
+      "+test=skew,framing_after_end,link_short_framing",
       "+test=max_packets,reasm_link_burst",
       "+test=drain",
-      "+test=pool,abort_credit_vl",
+      "+test=pool,abort_credit_vl,vl15_pool_drop",
       "+test=errors,reasm_cut_packets",
       "+test=descriptors,desc_double_stall",
       "+test=scan,reasm_link_rate"

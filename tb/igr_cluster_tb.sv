@@ -1826,6 +1826,109 @@ module igr_cluster_tb;
     end
   endtask
 
+  // 2x on every port with VL 0 alone, MTU 4096 and a pool cap of 255, so the reserves take
+  // 2 x (66 + 3) = 138 blocks and the pool is 118. With nothing read, subport 0 sends one-block
+  // packets until its pair holds its reserve and the whole pool, 184 blocks. Subport 1 then
+  // starts a VL 0 packet of 3,998 bytes, and the SDP of a good 326-byte VL15 packet cuts it after
+  // 168 to 448 data blocks (11 to 28 blocks, one length per port). The cut packet's blocks stay
+  // in use until its chain is walked, but the VL15 packet needs only the 3 blocks of its
+  // subport's VL15 reserve, so it must be stored and offered.
+  task automatic run_vl15_pool_drop();
+    tb_packet management [PORTS];
+    int cut_blocks [PORTS];
+    int fill;
+    bit offered;
+    logic [31:0] status;
+    watchdog = 12000;
+    power_on();
+    for (int p = 0; p < PORTS; p++) begin
+      setup_port(p, 1, 32'h00FF_0501);
+      tx[p].bursty = 1;
+      tx[p].burst_phase = 4 * p;
+      xb[p].policy = POLICY_NONE;
+    end
+    bring_up(8'hFF);
+    fill = tx[0].reserve() + BLOCKS - tx[0].subports * (tx[0].reserve() + 3);
+
+    // Fill subport 0's pair with one-block packets
+    for (int p = 0; p < PORTS; p++) tx[p].generate_on(0, 1, 2, 2, fill);
+    for (int p = 0; p < PORTS; p++) wait_stored(p, fill);
+    cycles(50);
+
+    // Check that the pool is used up
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_base(p) + STATUS, status);
+      $display("[%0d] port %0d: subport 0 VL 0 holds %0d blocks with %0d credits left, subport 1 has %0d, %0d blocks free",
+               cycle, p, held_blocks(p, 0, 0), tx[p].avail(0, 0), tx[p].avail(1, 0), status[16:8]);
+      if (held_blocks(p, 0, 0) != fill || tx[p].avail(0, 0) != 0)
+        fail($sformatf("port %0d: subport 0 VL 0 holds %0d blocks and %0d credits, its reserve and the pool are %0d blocks",
+                       p, held_blocks(p, 0, 0), tx[p].avail(0, 0), fill));
+      if (tx[p].avail(1, 0) != tx[p].reserve())
+        fail($sformatf("port %0d: %0d credits on subport 1 VL 0 with no block held, reserve is %0d", p,
+                       tx[p].avail(1, 0), tx[p].reserve()));
+      if (status[16:8] != BLOCKS - fill)
+        fail($sformatf("port %0d: %0d free blocks with %0d in use", p, status[16:8], fill));
+    end
+
+    // Cut a VL 0 packet on subport 1 with the SDP of a VL15 packet
+    for (int p = 0; p < PORTS; p++) begin
+      tb_packet cut;
+      cut = credited_packet(0, 16'h5F00 + p, 999, p);
+      cut.data = new[8 * (168 + 40 * p)](cut.data);
+      cut.flags = FLAG_NO_END;
+      cut.outcome = DROP_FRAMING;
+      cut_blocks[p] = cut.blocks();
+      expect_count[p][CNT_FRAMING]++;
+      management[p] = data_packet(15, 16'h5F10 + p, 81, p);
+      tx[p].directed[1].push_back(cut);
+      tx[p].directed[1].push_back(management[p]);
+    end
+    $display("[%0d] VL 0 packets cut by a VL15 packet queued on subport 1 of every port", cycle);
+
+    // Wait for the VL15 descriptors
+    wait_tx_idle(2000);
+    offered = 0;
+    for (int k = 0; k < 600 && !offered; k++) begin
+      cycles(1);
+      offered = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!management[p].delivered) offered = 0;
+      end
+    end
+    cycles(100);
+
+    // Check the VL15 packet, the counters and the pool. A miss is taken as read, so that the
+    // drain does not report it again.
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] framing;
+      logic [31:0] vl15_drops;
+      reg_read(port_base(p) + COUNTERS + 4 * CNT_FRAMING, framing);
+      reg_read(port_base(p) + COUNTERS + 4 * CNT_VL15_DROP, vl15_drops);
+      $display("[%0d] port %0d: VL15 packet behind a %0d-block cut %0s, CNT_VL15_DROP %0d, CNT_FRAMING %0d",
+               cycle, p, cut_blocks[p], management[p].delivered ? "offered" : "not offered",
+               vl15_drops[15:0], framing[15:0]);
+      if (!management[p].delivered) begin
+        fail($sformatf("port %0d: VL15 packet DLID %04h on subport 1 never offered, with the pool at 0 and the subport's VL15 reserve free behind a %0d-block cut packet",
+                       p, management[p].dlid, cut_blocks[p]));
+        xb[p].expected.delete(xb[p].key(1, management[p].dlid));
+      end
+      if (vl15_drops[15:0] != expect_count[p][CNT_VL15_DROP]) begin
+        fail($sformatf("port %0d: CNT_VL15_DROP reads %0d with subport 1's VL15 reserve free, expected %0d", p,
+                       vl15_drops[15:0], expect_count[p][CNT_VL15_DROP]));
+        expect_count[p][CNT_VL15_DROP] = int'(vl15_drops[15:0]);
+      end
+      if (framing[15:0] != expect_count[p][CNT_FRAMING]) begin
+        fail($sformatf("port %0d: CNT_FRAMING reads %0d after one cut packet, expected %0d", p,
+                       framing[15:0], expect_count[p][CNT_FRAMING]));
+        expect_count[p][CNT_FRAMING] = int'(framing[15:0]);
+      end
+      if (tx[p].avail(0, 0) != 0)
+        fail($sformatf("port %0d: %0d credits on subport 0 VL 0 after a packet cut within subport 1's reserve, the pool is 0",
+                       p, tx[p].avail(0, 0)));
+    end
+    end_run();
+  endtask
+
   task automatic run_errors();
     tx[7].frozen = 1;
     xb[7].frozen = 1;
@@ -3030,8 +3133,9 @@ module igr_cluster_tb;
     end
   endfunction
 
-  // Print CNT_MALFORMED of every port each 1,000 cycles until the transmitters are idle
-  task automatic watch_line_rate(string phase, int timeout);
+  // Print a counter of every port, CNT_MALFORMED unless named, each 1,000 cycles until the
+  // transmitters are idle
+  task automatic watch_line_rate(string phase, int timeout, int counter = CNT_MALFORMED);
     longint start;
     longint next_report;
     bit busy;
@@ -3047,11 +3151,11 @@ module igr_cluster_tb;
         logic [31:0] value;
         line = "";
         for (int p = 0; p < PORTS; p++) begin
-          reg_read(port_base(p) + COUNTERS + 4 * CNT_MALFORMED, value);
+          reg_read(port_base(p) + COUNTERS + 4 * counter, value);
           line = {line, $sformatf(" %0d", value[15:0])};
         end
-        $display("[%0d] phase %s, %0d cycles in: CNT_MALFORMED of ports 0 to 7:%s", cycle, phase,
-                 cycle - start, line);
+        $display("[%0d] phase %s, %0d cycles in: %s of ports 0 to 7:%s", cycle, phase,
+                 cycle - start, counter_name(counter), line);
         next_report += 1000;
       end
       busy = 0;
@@ -3150,6 +3254,76 @@ module igr_cluster_tb;
     check_line_rate("C");
 
     for (int p = 0; p < PORTS; p++) tx[p].fc_step = 0;
+    end_run();
+  endtask
+
+  // Link packets per subport in the short link packet test, about 4,000 cycles
+  localparam int SHORT_LINK_PACKETS = 1000;
+
+  // Queue link packets of VL 0 to 7 in turn on a subport, with about one in four replaced by a
+  // link packet of 1 or 2 bytes. Its data block still carries a whole VL15 link packet with a
+  // good LPCRC beyond the count, so a receiver that reads the VL from an ignored byte discards
+  // it without a count. Returns the number of short link packets.
+  function automatic int queue_short_links(int port, int subport, int count);
+    int vl;
+    int shorts;
+    vl = 0;
+    shorts = 0;
+    for (int k = 0; k < count; k++) begin
+      tb_packet packet;
+      if ($urandom_range(3, 0) == 0) begin
+        packet = new;
+        link_bytes(packet, 15, $urandom_range(4095, 0), 0);
+        packet.end_bytes = $urandom_range(2, 1);
+        expect_count[port][CNT_FRAMING]++;
+        shorts++;
+      end else begin
+        packet = link_packet(vl);
+        vl = (vl + 1) % 8;
+      end
+      tx[port].directed[subport].push_back(packet);
+    end
+    return shorts;
+  endfunction
+
+  // 1x at line rate on every port, as in reasm_link_rate, with link packets back to back on all
+  // four subports and about one in four cut to 1 or 2 bytes. A link packet of 1 or 2 bytes has no
+  // byte 2 and so no VL, and is one of another length: each must add exactly one to CNT_FRAMING,
+  // whatever the bytes beyond its count hold. The good link packets must all take effect.
+  task automatic run_link_short_framing();
+    int shorts [PORTS];
+    watchdog = 12000;
+    power_on();
+    setup_line_rate();
+
+    // Queue the link packets
+    for (int p = 0; p < PORTS; p++) begin
+      shorts[p] = 0;
+      for (int s = 0; s < 4; s++) shorts[p] += queue_short_links(p, s, SHORT_LINK_PACKETS);
+    end
+    $display("[%0d] %0d link packets queued on every subport, some of 1 or 2 bytes", cycle, SHORT_LINK_PACKETS);
+    bring_up(8'hFF);
+    watch_line_rate("short", 8000, CNT_FRAMING);
+    settle(4000);
+
+    // Check one framing error for each short link packet. A miss is taken as read, so that
+    // the drain does not report it again.
+    for (int p = 0; p < PORTS; p++) begin
+      logic [31:0] value;
+      reg_read(port_base(p) + COUNTERS + 4 * CNT_FRAMING, value);
+      $display("[%0d] port %0d: CNT_FRAMING %0d after %0d short link packets", cycle, p, value[15:0], shorts[p]);
+      if (value[15:0] != expect_count[p][CNT_FRAMING]) begin
+        fail($sformatf("port %0d: CNT_FRAMING reads %0d after %0d link packets of 1 or 2 bytes, expected %0d", p,
+                       value[15:0], shorts[p], expect_count[p][CNT_FRAMING]));
+        expect_count[p][CNT_FRAMING] = int'(value[15:0]);
+      end
+    end
+
+    // Check that every pair's last link packet took effect
+    for (int p = 0; p < PORTS; p++) begin
+      check_reserves(p, "after the short link packets");
+      tx[p].fc_step = 0;
+    end
     end_run();
   endtask
 
@@ -3262,6 +3436,8 @@ module igr_cluster_tb;
       "runaway_length": run_runaway_length();
       "overrun_behind": run_overrun_behind();
       "reasm_link_rate": run_reasm_link_rate();
+      "vl15_pool_drop": run_vl15_pool_drop();
+      "link_short_framing": run_link_short_framing();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -114,6 +114,7 @@ package igr_tb_pkg;
     int flags;
     int cut;
     int idle_rows;
+    int end_bytes;
     int outcome = STORED;
     longint t_start;
     longint t_end = -1;
@@ -236,6 +237,8 @@ package igr_tb_pkg;
     // End block
     kind = (packet.flags & FLAG_EBP) != 0 ? BLOCK_EBP : BLOCK_EOP;
     end_sync = (packet.flags & FLAG_BAD_SYNC_END) != 0 ? 2'b00 : SYNC_CONTROL;
+    // A count short of the data leaves bytes beyond it in the last data block
+    if (packet.end_bytes != 0) last_bytes = packet.end_bytes;
     if ((packet.flags & FLAG_EOP_ZERO) != 0) last_bytes = 0;
     if ((packet.flags & FLAG_NO_END) == 0) stream.push_back({end_sync, 52'h0, 4'(last_bytes), kind});
     end_row = 1 + (stream.size() - 1) / width;
