@@ -455,7 +455,8 @@ Bytes  Field
 LPCRC is the same CRC-16 as VCRC, over bytes 0 to 3. Op 0 and Op 1 are handled alike. A link
 packet with a bad LPCRC, another length or Op above 1 is discarded and counted as a framing
 error. One for VL15 is discarded without a count, and one for a VL that is not enabled is
-discarded without a count too. The partner's FCCL is not used. Link packets never enter the
+discarded without a count too. Only the bytes within a link packet's count are read, so one of 1
+or 2 bytes has no VL and is counted as one of another length. The partner's FCCL is not used. Link packets never enter the
 buffer.
 
 Packet checks
