@@ -107,6 +107,16 @@ level's verdict.
 
 Closed on the current commit, in RTL, bench, constraints and documents (none of it is yet
 judged by sign-off on a layout):
+- a dropped packet's blocks counted where the specification counts them until the walk frees
+  them (`2f7a541`), so the pool never goes below 0 and a VL15 packet takes its subport's
+  reserve whatever the pool holds: `vl15_pool_drop` (a VL15 packet behind a VL 0 packet cut
+  after 11 to 28 blocks with the pool at 0) failed on every port before it (the VL15 packet
+  refused, `CNT_VL15_DROP` 1) and passes after; the pool assertion no longer allows for dropped
+  blocks, and the bench's 12 runs pass with it;
+- link packets judged on the bytes within their count on both parser paths (`2f7a541`):
+  `link_short_framing` (link packets at the 1x line rate, one in four of 1 or 2 bytes with a
+  VL15 link packet beyond the count) read `CNT_FRAMING` 462 to 513 of 950 to 1,026 short
+  packets a port before it and counts every one after;
 - no good packet lost at a legal lane rate (`5fe9f2e`): the parser's side path takes a link
   packet from the head of another subport in the cycle that its slot gives to one subport,
   with a second flow-control port into the credit unit at the same stage, so that each
@@ -237,6 +247,8 @@ Changes since the first freeze, each with its reason:
 | `65f9b4a` | deskew, reassembly and the parser read `unit_mode`, a copy of `CTRL.MODE` registered beside them, with an assertion that the copy equals the mode while the units run | the partition's reassembly words missed setup by 44.6 ps at SS after the global route's repair on paths that start at the mode register in the north band (P17) |
 | `5fe9f2e` | the parser's side path takes a link packet from the head of another subport in the same cycle, with two flow-control ports into the credit unit; reassembly offers a packet's first word only once its second is committed or the packet has ended | `reasm_link_rate`: with link packets back to back on all four 1x subports at line rate, reassembly overflowed on every port (`CNT_MALFORMED` 29 to 31), and with data packets among them good packets were never offered |
 | `4b7852f` | the partition's core height sized for 53% again; both outlines follow | the frozen outline held the repaired RTL at 58.5%, against the specification's 53% |
+| `2f7a541` | a dropped packet's blocks stay in its pair's U (a VL15 packet's among its subport's VL15 blocks) until the walk frees them, the stream's dropped chains joining the descriptor queue's record list; a VL15 packet takes blocks by its subport's reserve alone; the parser's side path reads a link packet's bytes within its count only | `vl15_pool_drop`: a VL15 packet behind a packet cut within its pair's reserve, with the pool at 0, was refused on every port (`CNT_VL15_DROP` 1), since the drop took the pool below 0 until the walk; `link_short_framing`: 1- and 2-byte link packets with VL 15 beyond the count went uncounted (`CNT_FRAMING` 462 to 513 of 950 to 1,026 a port) |
+| `e60c672` | the partition's pin streets held to 40% cells during global placement | detailed routing of P19 and P20 stalled in one spot at the mouth of a pin street (150 markers); trial T12 halved the streets' logic |
 
 ## Building
 
