@@ -92,3 +92,10 @@ set route_adjustments {M2-M7 0.25}
 # Fill and decap, and the cells that the netlist leaves out
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
 set physical_cells {FILLER* DECAP* TAPCELL*}
+
+# Repeaters on the wire from the test controller to each gate's enable
+# register (flow/partition_clock.tcl), at most 80 um apart. Repair keeps off
+# them, so they are of the fastest threshold from the start: as LVT BUFx6f
+# each piece of about 72 um took 50 ps at SS on trial C24.
+set enable_wire_buffer BUFx6f_ASAP7_75t_SL
+set enable_wire_step_um 80

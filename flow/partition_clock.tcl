@@ -192,6 +192,68 @@ foreach inst [$block getInsts] {
   lappend enable_registers [$register getName]
   dict set enable_gates [$register getName] [get_pins "[$inst getName]/CLK"]
 }
+
+# Repeat the wire from the test controller to each enable register, which now
+# stands by its gate up to about 480 um away. Placement's buffers on it were
+# placed for the register's old place: with them, the last buffer drove 73 fF
+# at 1.1 ns of slew, and scan_en missed shift's setup into gate 0's enable
+# register by 152.5 ps at this stage and 48.9 ps after the global route's
+# repair (trial C24). The buffers between the register and the last logic
+# cell come out, and a chain of repeaters on the straight line takes their
+# place. Repair keeps off them: the tree stage's setup repair, which reads the
+# flow's own mode, took three of gate 7's six out again and left its register
+# 87.3 ps short in shift (C24).
+if {[info exists enable_wire_step_um]} {
+  set repeater_master [[ord::get_db] findMaster $enable_wire_buffer]
+  set repeater_serial 0
+  foreach name $enable_registers {
+    set register [$block findInst $name]
+    set data [$register findITerm D]
+    set net [$data getNet]
+    set removed 0
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} break
+      set input [[$driver findITerm A] getNet]
+      $data disconnect
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      $data connect $input
+      set net $input
+      incr removed
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getLocation] x0 y0
+    lassign [$register getLocation] x1 y1
+    set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    set stages [expr {int($length / $enable_wire_step_um)}]
+    set kept {}
+    $data disconnect
+    set input $net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      set fraction [expr {double($stage) / ($stages + 1)}]
+      set repeater [odb::dbInst_create $block $repeater_master "enable_repeater_[incr repeater_serial]"]
+      set output [odb::dbNet_create $block "enable_wire_$repeater_serial"]
+      [$repeater findITerm A] connect $input
+      [$repeater findITerm Y] connect $output
+      $repeater setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+      $repeater setPlacementStatus PLACED
+      lappend kept $repeater $output
+      set input $output
+    }
+    $data connect $input
+    foreach object $kept {
+      $object setDoNotTouch 1
+    }
+    puts [format "partition_clock: %s %.0f um from %s, %d buffers out, %d repeaters in" \
+      $name $length [$driver getName] $removed $stages]
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 puts "partition_clock: [llength $enable_registers] gate enable registers on their gates' clock inputs"

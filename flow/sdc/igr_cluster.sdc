@@ -95,10 +95,13 @@ proc test_pin_delays {way clock ports} {
       set_output_delay -clock clk_tester -clock_fall -min [expr {-$mean}] $ports
     }
   } else {
-    # The flow's own mode times scan_out in one core cycle, as shift does on
-    # phase 3, but with 120 ps less uncertainty, so it takes those 120 ps more
-    # and repair meets shift's cycle
-    set budget [expr {$way eq "output" && $::sdc_mode eq "flow" ? 520 : 400}]
+    # The flow's own mode times the test pins in one core cycle, as shift
+    # does (scan_out on phase 3, scan_en and test_mode into the test
+    # controller), but with 120 ps less uncertainty, so it takes those 120 ps
+    # more and repair meets shift's cycle. With 400 ps, scan_en into the far
+    # gate enable registers met the flow's cycle and missed shift's by 48.9 ps
+    # (trial C24 after the global route's repair).
+    set budget [expr {$::sdc_mode eq "flow" ? 520 : 400}]
     set outside [at_mean_arrival $clock]
     set_${way}_delay {*}$outside -max $budget $ports
     set_${way}_delay {*}$outside -min 0 $ports
