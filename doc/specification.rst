@@ -1227,17 +1227,17 @@ counted at the size of its scan twin, so that the starting utilization is 53%. S
 utilization counts standard cells and macros over the core before port buffers and repair. The
 cluster's outline follows from eight partitions in a row, the 10 um channels and the north strip
 (22.3 um over a 2.7 um south strip since run C5). The outline below is that of the RTL with the
-reassembly repairs and the side path for link packets (runs P19 and C23). An RTL change that moves the
-partition's height by a row moves both outlines.
+reassembly repairs, the side path for link packets and the accounting of dropped packets (runs
+P21 and C24). An RTL change that moves the partition's height by a row moves both outlines.
 
 ================ ==================== ==================== =====================
 Level            Die, um              Core, um             Starting utilization
 ================ ==================== ==================== =====================
-``igr_port``     121.230 x 368.280    116.910 x 363.960    53.4%
-``igr_cluster``  1,041.822 x 397.980  1,037.502 x 393.660  87.8%
+``igr_port``     121.230 x 368.010    116.910 x 363.690    53.4%
+``igr_cluster``  1,041.822 x 397.710  1,037.502 x 393.390  87.9%
 ================ ==================== ==================== =====================
 
-The cluster's figure is mostly the partitions, which fill 87.5% of its core. Its own cells sit
+The cluster's figure is mostly the partitions, which fill 87.4% of its core. Its own cells sit
 in rows of the north strip, and the buffers of its south pins in the ten rows of the south strip
 (see `Cluster`_).
 
