@@ -770,6 +770,39 @@ slot 4 in shift.
      - street cells 10,912 after the tree (P19: 22,119); 4,278 pins in P20's marker spot
        (P19: 7,349); global-route wire 960,638 um (P19: 907,408); tree +0.7 ps;
        not routed
+   * - M4
+     - ``igr_port`` bench, coverage and mutants on ``2f7a541`` with the two new tests
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     - bench 12 of 12 runs; lines 99.4%, branches 99.0%; mutants 28 of 30 and 19 of 20, the
+       three survivors of M3
+   * - P21
+     - ``igr_port`` on ``2f7a541`` (dropped packets' blocks counted until the walk, link packets
+       judged within their count), streets at 40% during global placement, from an empty
+       build folder
+     - final (sign-off SO25 running at the commit)
+     - +5.2 (final, flow extraction)
+     - 0
+     - -2.7 (``bw_data[148]``)
+     - 0
+     - 0 (8 passes, 1 h 32 min)
+     - die 121.230 x 368.010 um, 53.4%; global route -67.4 ps, TNS -4,362, hold -16.1 (flow
+       mode); street cells 10,779 after the tree; wire 792,518 um
+   * - C24
+     - ``igr_cluster`` trial on P21's tree views, die 1,041.822 x 397.710 um; repeaters to the
+       gate enable registers from C24d on
+     - global route
+     - +15.6 (shift, ``scan_en``, C24f)
+     -
+     -
+     -
+     -
+     - placement estimates of the wires; before the repeaters -48.9 ps (gate 0, after the
+       global route's repair); 168 bump sites
 
 Each run that decided something has a short record beside this table: *P1: first synthesis and
 placement of igr_port*, *P2: partition width held to the plan*, *P3: the partition from a clean
@@ -809,4 +842,6 @@ checkout (P16, C21, SO24), with trial T7*; then *P17: the partition on the repai
 trial T8*; then *M3: the partition's three surviving mutants*; then *P18: the partition with the
 mode copy, with trials T10 and C22*; then *P19: the partition on the side path for link packets,
 sized for 53% again, with trials T11 and C23*; then *P20: the partition's detailed routing to a
-round limit, the route repair stage, and trial T12*.
+round limit, the route repair stage, and trial T12*; then *M4: bench, coverage and mutants on
+the pool and link-packet repairs* and *P21: the partition on the pool and link-packet repairs,
+with the pin streets capped, and trial C24*.

@@ -18,26 +18,30 @@ spine in the north strip, the buffers of the lane and credit pins in the thin so
 
 Release 1.0 is **not signed off**, and `v1.0` is not tagged. The RTL changed at `3dcbeb8`
 (repairs of reassembly, the fabric-reset handshake, the descriptor queue and the length
-assertion), at `65f9b4a` (the mode copy beside the receive units) and at `5fe9f2e` (the parser's
-side path for link packets and the first-word hold in reassembly, so that no good packet is lost
-at a legal lane rate), each with a bench test that failed before it; the shift constraints
-changed at `5810b6b`, the cluster's grid and bumps at `1155fd5`, and the floorplan at `4b7852f`,
-which sizes the partition for the specification's 53% starting utilization again (121.230 x
-368.280 um; the cluster 1,041.822 x 397.980 um). **No layout of the current design has been
-signed off.** The partition's build on them, P19, read -51.4 ps of setup at SS after the global
-route's repair in the flow's own mode (TNS -6,739 ps, most of it at the SRAMs' write data, which
-the clock ECO's SRAM chains take up after routing). P20 routed it again from the same databases
-with the marker report written every round: the router stops at 150 markers after 14 rounds (3 h
-12 min at `THREADS=12`), all of them in one spot of about 9 x 14 um where the read data of the
-north bank row's west macro leave it for the middle band, and the new route repair stage
-(`flow/route_fix.tcl`, from `d38a25f` to `584bd3a`) spreads the cells there and routes their
-nets again: one round of it (852 nets, 152 cells moved by at most 0.7 um) left 0 markers. On the
-routed wires the threshold-swap ECO took setup at SS from -291.2 ps to -68.7 ps (1,611 swaps),
-the worst paths now from `u_vlbm.freed_vl` into the credit unit's `release_base`, whose capture
-clock comes 78 ps before the launch (record *P20* in `runs/`). The clock ECO stage, which routes
-83 nets again (the clock's trunks among them), was at 903 violations after its router's
-ninth pass at this commit; the hold ECO, the final stage, the views and sign-off have not run
-on it, and the cluster was built only as trial C23 on P19's tree views, to the global route.
+assertion), at `65f9b4a` (the mode copy beside the receive units), at `5fe9f2e` (the parser's
+side path for link packets and the first-word hold in reassembly) and at `2f7a541` (a dropped
+packet's blocks counted until the walk frees them, so that the pool never goes below 0 and a
+VL15 packet takes its subport's reserve, and link packets judged on the bytes within their
+count), each with a bench test that failed before it. The shift constraints changed at
+`5810b6b`, the cluster's grid and bumps at `1155fd5`, the floorplan at `4b7852f` (the
+specification's 53% starting utilization), the partition's placement at `e60c672` (the pin
+streets held to 40% cells during global placement) and the cluster's tree stage at `dd6533e`
+(repeaters on the wires to the gate enable registers). **No layout of the current design has
+been signed off.**
+
+The new layout of the partition, P21 (RTL of `2f7a541`, outline 121.230 x 368.010 um), ran from
+an empty build folder: its detailed routing ended clean after 8 passes in 1 h 32 min, where P20
+on the RTL before stopped at 150 markers, and the threshold swaps, the SRAM clock chains and the
+hold ECO followed (record *P21* in `runs/`). Its final stage reads setup +5.2 ps at SS and hold
+-2.7 ps at FF at one endpoint (`bw_data[148]`, which the hold ECO left short) on the flow's
+extraction, and its views and GDS are written; its sign-off, SO25, was running at this commit.
+The cluster on P21 exists only as trial C24 on P21's tree views, to the global route: with the
+repeaters of `dd6533e`, `scan_en` meets shift's setup into every gate enable register by at
+least 15.6 ps on placement estimates of the wires, where C23 read -186.2 ps. The cluster's
+layout on P21's final views, its sign-off, IR in func and shift at both levels, power over the
+window at both levels, the scan pins in shift on routed layouts and the hand-off constraints on
+final databases have not run. The last layouts that finished are the partition's P16 (sign-off
+SO24, commit `94ff0cc`) and the cluster's C20 (SO23, commit `162587c`).
 
 The figures in the table below are of the design before those changes: the partition's from
 P16 and SO24 (commit `94ff0cc`), the cluster's from C20 and SO23 (`162587c`). They show what
@@ -46,11 +50,9 @@ the flow reached then and are not sign-off figures of the current RTL.
 - Partition (SO24): setup and hold met in func, capture and shift at SS, TT and FF (+2.77 ps
   setup at SS, +7.67 ps hold at FF), IR 0.470% against 0.5%, routing and DRC clean, 25 checks
   pass; port skew missed by 6.7 ps at one scan-chain head.
-- Partition on the current RTL (P19 and P20, not signed off): starting utilization 53.4%, setup
-  -51.4 ps at SS after the global route's repair in the flow's own mode, at the SRAMs' write
-  data (which the clock ECO's SRAM chains take up after routing); hold +8.4 ps at FF; detailed
-  routing 150 markers at its round limit, 0 markers after one round of the route repair; setup
-  -68.7 ps at SS after the threshold swaps, into the credit unit's `release_base` (P20).
+- Partition on the current RTL (P21, not signed off): starting utilization 53.4%; detailed
+  routing clean after 8 passes; setup +5.2 ps at SS and hold -2.7 ps at FF at one endpoint
+  after the ECO stages (final stage, flow extraction); sign-off SO25 running at this commit.
 - Cluster (SO23 on C20): setup and hold met in every mode and corner, routing and DRC clean, IR
   0.71% against 1.9% (on the old bumps, twice a rail what the chip can place); clock slew and
   port skew open.
@@ -77,7 +79,7 @@ the flow reached then and are not sign-off figures of the current RTL.
 | Coverage at least 90%, mutants | coverage passes at both levels; mutants 28 of 30 and control 19 of 20 at the partition (18 of 20 on `79cbf36`, before `overrun_behind`) | `signoff --only` on `79cbf36` and `af52708` | met |
 | `read_words_per_kcycle`, a read every cycle | 1000; forced writes 0 in the workload and saturation runs | bench on `0de0ae8` | met |
 | Starting utilization 53% in each partition | 53.4% of the core (floorplan check: 53% within one point) | P19 | met |
-| Die area at most 46,800 um2 (partition) and 433,100 um2 (cluster) | 121.230 x 368.280 um = 44,646 um2; 1,041.822 x 397.980 um = 414,624 um2 | P19, C23 | met (layout not signed off) |
+| Die area at most 46,800 um2 (partition) and 433,100 um2 (cluster) | 121.230 x 368.010 um = 44,614 um2; 1,041.822 x 397.710 um = 414,343 um2 | P21, C24 | met (layout not signed off) |
 | No good packet lost at a legal lane rate | `reasm_link_rate`: four 1x subports of every port at line rate with link packets alone, with data packets and with cut packets, `CNT_MALFORMED` 0, every good packet offered | bench on `af52708` | met |
 
 ## What is closed and what is open
@@ -155,39 +157,23 @@ judged by sign-off on a layout):
   prints.
 
 Open (each in `signoff/pending` where sign-off judges it):
-- a layout of both levels on the current RTL, constraints and grid, and its sign-off: P19 reads
-  setup -51.4 ps at SS after the global route's repair (flow mode); P20's detailed routing stops
-  at 150 markers after 14 rounds, all in one spot of about 9 x 14 um at the south-west corner of
-  the west pin street of the north bank row, where the read-data pins of
-  `u_buf.gen_bank[2].u_high.u_ram` (M4, y 244.6 to 260 um) meet the M6 band kept free for the
-  cluster and the middle band's logic; the route repair stage cleared them in one round (0
-  markers), and the threshold swaps leave setup at -68.7 ps at SS (`u_vlbm.freed_vl[1]` into
-  `u_vlbm.u_credit.release_base[4]`: the capture clock 78 ps before the launch, one OA22x2 at
-  257.8 ps), which the later ECO stages do not repair. Trial T12 (the pin streets held to 40%
-  during global placement) halves the streets' logic and takes 43% of the pins out of that spot,
-  with setup after the tree at +0.7 ps against P19's -10.9 ps; its global route read -66.9 ps of
-  setup (a parser path into `pw_len`), hold -2.6 ps and TNS -167 ps after repair, against P19's
-  -51.4 ps, +8.4 ps and -6,739 ps, with 6% more wire; it was not routed, and the settings do not
-  take it yet. The clock ECO's router was at 903 violations after its ninth pass at this
-  commit; the hold ECO, the final stage, views and sign-off have not run on P20, and the cluster
-  was not built on it beyond trial C23, so IR in func and shift, power over the window, the scan
-  pins in shift and the hand-off constraints on final databases are not run at either level
-  (record *P20*);
-- `scan_en` into the far gate enable registers of the cluster misses setup in shift at SS:
-  -186.2 ps at gate 0 and -175.1 ps at gate 7 (six of nine registers under 0), read on trial C23
-  (the cluster on P19's tree views, placement estimates of the wires; C22 on P18 read -177.4
-  ps); the path crosses about 450 um in a budget of 335 ps, so the design or the tester's
-  protocol must change, for example by moving the enable registers beside the controller and
-  giving their long wire to the gates a whole cycle (not tried). Read again from C23's shift
-  report: 301.7 ps of gate 0's path are one buffer (`wire10605`, BUFx16f) and its wire, at a
-  slew of 417.8 ps on the placement estimate, so buffering that wire may recover most of the
-  miss; not tried;
-- the cluster's IR in func and shift on the new bumps, and both levels' power over the window;
+- a layout of both levels on the current RTL, constraints and grid, and its sign-off: the
+  partition's P21 is through its final stage, views and GDS, with one hold miss of -2.7 ps at FF
+  (`bw_data[148]`) on the flow's extraction, and its sign-off SO25 was running at this commit; the cluster on P21's
+  final views has not been built beyond trial C24 (tree views, global route), so the cluster's
+  sign-off, IR in func and shift at both levels on the bump array of 168 sites, both levels'
+  power over the workload's window and IR from it, the scan pins in shift on the routed layouts
+  and `make handoff` on final databases have not run (record *P21*);
+- `scan_en` and `test_mode` into the test controller in shift: the repeaters of `dd6533e` take
+  the worst gate enable register from -48.9 ps (C24, after the global route's repair, as the
+  flow stood before them) to +15.6 ps (trial C24f, gate 7, placement estimates of the wires);
+  not yet read on a routed cluster, so the row in `signoff/pending` stays with C23's -186.2 ps
+  until a sign-off run reads it;
 - three mutants survive the bench: `~room_below` stuck at 1 and `eligible[1]` stuck at 0 in
   `igr_vlbm_credit`, and `input_valid` stuck at 1 in the overrun term of `igr_vlbm`; record *M3*
   argues that no legal input shows any of them (a k-induction proof for the second, monitors
   over the bench for the others, both on scratch copies of the RTL that are not kept), so no
-  test was added;
+  test was added; run M4 on `2f7a541` left the same three;
 - the partition's port skew at one scan-chain head, 55.2 ps against 48.5 ps (SO24); the clock
   ECO now moves such a register to a leaf on time, read on a tree database only;
 - the cluster's clock slew and port skew (SO23 on C20; C21 carries the fix, not yet signed off),
@@ -198,7 +184,11 @@ Open (each in `signoff/pending` where sign-off judges it):
 - one whole `make signoff` from a clean checkout without a stop, and release 1.0;
 - the threshold-swap and slew ECO stages still time both corners in one session.
 
-Noticed and left alone: a packet that reassembly drops (a runt, or one aborted after 1 to 8 data
+Noticed and left alone: a shift-mode reading of trial C24 at SS with the project's own script
+(not sign-off's) shows `scan_en` into the top's scan-enable pins (`port_cfg_wdata` registers on
+`clk_shift3`) missing hold by up to 367 ps from the tester's launch, the same before and after
+the repeaters of `dd6533e`; sign-off's shift hold check met on C20 (SO23), and the difference
+between the two readings was not examined; a packet that reassembly drops (a runt, or one aborted after 1 to 8 data
 blocks) leaves the partner that many credits short on its pair until the pair's next link
 packet, and the specification sets no rate for link packets; whether a packet cut after exactly
 9 data blocks reaches the manager depends on when the parser takes its first word, which the
@@ -226,8 +216,8 @@ from the partition's. An RTL change needs a reason from a report, a review or a 
 
 | Level | Die, um | Core, um | Starting utilization |
 |---|---|---|---|
-| `igr_port` | 121.230 x 368.280 | 116.910 x 363.960 | 53.4% (P19) |
-| `igr_cluster` | 1,041.822 x 397.980 | 1,037.502 x 393.660 | 87.8% (C23) |
+| `igr_port` | 121.230 x 368.010 | 116.910 x 363.690 | 53.4% (P21) |
+| `igr_cluster` | 1,041.822 x 397.710 | 1,037.502 x 393.390 | 87.9% (C24) |
 
 The outline was frozen at 121.230 x 333.720 um from the first synthesis until `4b7852f`, which
 held the repaired RTL at 58.5% of the core (P18).
