@@ -167,3 +167,21 @@ were written from the final database by 05:02 UTC.
    :width: 160
 
 *P21's final database.*
+
+SO25: the partition's sign-off, in part
+---------------------------------------
+
+``make port-signoff THREADS=10`` (``signoff run signoff/igr_port.toml -j 10``) on the views
+and GDS above, from 05:02 UTC. When this record was written its checks had read::
+
+    PASS  size, placement, structure, design, grid, crossings, equiv, bench, coverage, lvs,
+          parasitics, electrical, corners, macros
+    FAIL  slack        51 of 54 items passed, 768 s
+            fail hold/func/FF: -0.002701 ns (at least 0), u_vlbm.input_data[148]$_DFF_P_/QN to
+              bw_data[148]$_DFF_P_/D; 1 of 32016 endpoints miss
+            fail hold/capture/FF: the same
+            fail hold/shift/FF: the same, 1 of 47457 endpoints
+
+Setup is met in every mode and corner. The hold miss is the one the final stage reported, and
+``signoff/pending`` lists it. The clocks, power, IR, DRC, routing, gate-level and mutant checks
+and the verdict were still running; they are not recorded here.
