@@ -182,6 +182,12 @@ and GDS above, from 05:02 UTC. When this record was written its checks had read:
             fail hold/capture/FF: the same
             fail hold/shift/FF: the same, 1 of 47457 endpoints
 
+    PASS  exceptions, constrained, sdc
+    OPEN  clocks       9 of 15 items passed, 2028 s
+            fail port_skew/func/SS/clk_core: 0.071842 ns (at most 0.048485),
+              u_regs.malformed_events[2]$_SDFF_PN0_/CLK at 0.5147, mean 0.4428; 1 of 1144 port
+              registers over (the same register at TT, 64.2 ps, and FF, 59.4 ps, and in capture)
+
 Setup is met in every mode and corner. The hold miss is the one the final stage reported, and
-``signoff/pending`` lists it. The clocks, power, IR, DRC, routing, gate-level and mutant checks
-and the verdict were still running; they are not recorded here.
+``signoff/pending`` lists it and the port skew. The power, IR, DRC, routing, gate-level and
+mutant checks and the verdict were still running; they are not recorded here.
