@@ -177,8 +177,9 @@ Open (each in `signoff/pending` where sign-off judges it):
   argues that no legal input shows any of them (a k-induction proof for the second, monitors
   over the bench for the others, both on scratch copies of the RTL that are not kept), so no
   test was added; run M4 on `2f7a541` left the same three;
-- the partition's port skew at one scan-chain head, 55.2 ps against 48.5 ps (SO24); the clock
-  ECO now moves such a register to a leaf on time, read on a tree database only;
+- the partition's port skew at one port register, 71.8 ps against 48.5 ps at SS
+  (`u_regs.malformed_events[2]`, SO25 on P21; SO24 read 55.2 ps at a scan-chain head), and
+  its hold miss of -2.7 ps at FF at `bw_data[148]` (SO25);
 - the cluster's clock slew and port skew (SO23 on C20; C21 carries the fix, not yet signed off),
   flat timing within 5 ps of its bounds (S6), the cluster's shift-mode IR;
 - C21 was built before the global-route stage read its constraints after the wires, so it
