@@ -188,6 +188,17 @@ and GDS above, from 05:02 UTC. When this record was written its checks had read:
               u_regs.malformed_events[2]$_SDFF_PN0_/CLK at 0.5147, mean 0.4428; 1 of 1144 port
               registers over (the same register at TT, 64.2 ps, and FF, 59.4 ps, and in capture)
 
-Setup is met in every mode and corner. The hold miss is the one the final stage reported, and
-``signoff/pending`` lists it and the port skew. The power, IR, DRC, routing, gate-level and
-mutant checks and the verdict were still running; they are not recorded here.
+    PASS  routing, power, gatesim (24 of 24), drc, mutants, rtl, goals
+    FAIL  ir           1 of 2 items passed, 2841 s
+            fail drop/VDD: 0.76159 % (at most 0.5), 4.8 mV at clkbuf_6_49__f_clk (81.864, 181.71)
+    FAIL  record       13 of 24 items passed
+    SIGNOFF FAIL igr_port (not signed off): 25 passed; failed: ir, slack, record; open: clocks
+
+Setup is met in every mode and corner. The hold miss is the one the final stage reported. Power
+over the workload's window (1,029.7 to 3,939.7 ns) is 85.37 mW, and the static IR drop on VDD
+in func is 0.762% against the partition's 0.5% (SO24 on P16: 0.470%), at a clock buffer in the
+middle band east of the link macro; its cause was not examined. The record check compares with
+``runs/signoff.csv``, which still holds SO24's figures. The run read ``signoff/pending`` as it
+stood before the slack row was added, so slack counts as failed; the pending list now holds the
+slack, clocks, IR and record misses with these figures. DRC ran on 97 of the die's 481
+windows, the tool's sample.

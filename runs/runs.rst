@@ -784,7 +784,7 @@ slot 4 in shift.
      - ``igr_port`` on ``2f7a541`` (dropped packets' blocks counted until the walk, link packets
        judged within their count), streets at 40% during global placement, from an empty
        build folder
-     - final (sign-off SO25: slack read, verdict not recorded at the commit)
+     - sign-off SO25: SIGNOFF FAIL, 25 checks pass; IR 0.762%, port skew 71.8 ps
      - +5.2 (final, flow extraction)
      - 0
      - -2.7 (``bw_data[148]``)

@@ -34,16 +34,17 @@ an empty build folder: its detailed routing ended clean after 8 passes in 1 h 32
 on the RTL before stopped at 150 markers, and the threshold swaps, the SRAM clock chains and the
 hold ECO followed (record *P21* in `runs/`). Its final stage reads setup +5.2 ps at SS and hold
 -2.7 ps at FF at one endpoint (`bw_data[148]`, which the hold ECO left short) on the flow's
-extraction, and its views and GDS are written; its sign-off SO25 had read setup met in every
-mode and corner and hold -2.7 ps at FF at that one endpoint in func, capture and shift, with 15
-other checks passing, when this commit was made; its remaining checks and verdict are not
-recorded here. The cluster on P21 exists only as trial C24 on P21's tree views, to the global
-route: with the repeaters of `dd6533e`, `scan_en` meets shift's setup into every gate enable
-register by at least 15.6 ps on placement estimates of the wires, where C23 read -186.2 ps. The
-cluster's layout on P21's final views, its sign-off, IR in func and shift at both levels, power
-over the window at both levels, the scan pins in shift on routed layouts and the hand-off
-constraints on final databases have not run. The last layouts that finished are the partition's
-P16 (sign-off SO24, commit `94ff0cc`) and the cluster's C20 (SO23, commit `162587c`).
+extraction, and its views and GDS are written; its sign-off SO25 ends SIGNOFF FAIL with 25
+checks passing: setup met in every mode and corner, hold -2.7 ps at FF at that one endpoint,
+port skew 71.8 ps at one register, static IR 0.762% against 0.5% in func, and the record of
+figures not yet written for it. The cluster on P21 exists only as trial C24 on P21's tree views,
+to the global route: with the repeaters of `dd6533e`, `scan_en` meets shift's setup into every
+gate enable register by at least 15.6 ps on placement estimates of the wires, where C23 read
+-186.2 ps. The cluster's layout on P21's final views, its sign-off, IR in func and shift at both
+levels, power over the window at both levels, the scan pins in shift on routed layouts and the
+hand-off constraints on final databases have not run. The last layouts that finished are the
+partition's P16 (sign-off SO24, commit `94ff0cc`) and the cluster's C20 (SO23, commit
+`162587c`).
 
 The figures in the table below are of the design before those changes: the partition's from
 P16 and SO24 (commit `94ff0cc`), the cluster's from C20 and SO23 (`162587c`). They show what
@@ -54,8 +55,8 @@ the flow reached then and are not sign-off figures of the current RTL.
   pass; port skew missed by 6.7 ps at one scan-chain head.
 - Partition on the current RTL (P21, not signed off): starting utilization 53.4%; detailed
   routing clean after 8 passes; setup +5.2 ps at SS and hold -2.7 ps at FF at one endpoint
-  after the ECO stages (final stage, flow extraction); sign-off SO25 reads the same hold miss
-  (`signoff/pending`), its verdict not recorded at this commit.
+  after the ECO stages; SO25: SIGNOFF FAIL, 25 checks pass, open hold (-2.7 ps), port skew
+  (71.8 ps), IR (0.762% against 0.5%, power 85.37 mW over the window) and the record.
 - Cluster (SO23 on C20): setup and hold met in every mode and corner, routing and DRC clean, IR
   0.71% against 1.9% (on the old bumps, twice a rail what the chip can place); clock slew and
   port skew open.
@@ -162,7 +163,8 @@ judged by sign-off on a layout):
 Open (each in `signoff/pending` where sign-off judges it):
 - a layout of both levels on the current RTL, constraints and grid, and its sign-off: the
   partition's P21 is through its final stage, views and GDS, with one hold miss of -2.7 ps at FF
-  (`bw_data[148]`), which sign-off SO25 reads too (its verdict not recorded at this commit); the cluster on P21's
+  (`bw_data[148]`) and its sign-off SO25 at SIGNOFF FAIL (hold, port skew, IR 0.762% against
+  0.5%, record); the cluster on P21's
   final views has not been built beyond trial C24 (tree views, global route), so the cluster's
   sign-off, IR in func and shift at both levels on the bump array of 168 sites, both levels'
   power over the workload's window and IR from it, the scan pins in shift on the routed layouts
